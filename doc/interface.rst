@@ -94,6 +94,9 @@ read only in a transfer cycle.
 ``desc0`` and ``desc1`` have no backpressure. Each lane takes one descriptor a
 cycle.
 
+``dec0_data``, ``dec1_data`` and ``tx_data`` are defined only in cycles in
+which their valid bit is high.
+
 Pass-through
 ~~~~~~~~~~~~
 

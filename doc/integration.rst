@@ -1,0 +1,97 @@
+Integration notes
+=================
+
+These notes are for the owners of the blocks around Duffel-MLAG and for the
+software that programs it. The port-level rules are in :doc:`interface`.
+
+Ingress pipeline
+----------------
+
+The ingress pipeline drives both descriptor lanes every cycle it has traffic.
+When ``desc_slot_req`` is high in cycle c, it must keep ``desc0_valid`` and
+``desc1_valid`` low in cycle c+4. Requests come at most once in 16 cycles. A
+descriptor sent into a granted slot is still decided, with ``slot_error`` set
+in its decision, but the table update it displaced waits for another slot,
+so treat ``slot_error`` as a fault of the ingress side.
+
+Traffic manager
+---------------
+
+Each lane returns one decision exactly 6 cycles after its descriptor, with
+the descriptor's tag. The decision's epoch counts the table writes that it
+has seen, modulo 256. Two decisions with the same epoch were made against the
+same tables.
+
+L2 engine
+---------
+
+Learn and link events share the ``learn`` input. A link event carries the
+logical port, the new local member-up mask and the list version of the row it
+was computed for. Every member-list write advances the row's version by one
+(mod 16) and clears the up bit of each position whose port changed. A link
+event whose version does not match the row is dropped and counted, so send a
+fresh link event for a logical port after each member-list write, with the
+new version.
+
+While the replay window is full, ``learn_ready`` stays low, and a link event
+waits behind the learn events ahead of it. See `Open points`_.
+
+Peer-link MAC
+-------------
+
+The north stream (``tx``) and the south stream (``rx``) carry 128-bit beats.
+The MAC must keep the order of beats in each direction, and may lose beats.
+Configuration messages from the CPU arrive on the south stream too, and must
+be merged with the peer's messages at message boundaries. ``tx_ready`` is
+taken combinationally into the transmit port register's hold enable, within
+the north edge's 424 ps budget.
+
+Software
+--------
+
+After reset, program the block through configuration messages in this order:
+
+#. The timers register, if the defaults (a replay timeout of 4,096 cycles and
+   a peer-loss count of 16) do not suit the peer link's round trip.
+#. The hash register. The two chassis of a pair must have different
+   ``seed_a[2:0]``, because these bits choose which bits of hash A pick the
+   member, and only disjoint bits spread the flows independently on the two
+   chassis.
+#. Every logical-port row by whole-row writes, and every orphan-map word by
+   whole-word writes. These overwrite the whole word, so use them only for
+   initialization.
+#. The failover mask.
+
+From then on, change member lists with member writes, orphan bits with orphan
+VLAN writes, and read rows back with row reads. The orphan map has no
+read-back path, so software keeps its image. Each configuration message is
+answered after it commits, with its tag.
+
+Clock, reset and budgets
+------------------------
+
+``clk`` enters in the middle of the south edge. ``rst_n`` is synchronous and
+registered at the south edge. Every port budget counts from the mean clock
+arrival over the block's registers, and the port registers of all four edges
+lie within a 60 ps window around it. The measured arrivals of the port
+registers are delivered with the hand-off views.
+
+The buffer-manager bus ``pass_in`` to ``pass_out`` has a fixed latency of two
+cycles, no reset and no logic, and keeps running through a reset of the
+block.
+
+Open points
+-----------
+
+The following behaviours are known and not yet changed:
+
+* After a peer-loss timeout or a reset of the peer, the peer-live bits held
+  by each chassis are not refreshed. Link events applied locally while the
+  session was down, and peer link updates still queued when a block was
+  reset, are not sent again after the new handshake. Until the link state of
+  that logical port changes again, a chassis can keep a stale peer-live bit.
+  Software can repair it with member writes and row writes.
+* Link events share the in-order learn input. When the peer stops
+  acknowledging, the replay window fills after 256 learn events, and a local
+  link-down event then waits for the peer-loss timeout (by default 16 replay
+  timeouts, about 62 us) before it reaches the port table.
