@@ -29,9 +29,10 @@ Learn and link events share the ``learn`` input. A link event carries the
 logical port, the new local member-up mask and the list version of the row it
 was computed for. Every member-list write advances the row's version by one
 (mod 16) and clears the up bit of each position whose port changed. A link
-event whose version does not match the row is dropped and counted, so send a
-fresh link event for a logical port after each member-list write, with the
-new version.
+event whose version does not match the row can only clear up bits, and is
+counted. Send a fresh link event for a logical port with the new version once
+the member-list write has been answered, because an event with the new
+version that commits before the write is stale as well.
 
 While the replay window is full, ``learn_ready`` stays low, and a link event
 waits behind the learn events ahead of it. See `Open points`_.

@@ -230,8 +230,8 @@ timers           replay timeout in cycles [15:0], peer-loss count        4096, 1
 errors           sticky error bits, below                                0
 counters         unmirrored learn events [15:0], unmirrored link events  0
                  [31:16], stale link events [47:32], each saturating
-sync             next_seq [15:0], base [31:16], rx_next [47:32], session 0
-                 up [48], epoch [63:56]
+sync             next_seq [15:0], base [31:16], rx_next [47:32],         0
+                 session up [48], epoch [63:56]
 ===============  ======================================================  =====================
 
 A replay timeout below 16 is taken as 16, and a peer-loss count of 0 as 1.
@@ -270,9 +270,12 @@ c+4. The access takes place at the read edge of that empty slot, in every
 copy that it targets. Requests are single-cycle pulses at least 16 cycles
 apart, and a new request is never made before the previous slot has passed.
 
-If a descriptor arrives in the granted slot anyway, it is decided normally
-with ``slot_error`` set, the access is cancelled and waits for the next
-request, and error bit 0 is set.
+If a descriptor arrives on either lane in the granted slot anyway, it is
+decided normally with ``slot_error`` set, the access is cancelled in both
+lanes and every copy, and error bit 0 is set. The entry keeps its place and
+repeats the same access at the next slot, so a cancelled read captures
+nothing and a cancelled write writes nothing. Updates therefore make progress
+only while the ingress pipeline honours the slots.
 
 The epoch is an 8-bit counter of write slots. A write in the slot of cycle s
 is seen by every descriptor presented after cycle s and by none presented
@@ -296,8 +299,9 @@ orphan word   write        writes one 128-bit word of bank k in both lanes
 failover      write        sets the failover mask in both lanes
 hash          write        sets the hash register in both lanes
 link          read, write  sets ``up`` to the event's mask if the event's version
-                           equals the row's; otherwise changes nothing and counts
-                           a stale link event (error bit 5)
+                           equals the row's; otherwise only clears the up bits
+                           that the mask clears (``up & mask``), counts a stale
+                           link event and sets error bit 5
 peer live     read, write  sets ``peer_live`` to 1 if the peer's mask is non-zero,
                            else 0
 row read      read         reads the lane 0 copy for a configuration response
@@ -305,11 +309,17 @@ registers     none         timers, register reads, error clear, unknown
                            operations: commit at the head of the queue
 ============  ===========  ==========================================================
 
-A read-modify-write takes two slots, so an update takes at least 32 cycles.
+An entry keeps its place in the queue, and counts against
+``UPDATE_QUEUE_DEPTH``, until it commits. A read-modify-write takes two
+slots, so an update takes at least 32 cycles.
 Nothing else changes the row between its read slot and its write slot,
 because the next entry starts only after the write. A write slot always
 writes, even when a stale link event leaves the row unchanged, and so always
 advances the epoch.
+
+A stale link event may still report a member that went down, so it clears
+the up bits that its mask clears, but it never sets one. A member that came
+up needs a link event with the current version.
 
 Learn input
 -----------
@@ -429,21 +439,21 @@ response slot are both free. Otherwise the receive side stalls. The response
 is sent after the entry commits, with the request's tag, op and address, in
 commit order.
 
-====  ============  ==========================================================  =============
-Op    Name          Address and data                                            Response data
-====  ============  ==========================================================  =============
-0     members       address[7:0] lport, data[47:0] members, data[48] dual-homed  0
-1     row           address[7:0] lport, data[63:0] row                          0
-2     orphan VLAN   address[11:0] VLAN, data[63:0] orphan bits of ports 0-63    0
-3     orphan word   address[7:0] word, address[10:8] bank, data[127:0]          0
-4     failover      data[63:0]                                                  0
-5     hash          data[53:0] as the hash register                             0
-6     timers        data[23:0] as the timers register                           0
-7     row read      address[7:0] lport                                          lane 0 row
-8     register      address[2:0]: 0 failover, 1 hash, 2 timers, 3 errors,       register
+====  ============  ============================================================  =============
+Op    Name          Address and data                                              Response data
+====  ============  ============================================================  =============
+0     members       address[7:0] lport, data[47:0] members, data[48] dual-homed    0
+1     row           address[7:0] lport, data[63:0] row                            0
+2     orphan VLAN   address[11:0] VLAN, data[63:0] orphan bits of ports 0-63      0
+3     orphan word   address[7:0] word, address[10:8] bank, data[127:0]            0
+4     failover      data[63:0]                                                    0
+5     hash          data[53:0] as the hash register                               0
+6     timers        data[23:0] as the timers register                             0
+7     row read      address[7:0] lport                                            lane 0 row
+8     register      address[2:0]: 0 failover, 1 hash, 2 timers, 3 errors,         register
                     4 counters, 5 sync
-9     error clear   data[7:0]: error bits to clear                              0
-====  ============  ==========================================================  =============
+9     error clear   data[7:0]: error bits to clear                                0
+====  ============  ============================================================  =============
 
 Ops 10 to 15 change nothing, set error bit 7 and are answered with status 1.
 Every other response has status 0.
@@ -456,7 +466,8 @@ Case                                                   Outcome
 =====================================================  ==================================================================
 table write and a lookup of the same row               decided by the slot: descriptors before it see the old row, after
                                                        it the new one, in both lanes
-descriptor in a granted slot                           decided normally, ``slot_error`` set, access retried at a new slot
+descriptor on either lane in a granted slot            decided normally, ``slot_error`` set, access cancelled in both lanes
+                                                       and retried at a new slot
 read-modify-write and a later update of the same row   the later update reads after the earlier one's write
 slot request while another is pending                  never made
 receive and learn entries in the same cycle            order free, each source in order

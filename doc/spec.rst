@@ -82,14 +82,14 @@ descriptors whose epoch includes the write.
 Memories
 --------
 
-=====================  =======================  ==========================================================
-Memory                 Macros                   Organization
-=====================  =======================  ==========================================================
+=====================  ========================  ==========================================================
+Memory                 Macros                    Organization
+=====================  ========================  ==========================================================
 logical-port table     2 x 256 x 64, one a lane  one row per logical port
 VLAN orphan map        16 x 256 x 128, 8 a lane  bank k holds ports 8k to 8k+7 of all 4,096 VLANs at
-                                                address VLAN[11:4]; VLAN[3:0] selects 8 of the 128 bits
-replay buffer          1 x 256 x 128            entry = sequence number mod 256
-=====================  =======================  ==========================================================
+                                                 address VLAN[11:4]; VLAN[3:0] selects 8 of the 128 bits
+replay buffer          1 x 256 x 128             entry = sequence number mod 256
+=====================  ========================  ==========================================================
 
 The 18 table macros are single-ported, so every access of the sequencer
 needs a slot in which neither lane reads. The sequencer requests the slot

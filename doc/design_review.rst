@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each looking for one kind of failure: ordinary
+operation, limits and mode changes, and budgets. Each finding below came with
+a failing case, and the plan was changed as the table says. A second reading
+of the plan added cases S1 to S4. The protocol models added the findings in
+:doc:`models`.
+
+The last column names the testbench run (``+test=NAME``) or the flow run that
+covers each finding. A finding marked open is still a fault of the design.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - An orphan-map word holds 8 port bits of 16 VLANs and the macros have no
+       bit mask. Whole-word writes either need all 16 VLANs from software or
+       wipe the neighbours, and eight bank writes leave one VLAN half updated
+       between them.
+     - An orphan VLAN update is a read-modify-write: all 16 banks capture
+       their word at the read slot and write it back with the VLAN's slice
+       replaced at one write slot.
+     - ``tables``
+   * - R2
+     - serious
+     - A registered ``tx_ready`` reaches the logic a cycle late, so a beat is
+       lost or sent twice. On the learn and receive inputs a beat sent in the
+       two cycles before the registered ready falls has no place.
+     - ``tx_ready`` drives the hold enable of the transmit port register.
+       Two-entry skid buffers behind the learn and receive port registers,
+       with ready high only while both entries are free.
+     - ``backpressure``
+   * - R3
+     - serious
+     - A configuration write of a whole row, built from an old image, sets a
+       member up again after a link event cleared it.
+     - Each field of a port-table row has one owner, and each owner changes
+       its field by read-modify-write.
+     - ``tables``
+   * - R4
+     - minor
+     - A seed written at the edge where a descriptor's first CRC half is
+       registered gives a decision of the new epoch with the old seed.
+     - The seeds are sampled at the read edge and their contribution is added
+       after it.
+     - ``hash``
+   * - R5
+     - serious
+     - A reset of one side leaves the other side's expected sequence number
+       stale, so its beats are out of order forever and its window fills.
+     - A restart handshake with an answer that carries the oldest
+       unacknowledged number, replay from it, and acknowledgements outside
+       the window ignored.
+     - ``restart``
+   * - R6
+     - serious
+     - The peer reboots, the replay buffer fills, and a local link-down event
+       waits behind it for the whole reboot.
+     - A peer-loss timeout ends the session and frees the window. The wait up
+       to that timeout remains (S4).
+     - ``peer_loss``
+   * - R7
+     - serious
+     - A reset between the two beats of a configuration write lets the second
+       beat be decoded as a header.
+     - A start bit on every beat. After reset the decoder drops beats until a
+       start beat, and a start beat where a second beat was due ends the cut
+       message with an error bit.
+     - ``framing``
+   * - R8
+     - serious
+     - A peer that sends every cycle keeps the north stream busy with
+       acknowledgements, so responses and sync beats never leave.
+     - Sync beats carry the acknowledgement, and stand-alone acknowledgements
+       take round-robin turns with responses and sync beats.
+     - ``sync``
+   * - R9
+     - serious
+     - ``scan_en`` held constant in every mode leaves its tree untimed, which
+       sign-off rejects.
+     - ``shift`` leaves ``scan_en`` free and times it as an input.
+     - sign-off ``constrained`` and ``early`` in CI
+   * - R10
+     - serious
+     - An ICGx1 driving the replay buffer's 25 fF clock pin puts that pin near
+       386 ps of insertion delay.
+     - A strong clock gate placed at the macro.
+     - clock tree run (not yet run)
+   * - R11
+     - serious
+     - SRAM clock pins 60 ps after the launching flops need about 10,000 hold
+       buffers on the SRAM inputs.
+     - SRAM clock pins 20 to 40 ps ahead of the mean register arrival, and
+       inputs launched from registers about 50 um away.
+     - clock tree run (not yet run)
+   * - R12
+     - serious
+     - Port registers late in a 60 ps window move the mean arrival, so one
+       port register leaves sign-off's port window.
+     - Budgets count from the mean over all registers, and every port
+       register is within 30 ps of it.
+     - clock tree run (not yet run)
+   * - R13
+     - serious
+     - One feed point per bump gives about 4.1% static drop at the macro
+       rows' 2.5 W/mm2.
+     - Feed points along the M9 straps under each 16 um pad, and straps over
+       the macro rows sized for 2.5 W/mm2.
+     - sign-off ``ir`` (not yet run)
+   * - R14
+     - minor
+     - The locked cell setting is twice the estimate, so the size check would
+       pass three times the estimate.
+     - None. Synthesis settings alone move the count by half. The count is
+       tracked against 49,000 after each synthesis in the run records.
+     - run records
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - S1
+     - serious
+     - A seed only XORs a constant into the CRC of a fixed-length key. Flows
+       that one chassis puts on member 3 share three hash bits, and on the
+       other chassis they all land on one member.
+     - Fixed. ``seed_a[2:0]`` also chooses which three bits of hash A pick
+       the member, and the two chassis use different values.
+     - ``hash``
+   * - S2
+     - serious
+     - After a peer-loss timeout or a reset, link changes made while the
+       session was down are never sent again, so a peer-live bit can stay
+       wrong until the link changes again.
+     - Open. The fix needs a walk of all port-table rows after each
+       handshake that sends the local link state as sync beats.
+     - not built
+   * - S3
+     - serious
+     - A member-list write keeps the old up bits, so a removed member's up bit
+       lands on the port that moved into its position.
+     - Fixed. The merge clears the up bit of every position whose port
+       changed and advances the row's list version, and link events apply
+       only with the matching version.
+     - ``tables``
+   * - S4
+     - serious
+     - A dead peer fills the replay window, and a local link-down event then
+       waits behind learn events until the peer-loss timeout.
+     - Open. The fix needs a separate link-event input or a per-port pending
+       flag, which changes the port list.
+     - not built
