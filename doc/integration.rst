@@ -41,7 +41,10 @@ Peer-link MAC
 -------------
 
 The north stream (``tx``) and the south stream (``rx``) carry 128-bit beats.
-The MAC must keep the order of beats in each direction, and may lose beats.
+The MAC must keep the order of beats in each direction, and may lose beats,
+but must deliver or lose every beat within 4,096 cycles. After a reset the
+block stays quiet on the sync session for that long before its first
+restart, so that no beat from before the reset can start the new session.
 Configuration messages from the CPU arrive on the south stream too, and must
 be merged with the peer's messages at message boundaries. ``tx_ready`` is
 taken combinationally into the transmit port register's hold enable, within

@@ -391,9 +391,15 @@ is replaced by the current ``rx_next`` when it is sent.
 A session starts with a handshake.
 
 #. After reset, ``next_seq``, ``base``, ``tx_ptr`` and ``rx_next`` are 0 and
-   the session is waiting. The block sends a restart carrying ``next_seq`` at
-   once, and again at each replay timeout while it waits. While waiting it
-   drops received sync, acknowledge and negative-acknowledge beats.
+   the session is waiting. The block first stays quiet for one replay timeout
+   at the reset value (4,096 cycles, whatever the timers register is set to
+   meanwhile). It then sends a restart carrying ``next_seq``, and again at
+   each replay timeout while it waits. While waiting it drops received sync,
+   acknowledge and negative-acknowledge beats, and while quiet it also drops
+   restart answers. The quiet time lets every beat sent before the reset
+   leave the link, so that a stale answer cannot start the new session. The
+   peer-link path must therefore deliver or lose every beat within 4,096
+   cycles.
 #. A side that receives restart(s), in any state, sets ``rx_next`` to s,
    sends a restart answer with its ``base`` and the echo s, and sets
    ``tx_ptr`` to ``base``. No sync beat is sent until that answer has gone

@@ -297,7 +297,11 @@ module mlag_lane (
 
     always_comb begin
       capture_next = capture_word;
-      capture_next[8 * seq_orphan_slice +: 8] = merge_bits;
+      for (int slice = 0; slice < 16; slice++) begin
+        if (seq_orphan_slice == 4'(slice)) begin
+          capture_next[8 * slice +: 8] = merge_bits;
+        end
+      end
       if (load_selected) begin
         capture_next = seq_word;
       end
