@@ -350,6 +350,7 @@ module duffel_mlag #(
   mlag_tx_arbiter u_tx_arbiter (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .control_valid  (control_valid),
     .control_beat   (control_beat),
     .control_taken  (control_taken),

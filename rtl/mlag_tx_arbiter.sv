@@ -3,6 +3,7 @@
 module mlag_tx_arbiter (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         control_valid,
   input  logic [127:0] control_beat,
   output logic         control_taken,
@@ -33,6 +34,7 @@ module mlag_tx_arbiter (
   logic         fifo_pop;
   logic         port_load;
   logic         port_valid;
+  logic         port_clk;
   logic [127:0] port_data;
 
   // Grant round-robin after the class served last
@@ -140,10 +142,17 @@ module mlag_tx_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      port_data <= fifo_beat[fifo_head];
-    end
+  // Gate the port data's clock with the pop, so that tx_ready reaches one clock gate and not
+  // a load mux on each of the 128 bits.
+  mlag_clock_gate u_port_clock_gate (
+    .clk       (clk),
+    .enable    (fifo_pop),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= fifo_beat[fifo_head];
   end
 
   assign tx_valid = port_valid;
