@@ -32,7 +32,10 @@ was computed for. Every member-list write advances the row's version by one
 event whose version does not match the row can only clear up bits, and is
 counted. Send a fresh link event for a logical port with the new version once
 the member-list write has been answered, because an event with the new
-version that commits before the write is stale as well.
+version that commits before the write is stale as well. The version has 4
+bits, so make at most 15 member-list writes to one row between reading a
+version and the commit of a link event that carries it. Otherwise the
+version can wrap to a matching value.
 
 While the replay window is full, ``learn_ready`` stays low, and a link event
 waits behind the learn events ahead of it. See `Open points`_.
@@ -41,10 +44,13 @@ Peer-link MAC
 -------------
 
 The north stream (``tx``) and the south stream (``rx``) carry 128-bit beats.
-The MAC must keep the order of beats in each direction, and may lose beats,
-but must deliver or lose every beat within 4,096 cycles. After a reset the
-block stays quiet on the sync session for that long before its first
+The MAC must keep the order of beats in each direction. It may lose whole
+messages, but never one beat of a two-beat message alone. After a reset the
+block stays quiet on the sync session for 4,096 cycles before its first
 restart, so that no beat from before the reset can start the new session.
+That time must cover a round trip: the delay in each direction plus the
+peer's time to answer must stay under 4,096 cycles, for example under 2,000
+cycles each way.
 Configuration messages from the CPU arrive on the south stream too, and must
 be merged with the peer's messages at message boundaries. ``tx_ready`` is
 taken combinationally into the transmit port register's hold enable, within

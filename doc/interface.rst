@@ -371,8 +371,11 @@ expects. Sequence arithmetic is modulo 2^16.
 Framing
 ~~~~~~~
 
-After reset the receive decoder drops beats until one has ``som`` set. A
-non-start beat outside a message is dropped and sets error bit 2. A start beat
+After reset the receive decoder drops beats until one has ``som`` set,
+without setting an error bit. Later, a non-start beat outside a message is
+dropped and sets error bit 2. The south stream may lose whole messages, but
+never single beats of a configuration message, since a lost second beat
+followed by another message's data beat could not be told apart. A start beat
 where the second beat of a configuration message was due ends the cut message
 without effect, sets error bit 1, and is decoded as a new message. A start
 beat of an unknown type is dropped and sets error bit 3.
@@ -401,13 +404,20 @@ A session starts with a handshake.
    peer-link path must therefore deliver or lose every beat within 4,096
    cycles.
 #. A side that receives restart(s), in any state, sets ``rx_next`` to s,
-   sends a restart answer with its ``base`` and the echo s, and sets
-   ``tx_ptr`` to ``base``. No sync beat is sent until that answer has gone
-   out. An answer is never answered.
+   owes a restart answer with the echo s, and sets ``tx_ptr`` to ``base``.
+   The answer carries ``base`` as it is when the answer is sent, not when the
+   restart arrived. One answer is owed at a time, and a newer restart
+   replaces the answer owed. No sync beat, acknowledge or negative
+   acknowledge is sent until the answer has gone out. An answer is never
+   answered.
 #. A waiting side that receives an answer whose echo equals the sequence
    number of its own latest restart sets ``rx_next`` to the answer's
-   sequence number, and the session is up. Any other answer is dropped, as a
-   duplicate or stale answer on a lossy link is expected.
+   sequence number, and the session is up. A restart still due then is
+   dropped, because a restart is sent only while waiting. Any other answer
+   is dropped, as a duplicate or stale answer on a lossy link is expected.
+
+While waiting, the block sends no acknowledge and no negative acknowledge,
+and one that is due when a session ends is dropped.
 
 While the session is up:
 
@@ -433,9 +443,12 @@ While the session is up:
   unacknowledged beats are lost), error bit 6 is set, and the block waits
   for a new handshake as after reset, sending restarts at each timeout.
 
-The north stream takes turns round-robin between stand-alone control beats
-(acknowledge, negative acknowledge, restart, answer), configuration
-responses and sync beats.
+The north stream takes turns round-robin between stand-alone control beats,
+configuration responses and sync beats, in that order. Among control beats an
+owed answer goes first, then a restart, a negative acknowledge and an
+acknowledge. A negative acknowledge also carries the acknowledgement, so it
+clears a due acknowledge. A negative acknowledge received while waiting is
+dropped.
 
 Configuration
 ~~~~~~~~~~~~~

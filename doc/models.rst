@@ -1,14 +1,337 @@
 Protocol models
 ===============
 
-The message protocol and the update sequencer's pipeline were model-checked in
-Murphi (rumur) before the RTL of the learn mirror, the receive decoder and the
-sequencer was written. ``make model`` runs both models.
+The message protocol and the update sequencer's pipeline are model-checked in
+Murphi (rumur). ``make model`` runs both models, and ``make -C models broken``
+shows that each one fails on a broken rule. The sequencer model was finished
+before the sequencer's RTL was written. The first runs of the message model
+came before the learn mirror and the receive decoder were written, and its
+last runs and this account after. Each of its findings was then checked
+against the RTL, which already followed them, and written into the interface
+specification.
 
 Message model
 -------------
 
-The message model is still running, and its findings follow here.
+``models/sync_link.m`` holds two blocks, side 0 and side 1, joined by one
+link in each direction. Each link is an order-keeping queue of two messages
+that can lose any message at any time and never duplicates or reorders one.
+Each side has the learn mirror's transmit state (``next_seq``, ``base``,
+``tx_ptr``), the receive state (``rx_next``, session waiting or up), the
+pending acknowledge, negative acknowledge, restart and answer, and the quiet
+time after reset. One rule is one step of one side or of a link: sending a
+message, taking the message at the head of a link, a learn event, a replay
+timeout, a restart timeout, the end of the quiet time, a peer-loss timeout, a
+reset, or the loss of a message. Timeouts, resets and losses may happen at any
+step. In a state, every message type is either handled or dropped by a named
+rule, and any other message stops the model with an error.
+
+A ghost names every beat by its age, the number of beats its sender has
+numbered since, counted across resets. Each receiver keeps the age of the beat
+it expects next, and each sender keeps, for every beat in its window, whether
+the peer has taken it. From these the model checks that what is delivered and
+acknowledged is the beat that was sent, not only a beat with the same number.
+
+The same file also holds the receive decoder's framing, selected by the
+constant ``FRAMING``. A source sends one-beat messages and two-beat
+configuration messages onto a stream of two beats, may stop inside a
+configuration message when it is reset, and the link drops whole messages.
+The decoder can be reset at any time. Each beat carries a ghost message
+number and a ghost flag for a second beat.
+
+What is checked
+~~~~~~~~~~~~~~~
+
+==================================================  ==============================================
+Property                                            Check
+==================================================  ==============================================
+a beat is taken in order, exactly once in a         at every taken beat, its age equals the age
+session, and is the beat that was sent              the receiver expects
+an acknowledged beat was really taken               at every base advance, for every freed beat
+the window never exceeds its size                   invariant, with ``tx_ptr`` inside the window
+the window is empty while a side waits              invariant
+pointers agree once both sides are up and no        invariant: each ``rx_next`` lies in the
+handshake is under way                              peer's window and names the beat the peer
+                                                    holds under that number
+every message is handled or dropped by a rule       ``error`` in every other case
+a second beat is never decoded as a header          at every decoded start beat
+a configuration message is never assembled from     at every decoded second beat
+two messages
+the model is not vacuous                            ``cover``: a full window, a negative
+                                                    acknowledge, a stale number behind the window,
+                                                    a piggybacked acknowledge of side 1, a quiet
+                                                    time with old beats on the link, a second beat
+                                                    dropped after reset, a cut configuration and
+                                                    an assembled one. Rumur fails on a cover that
+                                                    is never reached.
+==================================================  ==============================================
+
+Progress is shown by the invariant together with the rules' guards, not by a
+liveness property. When both sides are up and no handshake is under way, the
+invariant puts each ``rx_next`` inside the peer's window, so the replay
+timeout, which is enabled while the window is not empty, sends the beat the
+peer waits for. A waiting side sends a restart at each timeout once its quiet
+time has ended, its peer answers with priority, and the echo matches because
+``next_seq`` does not change while a side waits. No guard of these rules waits
+for anything but space on a link, and taking a message always makes space.
+Rumur's liveness pass was tried, but it proves about 1,000 states a second
+against millions of states, and every state trivially reaches a working
+session through a reset, so it was dropped.
+
+Sizes and scaling
+~~~~~~~~~~~~~~~~~
+
+========================  ==================================  ==============================================
+Item                      Design                              Model
+========================  ==================================  ==============================================
+sequence numbers          16 bits, ahead if 1 to 32767        modulo 8, ahead if 1 to 3
+window                    256 beats                           2 beats
+link                      peer-link MAC, any depth            2 messages each way, any message lost
+learn events              any number                          any number on side 0, one beat in the whole
+                                                              run on side 1
+numbers after a reset     0                                   at the old base, or half the number space
+                                                              away from it
+timeouts                  replay timeout, peer-loss count     any step at which they are enabled
+quiet time                4,096 cycles                        until nothing sent before the reset, and no
+                                                              answer to it, is left
+beat age                  none                                0 to 3, where 3 never matches
+framing                   one- and two-beat messages          a stream of 2 beats, 3 message numbers
+========================  ==================================  ==============================================
+
+Sequence numbers are kept relative to the ``base`` of their stream, because
+every rule of the protocol compares two numbers of one stream by their
+difference. States that differ only by a common offset are then one state,
+which removes up to a factor of 64 from the state count. A reset restarts the
+numbers at 0, which can lie at any distance from the numbers still on the
+link. The model tries two distances: the old base, where every stale number
+looks current, and half the number space, where none does. With five of the
+eight distances the run had not finished after eight minutes. A beat's age
+cannot exceed the window at the moment a correct protocol takes it, so an age
+of 3 marks a beat that must never be taken.
+
+The model leaves out the beat payloads (a link beat and a learn beat are
+handled alike here), the update queue and the receive side's stall (a stall
+is a delay in taking the head message, which the model already allows), the
+timer values, the counters and error bits, configuration messages on the
+peer link, and the arbitration of the north stream beyond the orders stated
+in the findings. Side 1 numbers a single beat, which is enough for its sync
+beats to carry piggybacked acknowledgements but not for a full window of its
+own. With the sides swapped, every case that needs a busy sender is covered
+by side 0.
+
+Running the model
+~~~~~~~~~~~~~~~~~
+
+``make -C models sync-link`` copies the model to ``build/models/sync_link``,
+builds each verifier with ``rumur --threads 2`` and ``cc -O2 -mcx16``, and
+runs the session model and then the framing model (``FRAMING`` set by
+``sed``). A run passes only with exit status 0 and "No error found" in its
+log. ``make -C models`` runs this target and the sequencer's.
+
+=============  =============================  ===========  ======
+Run            Configuration                  States       Time
+=============  =============================  ===========  ======
+session        as in the model                5,685,802    158 s
+framing        ``FRAMING`` true               651          0 s
+=============  =============================  ===========  ======
+
+``make -C models``, which also builds and runs the sequencer model, took
+5 minutes 0 seconds with compilation on 2 threads.
+
+``make -C models sync-link-broken`` builds two broken copies and passes only
+if each fails on a property of the model: one without the quiet time after
+reset and one whose decoder takes the first beat after reset as a header.
+``make -C models broken`` runs it with the sequencer's broken copy.
+``make -C models sync-link-rules`` turns off each rule of the findings below
+in turn. Every copy fails, which shows that each rule is needed. The whole
+target took 3 minutes 26 seconds.
+
+======================================  ==========================================  ==========  ======
+Copy                                    Failure                                     States      Time
+======================================  ==========================================  ==========  ======
+``QUIET_AFTER_RESET`` false             pointers agree once both are up             23,381      0 s
+``ANSWER_BASE_AT_SEND`` false           pointers agree once both are up             35,898      1 s
+``ACK_ONLY_WHEN_UP`` false              pointers agree once both are up             263,627     5 s
+``ANSWER_BEFORE_ACK`` false             pointers agree once both are up             6,425,182   164 s
+``RESTART_ONLY_WHILE_WAITING`` false    pointers agree once both are up             174,956     3 s
+``SKIP_TO_START`` false                 second beat decoded as a header             156         0 s
+``BEAT_LOSS`` true                      configuration assembled from two messages   424         0 s
+======================================  ==========================================  ==========  ======
+
+The counts of a failing run depend on how the two threads share the work,
+so they vary between runs, and so can the property that fails first. Without
+``RESTART_ONLY_WHILE_WAITING`` an earlier run stopped on "acknowledged beat
+was never accepted" instead.
+
+Findings
+~~~~~~~~
+
+Each finding gives the rule that the specification must state and the
+testbench case that covers it. Numbers in the traces are real sequence
+numbers, not the model's relative ones.
+
+Stale answers after a reset
+  The first handshake, in which a block sends its restart at once after
+  reset, is wrong. Every restart after a reset carries 0, and its echo cannot
+  tell a new session from an old one. The model found this trace.
+
+  #. Side 0 sends restart(0), repeats it at a timeout, and side 1 answers
+     both. Two answers with echo 0 travel to side 0.
+  #. Side 0 takes the first answer and is up. It numbers beat 0 and sends it.
+     Side 1 takes beat 0 and sends acknowledge(1) behind the second answer.
+  #. Side 0 is reset. Its numbers start at 0 again.
+  #. The second answer arrives. Its echo 0 equals the new ``next_seq``, so
+     side 0 is up, though side 1 has never seen its new restart.
+  #. Side 0 numbers a new beat 0. The old acknowledge(1) frees it, and side 1
+     never receives it.
+
+  A restart number that counts restarts and is cleared by reset was tried in
+  the model and fails as well. A side whose first restart after one reset is
+  answered by a stale answer leaves its own answer on the link, and the next
+  reset takes that one. Because a reset clears every register, only a bound
+  on the link's delay can tell the answers apart. The rule, which the
+  interface specification already holds, is that after reset the block stays
+  quiet for one replay timeout at the reset value, drops every answer
+  meanwhile, and only then sends its first restart.
+
+  The quiet time must outlast a round trip, not a single beat. A restart sent
+  just before the reset reaches the peer, the peer answers it, and the answer
+  comes back, so the model ends the quiet time only when no beat from before
+  the reset and no answer to such a restart is left. The integration notes,
+  section Peer-link MAC, ask only that every beat is delivered or lost within
+  4,096 cycles. They must ask that the path's delay in each direction,
+  added to the peer's delay in answering, stays under 4,096 cycles, for
+  example each direction under 2,000 cycles.
+
+  Test: bring the session up with the bench's peer and send learn events.
+  Make the peer answer a restart twice, hold the second answer and an
+  acknowledge behind it, and reset the block. Deliver both within 4,096
+  cycles of the reset. The block must send its first restart no earlier than
+  4,096 cycles after reset, stay waiting until the peer answers that restart,
+  and replay its new beat 0 until the peer acknowledges it.
+
+The answer carries the base at the time it is sent
+  If the base is latched when the restart arrives, a side can send an answer
+  that is older than a restart it has sent since.
+
+  #. Side 1 is up with base 0 and owes side 0 an answer.
+  #. Side 1 numbers beat 0, then its peer-loss timeout ends the session.
+     Its base becomes 1, and it sends restart(1).
+  #. The owed answer goes out behind restart(1) and still carries base 0.
+  #. Side 0 takes restart(1) and then the answer, so ``rx_next`` is 0 and it
+     is up. Side 1 sends from 1, side 0 waits for 0, and its negative
+     acknowledge(0) is outside side 1's window and ignored, until the next
+     peer loss.
+
+  Rule: a restart answer carries ``base`` as it is in the cycle the answer is
+  sent.
+
+  Test: set the replay timeout to 16 and the peer-loss count to 1. Hold
+  ``tx_ready`` low, send the block a restart and a learn event, and let the
+  peer-loss timeout expire before ``tx_ready`` rises. The answer must carry
+  the base shown in the sync register when it leaves, and follow the block's
+  own restart.
+
+No acknowledgement while waiting
+  An acknowledge sent after the session has ended can move the peer's base
+  past the answer it has already sent.
+
+  #. Both sides are up. Side 1 has taken beat 0 of side 0 and owes
+     acknowledge(1), and has numbered a beat of its own.
+  #. Side 1's peer-loss timeout ends its session. It sends restart(1) and
+     then the owed acknowledge(1).
+  #. Side 0 answers restart(1) with base 0, then takes acknowledge(1) and
+     moves its base to 1.
+  #. Side 1 takes the answer, so its ``rx_next`` is 0, while side 0 sends
+     from 1. The negative acknowledge(0) is outside side 0's window and
+     ignored, until the next peer loss.
+
+  Rule: stand-alone acknowledges and negative acknowledges are sent only
+  while the session is up. One that is due when the session ends is dropped.
+
+  Test: with the timers of the previous test, hold ``tx_ready`` low after the
+  block takes a sync beat, let the session end on peer loss, and release
+  ``tx_ready``. The block sends its restart and no acknowledge until it has
+  the peer's answer.
+
+The answer goes before acknowledges
+  An answer that waits behind acknowledges can arrive after the sequence
+  numbers have wrapped.
+
+  #. Side 0 repeats its restart, so side 1 owes a second answer after side 0
+     is already up.
+  #. Side 1 keeps sending acknowledges ahead of that answer while side 0
+     numbers and side 1 takes 8 beats, a full turn of the model's numbers.
+  #. Side 0's peer-loss timeout ends its session with ``next_seq`` equal to
+     the old echo.
+  #. The late answer arrives and side 0 is up, but side 1 has not taken its
+     restart, and its ``rx_next`` is 6 while side 0 sends from 0.
+
+  In the design this needs 65,536 beats while one answer waits, far beyond any
+  delay of the north stream in normal operation, but the rule costs nothing.
+  Rule: among the stand-alone control beats, a due answer is sent before any
+  acknowledge or negative acknowledge. Sync beats already wait for it.
+
+  Test: send the block a sync beat and a restart in consecutive cycles with
+  ``tx_ready`` low, then raise it. The answer must leave before the
+  acknowledge.
+
+Handshake details
+  The model needs these choices, and the specification must state them.
+
+  * A restart is sent only while the side waits. One that is due when the
+    answer arrives is not sent. Otherwise the peer takes the restart's
+    number as its ``rx_next``, skips the beats numbered before it that it
+    has not received, and acknowledges them. The model fails this way when
+    a restart may be sent while up (``RESTART_ONLY_WHILE_WAITING``).
+  * An answer that arrives while the side is up, during its quiet time, or
+    with an echo other than its ``next_seq`` is dropped. Duplicate answers
+    are normal on a lossy link, because every restart is answered.
+  * One answer is owed at a time. A restart that arrives while an answer is
+    due replaces it, and the answer echoes the newest restart.
+  * A restart sets ``rx_next`` but makes no acknowledge due.
+  * A negative acknowledge carries ``rx_next`` as it is when the beat is sent,
+    and it clears a due acknowledge, because its field acknowledges the same
+    beats.
+  * While waiting, sync, acknowledge and negative-acknowledge beats are
+    dropped, as are negative acknowledges outside the window while up.
+  * After a peer loss the restart is sent at once. The model passes with this
+    choice, because the numbers do not restart. The interface specification
+    says the block waits "as after reset", and must say whether that includes
+    the quiet time. A quiet time after peer loss only delays the handshake and
+    was not checked.
+  * A receive side that finds the update queue full stalls and drops
+    nothing. The peer may replay meanwhile, and the duplicates it sends are
+    acknowledged and dropped.
+
+  Test: cover each choice with a directed case. Two back-to-back restarts
+  with ``tx_ready`` low give one answer with the second echo. A restart that
+  is due when the peer's answer arrives is never sent. Link beats sent while
+  the queue is full are all taken, in order, once the queue drains.
+
+Whole messages on the south stream
+  A decoder reset between the two beats of a configuration message drops the
+  second beat, and a start beat where a second beat was due ends the cut
+  message, as the interface specification states. The model holds both, and
+  a copy that takes the first beat after reset as a header decodes a second
+  beat as a header after a few steps. The framing is only safe if the link
+  drops whole messages. With single beats lost (``BEAT_LOSS``), the decoder
+  takes the header of one configuration message and the data of the next.
+
+  #. The source sends header 1, data 1, header 2, data 2.
+  #. The link loses data 1 and header 2.
+  #. The decoder assembles header 1 with data 2 and applies it.
+
+  Rule: after reset the decoder drops beats up to the first start beat without
+  setting an error bit, and the south stream delivers or drops every message
+  whole. The integration notes, section Peer-link MAC, say that the MAC may
+  lose beats, and must say that it loses only whole messages.
+
+  Test: reset the block between the two beats of a configuration write, and
+  check that the second beat is dropped without an error bit and that the next
+  message is decoded. Send a start beat where a second beat is due, and check
+  error bit 1 and the decoded new message. Send a second beat outside a
+  message, and check error bit 2.
 
 Sequencer pipeline model
 ------------------------
