@@ -1,0 +1,118 @@
+# Duffel-MLAG build
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+BUILD ?= build/duffel_mlag
+SIGNOFF_CONFIG = signoff/duffel_mlag.toml
+
+RESULTS = $(BUILD)/results
+LOGS = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+STAMPS = $(BUILD)/stamps
+
+# OpenROAD-flow-scripts, run from this folder with every folder under the build
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk DESIGN_JSON=$(DESIGN_JSON) WORK_HOME=$(BUILD) \
+  RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(BUILD)/objects
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/flow.sdc constraints/func.sdc
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl \
+  flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl flow/place_report.tcl
+
+.PHONY: synth floorplan place flow ci ci-flow early model bench function reset-check scan-shift image bumps check-floorplan \
+  check-floorplan-bad check-flow-bad clean
+
+# Flow stages
+synth:
+	flow/stage.sh $(STAMPS) synth - $(RESULTS)/1_synth.odb $(SYNTH_INPUTS) -- \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: synth
+	flow/stage.sh $(STAMPS) floorplan synth $(RESULTS)/2_floorplan.odb $(FLOORPLAN_INPUTS) -- \
+	  $(ORFS) do-floorplan
+
+place: floorplan
+	flow/stage.sh $(STAMPS) place floorplan $(RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
+	  $(MAKE) --no-print-directory do-place
+
+flow: place
+
+.PHONY: do-place
+do-place:
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+
+# CI: the bench, the flow through placement with its checks, early sign-off and a scan shift
+ci: function reset-check ci-flow early scan-shift
+
+# The flow through placement, its checks and the floorplan targets
+ci-flow: place
+	$(ORFS) run RUN_SCRIPT=flow/flow_checks.tcl RUN_LOG_NAME_STEM=3_7_flow_checks_func CHECK_SDC=constraints/func.sdc
+	$(ORFS) run RUN_SCRIPT=flow/flow_checks.tcl RUN_LOG_NAME_STEM=3_7_flow_checks_shift CHECK_SDC=constraints/shift.sdc
+	$(MAKE) --no-print-directory check-flow-bad check-floorplan check-floorplan-bad
+
+# Constraints that name nothing must fail the flow checks
+check-flow-bad:
+	@if $(ORFS) run RUN_SCRIPT=flow/flow_checks.tcl RUN_LOG_NAME_STEM=3_7_flow_checks_bad \
+	    CHECK_SDC=tests/cases/unmatched.sdc > /dev/null 2>&1; then \
+	  echo "check-flow-bad: the flow checks passed bad constraints"; exit 1; \
+	elif grep -q "^FAIL" $(LOGS)/3_7_flow_checks_bad.log; then \
+	  grep "^FAIL" $(LOGS)/3_7_flow_checks_bad.log; echo "check-flow-bad: failed as expected"; \
+	else \
+	  echo "check-flow-bad: the flow checks did not run"; exit 1; \
+	fi
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_FLOORPLAN=$(RESULTS)/2_floorplan.odb CHECK_PLACED=$(RESULTS)/3_place.odb \
+	  CHECK_CHAINS=$(RESULTS)/scan_chains.tsv
+
+# The bad floorplan must fail the same check
+check-floorplan-bad:
+	@if $(ORFS) run RUN_SCRIPT=tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    CHECK_FLOORPLAN=tests/cases/bad_floorplan.def CHECK_PLACED=tests/cases/bad_floorplan.def \
+	    CHECK_CHAINS=tests/cases/bad_scan_chains.tsv > /dev/null 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	elif grep -q "^FAIL" $(LOGS)/check_floorplan_bad.log; then \
+	  grep "^FAIL" $(LOGS)/check_floorplan_bad.log; echo "check-floorplan-bad: failed as expected"; \
+	else \
+	  echo "check-floorplan-bad: the check did not run"; cat $(LOGS)/check_floorplan_bad.log; exit 1; \
+	fi
+
+# Picture of the placed layout
+image: place
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=3_8_image \
+	  IMAGE=$(REPORTS)/place.png
+
+# Bump feed points for the IR drop, from the floorplan's M9 straps
+bumps: floorplan
+	$(ORFS) run RUN_SCRIPT=flow/bumps.tcl RUN_LOG_NAME_STEM=2_5_bumps BUMPS_TOML=signoff/duffel_mlag.bumps.toml
+
+# Sign-off
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD)/early
+
+model:
+	$(MAKE) -C models
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+# The bench on the RTL with coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+# Four-state reset simulation, then the same on a planted fault
+reset-check:
+	tests/reset_check/run.sh
+	tests/reset_check/run.sh --bad
+
+# Scan shift through every chain of the placed netlist, then through a cut chain
+scan-shift: place
+	tests/scan_shift/run.sh $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.tsv
+	tests/scan_shift/run.sh --bad $(RESULTS)/3_place.odb $(RESULTS)/scan_chains.tsv
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,121 @@
+Verification
+============
+
+The block is verified by a self-checking testbench, written from
+:doc:`interface` apart from the RTL, by two Murphi models of its protocols
+(:doc:`models`), and by the checks of the sign-off command. The project's own
+scripts cover what the sign-off command does not: a four-state reset
+simulation and a scan shift simulation.
+
+Testbench
+---------
+
+``tb/duffel_mlag_tb.sv`` drives the block as its neighbours do. It plays the
+ingress pipeline (both lanes every cycle, honouring each slot request), the
+L2 engine, the peer chassis (a full sync-session partner that can drop,
+duplicate and delay beats), the CPU (configuration messages on the south
+stream, merged with the peer's at message boundaries) and the traffic
+manager. ``tb/mlag_reference_model.sv`` computes both CRCs bit by bit, the
+resolution and the filter, and the field-by-field merges of every update.
+
+Because the commit order of entries from the two queue sources is free, the
+scoreboard checks each decision against a table state allowed at its epoch:
+for each row it keeps the updates in each source's order, the state a
+decision sees must be a prefix consistent with every epoch seen so far, and
+all decisions of one epoch, in both lanes, must see one state. Every
+decision is also checked for a latency of exactly 6 cycles.
+
+The SRAM models in ``tb/models/`` are corrected: a write stores its data, a
+read returns the old word, and read data is random after a cycle without an
+enable, so a design that uses stale read data fails.
+
+Runs
+~~~~
+
+Each run is one ``+test=`` plusarg of the bench.
+
+===============  =============================================================================
+Run              What it checks
+===============  =============================================================================
+workload         both lanes every cycle with table updates, learn, link and peer traffic, then
+                 a window of at least 1,000 cycles without slot requests; prints
+                 ``FIGURE decisions_per_cycle`` and ``FIGURE latency_cycles``; power workload
+tables           orphan VLAN update amid lookups of its neighbours (R1), link event against a
+                 member write and a stale link event (R3, S3), reads behind queued updates,
+                 every row and orphan word
+slots            descriptors in granted slots on either lane or both, retry, request spacing,
+                 read data timing and the epoch step of the sequencer model
+sync             handshake, delivery in order both ways, ``tx_ready`` at 50% (R2), a peer that
+                 sends every cycle (R8)
+loss             5% drop, duplicate and delay each way, acknowledgements outside the window,
+                 stale answers
+restart          peer restarts, a block reset mid-session, both at once (R5)
+peer_loss        window full, the session ending on the peer-loss timeout, local link events
+                 while it is down, recovery (R6)
+config           every operation and its response, reset between the two beats of a
+                 configuration message (R7)
+framing          beats before the first start bit, stray and cut messages, unknown types and
+                 event kinds
+reset            resets of 1 to 9 cycles in mid-traffic, outputs low while registers hold reset
+                 values, an access on every port in the first cycle after each reset
+backpressure     full queue, conflicted slots, full response slots, full replay window,
+                 ``tx_ready`` at 30%
+hash             seed write at a slot (R4) and the joint distribution of member picks under
+                 two seeds (S1)
+===============  =============================================================================
+
+The polarization check of ``hash`` counts the 64 joint picks of 2,048 keys
+under two seeds whose ``seed_a[2:0]`` differ, and fails above a chi-square of
+130 for 63 degrees of freedom. The RTL gave 57.4. With equal ``seed_a[2:0]``
+the same count gives 14,401, so the check fails on polarized seeds.
+
+Sign-off checks
+~~~~~~~~~~~~~~~
+
+In CI, ``signoff run signoff/duffel_mlag.toml --only
+lock,design,bench,coverage,mutants`` runs the bench on the RTL, its coverage
+and the mutants. The latest results, from run r2 of the flow's RTL:
+
+=========  ===================================================================
+Check      Result
+=========  ===================================================================
+bench      12 of 12 runs pass, 39 s for all of them including the build
+           checks; ``decisions_per_cycle`` 2.0, ``latency_cycles`` 6
+coverage   passes the 90% bars of lines and branches
+mutants    passes: every one of 30 mutants over all modules caught, 18 of 20
+           control mutants caught
+=========  ===================================================================
+
+Two control mutants survive, and no specified check can catch them:
+
+* ``u_lane1.stage3_valid`` stuck at 1 as the enable of an orphan slice
+  register. The slice register then also loads in cycles without a
+  descriptor, which changes ``dec1_data`` only in cycles where
+  ``dec1_valid`` is low, and :doc:`interface` leaves ``dec1_data`` undefined
+  there.
+* ``u_sequencer.enqueue_turn`` stuck at 1. The receive side then always wins
+  a tie with the learn side for a queue entry, and :doc:`interface` leaves
+  the order of the two sources free.
+
+Own checks
+----------
+
+=========================  ===================================================  ==============================
+Script                     What it does                                         Bad input
+=========================  ===================================================  ==============================
+``tests/reset_check/``     Icarus run from all-X registers: no control output   a patch that removes the reset
+``run.sh``                 (valid, ready, slot request) is X or Z once the      of the transmit valid register
+                           registers hold their reset values
+``tests/scan_shift/``      shifts a pattern through all 8 chains of the placed  one scan input cut in a copy
+``run.sh``                 netlist at the shift period and checks each chain's  of the netlist
+                           length and inversion parity against the chain list
+``tests/check_floorplan``  holds the placed database and the flow settings to   ``tests/cases/bad_floorplan``
+``.tcl``                   the floorplan and scan targets                       and a bad chain list
+=========================  ===================================================  ==============================
+
+Not yet run
+-----------
+
+Gate-level simulation, equivalence, crossings, the timing checks on the
+routed database and every layout check need the routed design, which does
+not exist yet.

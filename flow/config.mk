@@ -1,0 +1,76 @@
+# Duffel-MLAG flow settings
+
+export DESIGN_NAME = duffel_mlag
+export DESIGN_NICKNAME = duffel_mlag
+export PLATFORM = asap7
+
+# Run on 8 threads with a fixed seed
+export NUM_CORES = 8
+export OR_SEED = 7
+
+# Sources
+DESIGN_JSON ?= design.json
+export VERILOG_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export SDC_FILE = flow/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE 's/^create_clock .*-period ([0-9.]+).*/\1/p' constraints/func.sdc)
+export SYNTH_HDL_FRONTEND = slang
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Corners
+# Synthesis maps at the slow corner. Later stages load both corners, and the macros have
+# only their typical view, which stands in each list.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Threshold voltages, LVT first for flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Keep every flop scan-replaceable and every clock gate
+# The platform assigns its list after this file is read, hence the override. DFFHQx4 and
+# DFFLQx4 have no scan twin, and DFFASRHQNx1 would bring an asynchronous reset. SDFH and ICG
+# stay usable, so that the resizer can size scan flops and clock gates. The gates are ICG cells
+# instantiated in mlag_clock_gate, which synthesis keeps as they are.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+
+# Outline
+export OUTLINE_UTILIZATION = 52
+export OUTLINE_ASPECT_RATIO = 1.25
+export OUTLINE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+
+# Macros and strips
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export MACRO_CHANNEL = 10
+export STRIP_HEIGHT = 10
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+
+# Taps and power grid
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl

@@ -1,0 +1,79 @@
+Runs
+====
+
+Each run of the flow that decided something has a short record beside this file. Runs p1 to p4
+brought the flow up before the RTL existed. They used a placeholder top with the block's ports,
+its 19 SRAM macros behind the real wrappers and about 22,000 cells of registers and XOR trees
+between the port registers and the macros. That top was not kept, so their slack says nothing
+about the design. Their floorplan, grid, pin and scan results carry over to the real RTL.
+
+WNS and TNS are setup figures at the slow corner after placement, with the SDC's derates and
+uncertainty and ideal clocks. Utilization counts standard cells (taps aside) and macros over the
+core. Cells are placed standard cells without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Cells
+     - Utilization
+     - Die (um)
+   * - p1
+     - floorplan, power grid failed
+     - not timed
+     - not timed
+     - 22,227 (synthesis)
+     - 51.97%
+     - 216.000 x 268.920
+   * - p2
+     - placement, flow checks failed
+     - -24.1
+     - -57.6
+     - 27,533
+     - 52.75%
+     - 216.000 x 268.920
+   * - p3
+     - placement, CI flow passed
+     - -37.2
+     - -94.9
+     - 27,533
+     - 52.75%
+     - 216.000 x 268.920
+   * - p4
+     - placement, CI flow passed
+     - +43.1
+     - 0.0
+     - 27,717
+     - 52.79%
+     - 216.000 x 268.920
+   * - r1 (first)
+     - placement, CI flow passed
+     - +10.4
+     - 0.0
+     - 53,826
+     - 52.61%
+     - 229.392 x 285.660
+   * - r1 (second)
+     - placement, CI flow passed
+     - -161.8
+     - -858.7
+     - 54,036
+     - 52.65%
+     - 229.392 x 285.660
+   * - r1 (third)
+     - placement, CI flow passed
+     - -14.6
+     - -32.4
+     - 55,407
+     - 52.55%
+     - 230.256 x 286.740
+   * - r2
+     - placement, CI flow passed
+     - +32.4
+     - 0.0
+     - 53,022
+     - 52.53%
+     - 228.960 x 285.120
