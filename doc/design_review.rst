@@ -170,3 +170,75 @@ Second reading
      - Open. The fix needs a separate link-event input or a per-port pending
        flag, which changes the port list.
      - not built
+
+Model findings
+--------------
+
+The protocol models of :doc:`models` found the cases below. Each changed the
+rules of :doc:`interface` as stated, and the RTL follows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - A restart sent at once after reset carries 0, as every such restart
+       does, so a stale answer from before the reset brings the new session
+       up, and an old acknowledgement frees a beat the peer never received.
+     - The block stays quiet for 4,096 cycles after reset and drops answers
+       meanwhile. The round trip of the peer link must stay under that time.
+     - ``restart``
+   * - M2
+     - serious
+     - An answer that latches ``base`` when the restart arrives can leave
+       after the side's own later restart with an older base, and the peer
+       then waits for a beat that never comes.
+     - The answer carries ``base`` as it is when sent.
+     - ``peer_loss``
+   * - M3
+     - serious
+     - An acknowledgement sent after a session has ended moves the peer's
+       base past the answer it has already sent.
+     - No acknowledge or negative acknowledge while waiting, and one that is
+       due when a session ends is dropped.
+     - ``peer_loss``
+   * - M4
+     - minor
+     - An answer held behind acknowledgements can arrive after the numbers
+       wrap.
+     - An owed answer goes before every other control beat.
+     - ``sync``
+   * - M5
+     - serious
+     - A restart sent while up makes the peer skip, and acknowledge, beats
+       it never received.
+     - A restart is sent only while waiting, and one still due when the
+       answer arrives is dropped.
+     - ``restart``
+   * - M6
+     - serious
+     - With single beats lost on the south stream, the header of one
+       configuration message joins the data of the next.
+     - The south stream loses whole messages only (integration notes), and
+       the decoder drops beats up to the first start beat after reset.
+     - ``framing``, ``config``
+   * - M7
+     - serious
+     - A member write commits between a link event's version and its commit;
+       the event is stale and dropped, and a member that went down stays up.
+     - A stale link event clears the up bits that its mask clears and sets
+       none.
+     - ``tables``
+   * - M8
+     - serious
+     - With a separate go signal per lane, a lane 1 descriptor in a granted
+       slot lets lane 0 write its copy and lane 1 not.
+     - One go signal for both lanes; a descriptor on either lane cancels the
+       access in every copy, and the entry repeats it at the next slot.
+     - ``slots``

@@ -441,7 +441,8 @@ While the session is up:
 * After the peer-loss count of consecutive replay timeouts with no advance,
   the session ends. ``base`` and ``tx_ptr`` are set to ``next_seq`` (the
   unacknowledged beats are lost), error bit 6 is set, and the block waits
-  for a new handshake as after reset, sending restarts at each timeout.
+  for a new handshake. It sends a restart at once, without the quiet time of
+  a reset, because its numbers continue, and again at each timeout.
 
 The north stream takes turns round-robin between stand-alone control beats,
 configuration responses and sync beats, in that order. Among control beats an
