@@ -559,7 +559,6 @@ module duffel_mlag_tb;
 
   error_event_t error_events [$];
   error_clear_t error_clears [$];
-  bit [7:0]     errors_ignored = '0;
 
   function automatic void error_event(int index, longint early, longint late, bit optional);
     error_event_t event_record;
@@ -594,8 +593,6 @@ module duffel_mlag_tb;
           must[error_events[n].index] = 1'b1;
       end
     end
-    may |= errors_ignored;
-    must &= ~errors_ignored;
     if (value[63:8] != '0 || (value[7:0] & ~may) != '0 || (must & ~value[7:0]) != '0)
       report_error($sformatf("errors register reads %b, expected at least %b and at most %b", value[7:0], must, may));
   endfunction
@@ -683,6 +680,7 @@ module duffel_mlag_tb;
   bit        peer_answer_pending = 1'b0;
   bit [15:0] peer_answer_base = '0;
   bit [15:0] peer_answer_echo = '0;
+  bit [127:0] peer_last_answer = '0;
   int        peer_timer = 0;
   int        peer_timeout = 48;
   int        peer_event_percent = 0;
@@ -810,6 +808,7 @@ module duffel_mlag_tb;
     if (peer_answer_pending) begin
       beat = answer_beat(peer_answer_base, peer_answer_echo);
       peer_answer_pending = 1'b0;
+      peer_last_answer = beat;
     end else if (peer_restart_pending) begin
       beat = restart_beat(peer_next_seq);
       peer_restart_seq = peer_next_seq;
@@ -860,6 +859,19 @@ module duffel_mlag_tb;
     note("peer: restarted");
   endfunction
 
+  // End the peer's session as its own peer-loss timeout would, keeping its numbers
+  function automatic void peer_end_session();
+    peer_base = peer_next_seq;
+    peer_tx_ptr = peer_next_seq;
+    peer_up = 1'b0;
+    peer_restart_pending = 1'b1;
+    peer_restart_sent = 1'b0;
+    peer_nak_pending = 1'b0;
+    peer_ack_needed = 1'b0;
+    peer_timer = 0;
+    note($sformatf("peer: session ended, restart %0d follows", peer_next_seq));
+  endfunction
+
   // Shadow of the block's receive side, fed with every beat it takes
 
   localparam int FRAME_HUNT = 0;
@@ -894,6 +906,10 @@ module duffel_mlag_tb;
   bit          strict_sequence = 1'b0;
   bit [15:0]   strict_next = '0;
   int          hunt_drops = 0;
+  bit          answer_repeat_valid = 1'b0;
+  answer_t     answer_repeat;
+  bit          answer_base_open = 1'b0;
+  bit [15:0]   answer_base_value = '0;
 
   // Learn events that may be mirrored, and the sequence numbers seen
   typedef struct {
@@ -920,6 +936,17 @@ module duffel_mlag_tb;
   int max_non_sync_run = 0;
   bit measure_fairness = 1'b0;
   longint restart_after_reset = -1;
+
+  // North beats in the order they left, kept while a test looks at that order
+  typedef struct {
+    bit [3:0]  message;
+    bit [15:0] seq;
+    bit [15:0] ack;
+    longint    cycle;
+  } north_entry_t;
+
+  north_entry_t north_log [$];
+  bit           north_logging = 1'b0;
 
   function automatic void set_rx_next(bit [15:0] value, longint c);
     rx_next_values.push_back(value);
@@ -992,10 +1019,10 @@ module duffel_mlag_tb;
 
   // Returns 1 when the beat completes a configuration message
   function automatic bit shadow_receive(bit [127:0] beat, longint c);
+    // Drop beats up to the first start beat after reset, setting no error bit
     if (frame_state == FRAME_HUNT) begin
       if (!beat[127]) begin
         hunt_drops++;
-        error_event(ERROR_STRAY, c, c, 1'b1);
         return 1'b0;
       end
       frame_state = FRAME_IDLE;
@@ -1083,6 +1110,10 @@ module duffel_mlag_tb;
     north_syncs++;
     if (!block_up)
       report_error($sformatf("sync beat %0d sent while the session is not up", seq));
+    if (answer_base_open) begin
+      report_error($sformatf("restart answer carried base %0d, ahead of every acknowledgement, and no session end followed", answer_base_value));
+      answer_base_open = 1'b0;
+    end
 
     // A sync beat sent after the block took the peer's restart replays from
     // the answer's base, so a jump back there before the answer shows it.
@@ -1112,6 +1143,8 @@ module duffel_mlag_tb;
   function automatic void observe_nak(bit [15:0] value, longint c);
     int owed;
     north_naks++;
+    if (!block_up)
+      report_error($sformatf("negative acknowledge %0d sent while the session is not up", value));
     check_ack(value, c);
     owed = -1;
     foreach (nak_owed[n])
@@ -1127,6 +1160,16 @@ module duffel_mlag_tb;
     north_restarts++;
     if (restart_after_reset < 0)
       restart_after_reset = c;
+
+    // The first restart after a reset waits one replay timeout at the reset value
+    if (!block_restart_seen && !block_up && c < reset_end + 3 + 4096)
+      report_error($sformatf("restart in cycle %0d, inside the quiet time of 4096 cycles after the reset that ended in cycle %0d",
+                             c, reset_end));
+
+    // An answer sent after the session ended carries the base that the restart shows
+    if (answer_base_open && seq != answer_base_value)
+      report_error($sformatf("restart answer carried base %0d, but the restart that followed carries %0d", answer_base_value, seq));
+    answer_base_open = 1'b0;
     if (block_up) begin
       if (!loss_allowed)
         report_error($sformatf("block sent restart %0d while the session was up", seq));
@@ -1139,9 +1182,12 @@ module duffel_mlag_tb;
       if (16'(seq - next_new_seq) >= 16'd32768)
         report_error($sformatf("restart after the session ended carries %0d, behind %0d", seq, next_new_seq));
 
-      // The unacknowledged beats are dropped, and new ones continue from the restart number
+      // The unacknowledged beats are dropped, and new ones continue from the
+      // restart number. A negative acknowledge still owed is dropped as well.
       block_base = seq;
       next_new_seq = seq;
+      nak_owed.delete();
+      nak_sent.delete();
     end else if (block_restart_seen && seq != block_restart_seq) begin
       report_error($sformatf("repeated restart carries %0d, the one before %0d", seq, block_restart_seq));
     end else if (!block_restart_seen && seq != 16'd0) begin
@@ -1151,16 +1197,41 @@ module duffel_mlag_tb;
     block_restart_seq = seq;
   endfunction
 
+  // A newer restart replaces the answer owed, so an answer may skip owed
+  // restarts. One repeated with the same number gets one answer or two.
   function automatic void observe_answer(bit [15:0] base, bit [15:0] echo, longint c);
     answer_t owed;
+    int      match;
     north_answers++;
-    if (answers_owed.size() == 0) begin
+    match = -1;
+    foreach (answers_owed[n])
+      if (match < 0 && answers_owed[n].echo == echo)
+        match = n;
+    if (match >= 0) begin
+      owed = answers_owed[match];
+      for (int n = 0; n <= match; n++)
+        void'(answers_owed.pop_front());
+      while (answers_owed.size() > 0 && answers_owed[0].echo == echo)
+        void'(answers_owed.pop_front());
+      answer_repeat = owed;
+      answer_repeat_valid = 1'b1;
+    end else if (answer_repeat_valid && answer_repeat.echo == echo) begin
+      owed = answer_repeat;
+    end else begin
       report_error($sformatf("restart answer %0d/%0d without a restart from the peer", base, echo));
       return;
     end
-    owed = answers_owed.pop_front();
-    if (base != owed.base || echo != owed.echo)
-      report_error($sformatf("restart answer carries base %0d echo %0d, expected %0d and %0d", base, echo, owed.base, owed.echo));
+
+    // The base is taken when the answer is sent. Only acknowledgements that
+    // reached the block since the restart, or a session end, can move it.
+    if (!seq_within(base, owed.base, block_base)) begin
+      if (16'(base - owed.base) > 16'd256) begin
+        report_error($sformatf("restart answer carries base %0d, outside the window from %0d that the restart found", base, owed.base));
+      end else begin
+        answer_base_open = 1'b1;
+        answer_base_value = base;
+      end
+    end
     expect_replay = 1'b1;
     replay_from = base;
     strict_next = base;
@@ -1180,7 +1251,8 @@ module duffel_mlag_tb;
   endfunction
 
   function automatic void observe_tx(bit [127:0] beat, longint c);
-    bit [3:0] message;
+    bit [3:0]     message;
+    north_entry_t logged;
     message = beat[126:123];
     if (!beat[127]) begin
       report_error($sformatf("north beat %h without the start bit", beat));
@@ -1188,6 +1260,13 @@ module duffel_mlag_tb;
     end
     if ((beat & ~north_fields(message)) != '0)
       report_error($sformatf("north beat %h sets bits outside the fields of type %0d", beat, message));
+    if (north_logging) begin
+      logged.message = message;
+      logged.seq = beat[122:107];
+      logged.ack = beat[106:91];
+      logged.cycle = c;
+      north_log.push_back(logged);
+    end
     if (measure_fairness && sync_backlog(c) > 0) begin
       if (message == MESSAGE_SYNC)
         non_sync_run = 0;
@@ -1204,6 +1283,8 @@ module duffel_mlag_tb;
         observe_sync(beat, c);
       MESSAGE_ACK: begin
         north_acks++;
+        if (!block_up)
+          report_error($sformatf("acknowledge %0d sent while the session is not up", beat[106:91]));
         check_ack(beat[106:91], c);
       end
       MESSAGE_NAK:
@@ -1525,6 +1606,7 @@ module duffel_mlag_tb;
   bit         rx_hold_cpu = 1'b0;
   bit         rx_turn_cpu = 1'b0;
   int         rx_gap_percent = 0;
+  int         south_taken = 0;
 
   function automatic void drive_rx(longint c);
     bit         ready;
@@ -1571,6 +1653,7 @@ module duffel_mlag_tb;
       end
     end else begin
       void'(south_queue.pop_front());
+      south_taken++;
     end
     if (reset_lost(c)) begin
       note("south beat taken in reset, lost");
@@ -1649,6 +1732,8 @@ module duffel_mlag_tb;
     block_base = '0;
     block_restart_seen = 1'b0;
     answers_owed.delete();
+    answer_repeat_valid = 1'b0;
+    answer_base_open = 1'b0;
     nak_owed.delete();
     nak_sent.delete();
     sync_blocked_since = -1;
@@ -1887,6 +1972,62 @@ module duffel_mlag_tb;
   task automatic clear_errors(bit [7:0] mask);
     bit [63:0] result;
     cpu_do(OP_ERROR_CLEAR, 12'd0, 128'(mask), result);
+  endtask
+
+  // Hold tx_ready low and fill the transmit port and its queue with three
+  // responses, so that every beat owed from here on waits inside the block
+  task automatic block_north();
+    north_log.delete();
+    north_logging = 1'b1;
+    tx_ready_low_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int n = 0; n < 3; n++)
+      void'(cpu_send(OP_REGISTER, 12'(REGISTER_FAILOVER), '0));
+    wait_cycles(80);
+  endtask
+
+  task automatic release_north();
+    tx_ready_low_until = 0;
+  endtask
+
+  // Beats that left behind the three responses of block_north
+  function automatic void beats_after_fill(ref north_entry_t beats [$]);
+    beats.delete();
+    foreach (north_log[n])
+      if (n >= 3)
+        beats.push_back(north_log[n]);
+      else if (north_log[n].message != MESSAGE_RESPONSE)
+        report_error($sformatf("a beat of type %0d left ahead of the responses that held the transmit path", north_log[n].message));
+    north_logging = 1'b0;
+  endfunction
+
+  function automatic int count_type(north_entry_t beats [$], bit [3:0] message);
+    int count;
+    count = 0;
+    foreach (beats[n])
+      if (beats[n].message == message)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int first_of_type(north_entry_t beats [$], bit [3:0] message);
+    foreach (beats[n])
+      if (beats[n].message == message)
+        return n;
+    return -1;
+  endfunction
+
+  // Put a beat on the south stream behind those queued, and wait until the block has taken it
+  task automatic south_deliver(bit [127:0] beat);
+    int target;
+    south_queue.push_back(beat);
+    target = south_taken + south_queue.size();
+    for (int waited = 0; south_taken < target; waited++) begin
+      if (waited > 500) begin
+        report_error("a beat put on the south stream was not taken");
+        return;
+      end
+      @(posedge clk);
+    end
   endtask
 
   // Stop the traffic generators and wait until both sides have delivered everything
@@ -2463,10 +2604,16 @@ module duffel_mlag_tb;
   endtask
 
   task automatic test_restart();
-    int        silences [$];
-    int        rows [$];
-    int        stale [$];
-    bit [63:0] result;
+    int           silences [$];
+    int           rows [$];
+    int           stale [$];
+    bit [63:0]    result;
+    north_entry_t beats [$];
+    int           answer_position;
+    int           ack_position;
+    int           sent;
+    bit [15:0]    echo;
+    bit [127:0]   stale_answer;
     note("restart: the peer restarts, the block resets, then both at once");
     silences = '{60, 7, 130, 25};
     range(rows, 0, 15);
@@ -2496,9 +2643,99 @@ module duffel_mlag_tb;
     end
     cpu_percent = 0;
 
-    note("block reset in mid-session");
-    reset_block(4);
+    // The peer's sync beat makes an acknowledge due, and its restart an answer
+    note("sync beat and restart from the peer in consecutive cycles, north stream held");
+    drain_traffic();
+    block_north();
+    sent = peer_beats_sent;
+    peer_inject.push_back(learn_event_bits(48'(random64()), 12'd7, 6'd3, 12'd0));
+    for (int waited = 0; peer_beats_sent == sent && waited < 100; waited++)
+      @(posedge clk);
+    peer_restart();
+    wait_cycles(25);
+    release_north();
+    wait_cycles(60);
+    beats_after_fill(beats);
+    answer_position = first_of_type(beats, MESSAGE_ANSWER);
+    ack_position = first_of_type(beats, MESSAGE_ACK);
+    if (answer_position < 0)
+      report_error("no restart answer left after the north stream was released");
+    else if (ack_position < 0)
+      report_error("no acknowledge followed the answer, so the order of the two was not tried");
+    else if (ack_position < answer_position)
+      report_error("an acknowledge left ahead of the owed restart answer");
     wait_session();
+
+    // An older restart on the link, then the peer's own, both before the first answer can leave
+    note("two restarts back to back, north stream held: one answer, with the second echo");
+    drain_traffic();
+    block_north();
+    echo = peer_next_seq;
+    south_queue.push_back(restart_beat(echo + 16'd256));
+    peer_end_session();
+    wait_cycles(25);
+    release_north();
+    wait_cycles(60);
+    beats_after_fill(beats);
+    answer_position = first_of_type(beats, MESSAGE_ANSWER);
+    if (count_type(beats, MESSAGE_ANSWER) != 1 || answer_position < 0)
+      report_error($sformatf("%0d restart answers to two restarts owed at once, expected 1", count_type(beats, MESSAGE_ANSWER)));
+    else if (beats[answer_position].ack != echo)
+      report_error($sformatf("restart answer echoes %0d, expected the newer restart %0d", beats[answer_position].ack, echo));
+    if (count_type(beats, MESSAGE_ACK) + count_type(beats, MESSAGE_NAK) != 0)
+      report_error("an acknowledge left after two restarts, which make none due");
+    wait_session();
+
+    // A negative acknowledge carries rx_next, so it also settles the
+    // acknowledge owed for the beat taken before it. The peer's replay
+    // timeout is stretched, because a replayed duplicate would owe another.
+    note("sync beat in order and one ahead of it, north stream held: a negative acknowledge and no acknowledge");
+    drain_traffic();
+    peer_timeout = 1000;
+    block_north();
+    sent = peer_beats_sent;
+    peer_inject.push_back(learn_event_bits(48'(random64()), 12'd7, 6'd4, 12'd0));
+    for (int waited = 0; peer_beats_sent == sent && waited < 100; waited++)
+      @(posedge clk);
+    wait_cycles(20);
+    south_deliver(sync_beat(block_rx_next + 16'd5, peer_rx_next, learn_event_bits(48'(random64()), 12'd7, 6'd5, 12'd0)));
+    wait_cycles(20);
+    release_north();
+    wait_cycles(60);
+    beats_after_fill(beats);
+    if (count_type(beats, MESSAGE_NAK) != 1)
+      report_error($sformatf("%0d negative acknowledges for one sync beat ahead of rx_next, expected 1", count_type(beats, MESSAGE_NAK)));
+    if (count_type(beats, MESSAGE_ACK) != 0)
+      report_error("an acknowledge left after the negative acknowledge that carried the same rx_next");
+    peer_timeout = 48;
+    learn_percent = 40;
+    learn_link_percent = 3;
+    peer_event_percent = 30;
+    peer_link_percent = 3;
+    wait_cycles(300);
+
+    // A second answer to the block's last restart echoes 0, as every first
+    // restart after a reset does, so only the quiet time keeps it out
+    note("block reset in mid-session, with a second answer to its last restart and an acknowledge delivered in the quiet time");
+    stale_answer = peer_last_answer;
+    if (stale_answer[126:123] != MESSAGE_ANSWER || stale_answer[106:91] != 16'd0)
+      report_error("the peer has not answered a restart of 0 to repeat");
+    reset_block(4);
+    wait_cycles(20);
+    south_deliver(stale_answer);
+
+    // Change the timers meanwhile, which must not shorten the quiet time
+    set_timers(64, 16);
+    south_deliver(ack_beat(MESSAGE_ACK, 16'd1));
+    wait_cycles(20);
+    sync_check = 1'b1;
+    sync_expected = '0;
+    read_register(REGISTER_SYNC, result);
+    sync_check = 1'b0;
+    wait_session();
+    note($sformatf("first restart after the reset in cycle %0d, %0d cycles after the reset ended", restart_after_reset,
+                   restart_after_reset - reset_end));
+    set_timers(4096, 16);
     stale.delete();
     unknown_rows(rows, stale);
     write_rows(stale);
@@ -2521,15 +2758,24 @@ module duffel_mlag_tb;
   endtask
 
   task automatic test_peer_loss();
-    int        rows [$];
-    bit [63:0] result;
-    int        restarts;
-    int        stalled;
-    int        learn_before;
-    int        link_before;
-    int        learn_unmirrored;
-    int        link_unmirrored;
-    longint    silent_from;
+    int           rows [$];
+    bit [63:0]    result;
+    int           restarts;
+    int           stalled;
+    int           learn_before;
+    int           link_before;
+    int           learn_unmirrored;
+    int           link_unmirrored;
+    longint       silent_from;
+    north_entry_t beats [$];
+    int           answer_position;
+    int           restart_position;
+    int           sent;
+    int           losses;
+    bit [15:0]    tag;
+    bit [15:0]    echo;
+    bit [15:0]    restart_seq;
+    longint       answer_from;
     note("peer_loss: the session ends on the peer-loss count and comes back");
     range(rows, 0, 15);
     desc_rows = rows;
@@ -2612,6 +2858,124 @@ module duffel_mlag_tb;
     read_register(REGISTER_COUNTERS, result);
     read_register(REGISTER_ERRORS, result);
     check_sync_register();
+    counters_check = 1'b0;
+
+    // The block takes a peer beat and drops one ahead of it while the north
+    // stream is held, so an acknowledge and a negative acknowledge are still
+    // owed when one replay timeout ends the session
+    note("acknowledge and negative acknowledge owed when the session ends, north stream held");
+    set_timers(16, 1);
+    losses = losses_seen;
+    block_north();
+    sent = peer_beats_sent;
+    peer_inject.push_back(learn_event_bits(48'(random64()), 12'd9, 6'd4, 12'd0));
+    for (int waited = 0; peer_beats_sent == sent && waited < 100; waited++)
+      @(posedge clk);
+    wait_cycles(20);
+    south_deliver(sync_beat(block_rx_next + 16'd5, peer_rx_next, learn_event_bits(48'(random64()), 12'd9, 6'd8, 12'd0)));
+    learn_pending.push_back(learn_event_bits(48'(random64()), 12'd9, 6'd5, 12'd0));
+    learn_drain();
+    wait_cycles(60);
+
+    // Keep the peer from answering for a while, so that an acknowledge sent
+    // while waiting cannot hide behind the new session
+    peer_silent = 1'b1;
+    release_north();
+    wait_cycles(100);
+    answer_from = cycle;
+    peer_silent = 1'b0;
+    wait_session();
+    beats_after_fill(beats);
+    restart_position = first_of_type(beats, MESSAGE_RESTART);
+    if (restart_position < 0 || losses_seen != losses + 1)
+      report_error("the session did not end once while the north stream was held");
+    for (int n = 0; n < beats.size() && beats[n].cycle < answer_from; n++)
+      if (beats[n].message != MESSAGE_RESTART)
+        report_error($sformatf("beat of type %0d sent while waiting for the peer's answer, only restarts may leave", beats[n].message));
+
+    // The block owes an answer when the session ends, so the answer must
+    // carry the base that the session end left. The peer sends its restart
+    // once, because a repeat would renew the answer owed after the session end.
+    note("restart answer owed across a session end, north stream held");
+    drain_traffic();
+    losses = losses_seen;
+    block_north();
+    echo = peer_next_seq;
+    sent = peer_beats_sent;
+    peer_end_session();
+    for (int waited = 0; peer_beats_sent == sent && waited < 100; waited++)
+      @(posedge clk);
+    peer_silent = 1'b1;
+    wait_cycles(20);
+    learn_pending.push_back(learn_event_bits(48'(random64()), 12'd9, 6'd6, 12'd0));
+    learn_drain();
+    wait_cycles(40);
+    tag = cpu_send(OP_REGISTER, 12'(REGISTER_SYNC), '0);
+    wait_cycles(40);
+    peer_silent = 1'b0;
+    release_north();
+    cpu_wait(tag, result);
+    for (int waited = 0; losses_seen == losses && waited < 200; waited++)
+      @(posedge clk);
+    wait_session();
+    beats_after_fill(beats);
+    answer_position = first_of_type(beats, MESSAGE_ANSWER);
+    restart_position = first_of_type(beats, MESSAGE_RESTART);
+    note($sformatf("sync register while held: up %0d, rx_next %0d, base %0d, next_seq %0d", result[48], result[47:32], result[31:16], result[15:0]));
+    if (result[48] || result[31:16] != result[15:0])
+      report_error($sformatf("sync register reads %h while held, expected a session that ended with its window freed", result));
+    if (answer_position < 0 || restart_position < 0) begin
+      report_error("the owed answer or the restart after the session end did not leave");
+    end else begin
+      if (beats[answer_position].seq != result[31:16] || beats[answer_position].ack != echo)
+        report_error($sformatf("restart answer carries base %0d and echo %0d, expected the base %0d of the sync register and %0d",
+                               beats[answer_position].seq, beats[answer_position].ack, result[31:16], echo));
+      if (beats[restart_position].seq != result[31:16])
+        report_error($sformatf("restart carries %0d, expected %0d", beats[restart_position].seq, result[31:16]));
+      if (restart_position < answer_position)
+        report_error("the restart left ahead of the owed answer");
+    end
+
+    // The restart timeout passes while the north stream is held, and then
+    // the peer's answer arrives: the restart still due must never leave
+    note("restart due when the peer's answer arrives, north stream held");
+    set_timers(200, 1);
+    drain_traffic();
+    peer_silent = 1'b1;
+    losses = losses_seen;
+    learn_pending.push_back(learn_event_bits(48'(random64()), 12'd9, 6'd7, 12'd0));
+    for (int waited = 0; losses_seen == losses; waited++) begin
+      if (waited > 1000) begin
+        report_error("session did not end on the peer-loss count");
+        break;
+      end
+      @(posedge clk);
+    end
+    block_north();
+    restarts = north_restarts;
+    restart_seq = block_restart_seq;
+    loss_allowed = 1'b0;
+    while (cycle < loss_cycle + 240)
+      @(posedge clk);
+    south_deliver(answer_beat(16'h2345, restart_seq + 16'd7));
+    south_deliver(answer_beat(16'h1234, restart_seq));
+    wait_cycles(20);
+    release_north();
+    wait_cycles(100);
+    beats_after_fill(beats);
+    if (north_restarts != restarts)
+      report_error($sformatf("%0d restarts sent after the peer's answer", north_restarts - restarts));
+    sync_check = 1'b1;
+    sync_expected = {1'b1, 16'h1234, restart_seq, restart_seq};
+    read_register(REGISTER_SYNC, result);
+    sync_check = 1'b0;
+    loss_allowed = 1'b1;
+    peer_restart();
+    wait_session();
+    set_timers(600, 16);
+    drain_traffic();
+    read_register(REGISTER_ERRORS, result);
+    check_sync_register();
   endtask
 
   task automatic test_config();
@@ -2620,6 +2984,7 @@ module duffel_mlag_tb;
     bit [15:0] tag;
     bit [47:0] members;
     bit [127:0] crafted;
+    int        hunt;
     note("config: every operation and its response, timers, error bits, reset between the two beats");
     range(rows, 0, 7);
     desc_rows = rows;
@@ -2646,14 +3011,15 @@ module duffel_mlag_tb;
     set_timers(5, 0);
     read_register(REGISTER_TIMERS, result);
 
-    // Let eight entries pass after two timers writes, so that the queue slot
-    // under its read pointer still holds the older write
-    note("timers read back after eight queue entries");
+    // Read the timers back after each entry that follows two timers writes.
+    // When the read pointer comes back to the older write's slot, the queue
+    // is empty and its head still holds that write. Fourteen reads bring the
+    // pointer back at every queue depth from 4 to 16.
+    note("timers read back after each of 14 queue entries behind two timers writes");
     set_timers(4000, 12);
     set_timers(4096, 16);
-    for (int n = 0; n < 6; n++)
-      read_register(REGISTER_FAILOVER, result);
-    read_register(REGISTER_TIMERS, result);
+    for (int n = 0; n < 14; n++)
+      read_register(REGISTER_TIMERS, result);
 
     note("read queued behind a write of the same row");
     members = 48'(random64());
@@ -2683,13 +3049,14 @@ module duffel_mlag_tb;
     crafted[106:103] = OP_ROW;
     crafted[102:91] = 12'd3;
     cpu_beats.push_back(crafted);
+    hunt = hunt_drops;
     reset_block(3);
     wait_session();
-    errors_ignored = 8'h04;
     read_register(REGISTER_ERRORS, result);
-    errors_ignored = 8'h00;
-    if ((result[7:0] & ~8'h04) != 8'h00)
-      report_error($sformatf("errors read %b after the cut message", result[7:0]));
+    if (hunt_drops != hunt + 1)
+      report_error($sformatf("%0d beats dropped before the first start beat after the reset, expected the second beat alone", hunt_drops - hunt));
+    if (result[7:0] != 8'h00)
+      report_error($sformatf("errors read %b after the second beat was dropped behind the reset, expected none", result[7:0]));
     write_rows(rows);
     cpu_drain();
     cpu_do(OP_ROW_READ, 12'd3, '0, result);
@@ -2711,9 +3078,7 @@ module duffel_mlag_tb;
     if (hunt_drops != 2)
       report_error($sformatf("%0d beats dropped before the first start beat, expected 2", hunt_drops));
     load_tables(rows, '{}, random_hash(3'd2), '0);
-    errors_ignored = 8'h04;
     read_register(REGISTER_ERRORS, result);
-    errors_ignored = 8'h00;
     clear_errors(8'hFF);
     read_register(REGISTER_ERRORS, result);
 
@@ -2825,6 +3190,8 @@ module duffel_mlag_tb;
     int        stalled;
     int        links_before;
     int        taken;
+    int        naks;
+    bit        injected;
     note("backpressure: full update queue, full response slots, full replay window, tx_ready drops");
     range(rows, 0, 15);
     desc_rows = rows;
@@ -2845,18 +3212,43 @@ module duffel_mlag_tb;
     learn_link_percent = 0;
     rx_stalls = 0;
     learn_stalls = 0;
+    naks = north_naks;
+    injected = 1'b0;
     for (int waited = 0; (cpu_beats.size() > 0 || learn_pending.size() > 0) && waited < 6000; waited++) begin
       if (rx_ready !== 1'b1 && cpu_beats.size() > 0)
         rx_stalls++;
       if (learn_ready !== 1'b1 && learn_pending.size() > 0)
         learn_stalls++;
+
+      // Send peer link beats once the queue is full, each row down and then up
+      if (rx_stalls == 10 && !injected) begin
+        note("8 peer link beats for rows 8 to 11 while the queue is full");
+        for (int row = 8; row < 12; row++) begin
+          peer_inject.push_back(link_event_bits(8'(row), 8'h00, 4'd0));
+          peer_inject.push_back(link_event_bits(8'(row), 8'h5A, 4'd0));
+        end
+        injected = 1'b1;
+      end
       @(posedge clk);
     end
     note($sformatf("rx_ready low for %0d cycles and learn_ready for %0d while the queue was full", rx_stalls, learn_stalls));
     if (rx_stalls == 0 || learn_stalls == 0)
       report_error("a full update queue did not hold off the receive and learn inputs");
     cpu_drain();
+    for (int waited = 0; (peer_inject.size() > 0 || peer_base != peer_next_seq) && waited < 2000; waited++)
+      @(posedge clk);
     settle_tables();
+
+    // A link beat that finds the queue full waits, so none is dropped and none overtaken
+    if (!injected)
+      report_error("the peer link beats were never sent");
+    if (north_naks != naks)
+      report_error($sformatf("%0d negative acknowledges while peer link beats waited for the queue", north_naks - naks));
+    for (int row = 8; row < 12; row++) begin
+      cpu_do(OP_ROW_READ, 12'(row), '0, result);
+      if (!result[56])
+        report_error($sformatf("row %0d has peer-live clear after its last peer link beat set it", row));
+    end
 
     // The entry in hand counts against the queue depth until it commits
     note("every slot filled while both inputs offer entries");
@@ -2873,7 +3265,7 @@ module duffel_mlag_tb;
     note($sformatf("with no slot honoured the block took %0d configuration messages and %0d link events",
                    expected_responses.size(), link_transfers - links_before));
     if (taken < 8 || taken > 13)
-      report_error($sformatf("%0d updates taken while none could commit, expected the queue depth of 8 plus what the input buffers hold", taken));
+      report_error($sformatf("%0d updates taken while none could commit, expected the queue depth of 6 plus what the input buffers hold", taken));
     if (rx_ready === 1'b1 || learn_ready === 1'b1)
       report_error("inputs still ready with the update queue full");
     violate_every_slot = 0;
