@@ -64,6 +64,15 @@ hash             seed write at a slot (R4) and the joint distribution of member 
                  two seeds (S1)
 ===============  =============================================================================
 
+Every finding of the protocol models has a check. The quiet time after
+reset, with a stale answer and acknowledgement delivered in it, is in
+``restart``, as are the order of control beats and one answer owed at a
+time. The answer's base as sent, no acknowledgement while waiting and
+restarts only while waiting are in ``peer_loss``. A full queue that stalls
+the receive side without dropping a beat is in ``backpressure``, and the
+decoder's drop up to the first start beat is in ``config`` and ``framing``.
+Each of these checks failed on a copy of the RTL with its rule broken.
+
 The polarization check of ``hash`` counts the 64 joint picks of 2,048 keys
 under two seeds whose ``seed_a[2:0]`` differ, and fails above a chi-square of
 130 for 63 degrees of freedom. The RTL gave 57.4. With equal ``seed_a[2:0]``
