@@ -229,8 +229,9 @@ The answer carries the base at the time it is sent
   Test: set the replay timeout to 16 and the peer-loss count to 1. Hold
   ``tx_ready`` low, send the block a restart and a learn event, and let the
   peer-loss timeout expire before ``tx_ready`` rises. The answer must carry
-  the base shown in the sync register when it leaves, and follow the block's
-  own restart.
+  the base shown in the sync register when it leaves, which is also the
+  number of the block's own restart, and it leaves ahead of that restart,
+  as an owed answer goes before every other control beat.
 
 No acknowledgement while waiting
   An acknowledge sent after the session has ended can move the peer's base
