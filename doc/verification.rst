@@ -120,7 +120,53 @@ Script                     What it does                                         
                            length and inversion parity against the chain list
 ``tests/check_floorplan``  holds the placed database and the flow settings to   ``tests/cases/bad_floorplan``
 ``.tcl``                   the floorplan and scan targets                       and a bad chain list
+``tests/physical/run.sh``  measures the clock and cell targets of the routed,   faults planted in the session
+                           extracted design (below)                             on the same database
 =========================  ===================================================  ==============================
+
+Clock and physical report
+-------------------------
+
+``tests/physical/run.sh DATABASE.odb [DESIGN.spef]`` measures the targets
+that sign-off does not measure. It reads the flow's slow and fast Liberty
+lists, the database and its SPEF at both corners, then
+``constraints/func.sdc`` after ``set ::clock_tree_built 1`` with the clock
+propagated. Without a SPEF the parasitics are estimated from the placement,
+and the report says so. An arrival is that of the rising edge of
+``core_clk`` from the ``clk`` port, midway between early and late. You get
+one PASS or FAIL line per figure, and the script exits non-zero on a miss or
+on any input, corner or number that it cannot read. It writes
+``report.txt``, ``results.tsv`` and ``port_register_arrivals.tsv`` (the port
+registers' arrivals and offsets at both corners, for the neighboring blocks)
+to ``$PHYSICAL_BUILD/run``, by default ``build/physical/run``.
+
+====================  ================================================  ====================
+Figure                Measured                                          Target
+====================  ================================================  ====================
+insertion_delay       latest arrival at any flop or SRAM clock pin      at most 350 ps, slow
+flop_skew             latest minus earliest flop arrival, clock gates   at most 80 ps, slow
+                      and SRAMs left out
+port_register_window  offset from the mean over all flops of every      within 30 ps, slow
+                      flop on a function-mode path from an input        and fast
+                      (``scan_en`` aside) or to an output
+sram_clock_lead       lead of each of the 19 fakeram ``clk`` pins over  20 to 40 ps, slow
+                      that mean
+hold_buffer_area      area of the instances named ``hold<N>`` by        under 10%
+                      ``repair_timing -hold``
+slvt_share            count of ``_SL`` cells                            at most 32%
+utilization           standard cells and macros over the core area,     reported only
+                      with core and die size
+====================  ================================================  ====================
+
+Shares count standard cells only. Macros are left out, and so are taps,
+fillers and decaps, which have no signal pin. ``run.sh --bad`` plants faults
+in the same session on the same database: 16 buffers ahead of the clock pin
+of the ``dec0_valid`` port register, 10 ahead of one SRAM clock pin,
+``hold<N>`` buffers on flop data pins up to 15% of the standard-cell area,
+and ``_SL`` masters on combinational cells up to 45% of the cells. It exits 0
+only when each of the six figures with a target misses it and the
+utilization is still measured. Utilization has no target of its own, so the
+bad run cannot make it fail.
 
 Not yet run
 -----------
