@@ -20,8 +20,11 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/flow.sdc constrai
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl \
   flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl flow/place_report.tcl
+CTS_INPUTS = flow/cts.mk flow/clock_lib.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/flow.sdc constraints/func.sdc
+ROUTE_INPUTS = flow/route.mk
+FINISH_INPUTS = flow/route.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place flow ci ci-flow early model bench function reset-check scan-shift image bumps check-floorplan \
+.PHONY: synth floorplan place cts grt route finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image bumps check-floorplan \
   check-floorplan-bad check-flow-bad clean
 
 # Flow stages
@@ -37,7 +40,27 @@ place: floorplan
 	flow/stage.sh $(STAMPS) place floorplan $(RESULTS)/3_place.odb $(PLACE_INPUTS) -- \
 	  $(MAKE) --no-print-directory do-place
 
-flow: place
+cts: place
+	flow/stage.sh $(STAMPS) cts place $(RESULTS)/4_cts.odb $(CTS_INPUTS) -- \
+	  $(ORFS) do-cts
+
+grt: cts
+	flow/stage.sh $(STAMPS) grt cts $(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_1_grt
+
+route: grt
+	flow/stage.sh $(STAMPS) route grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: route
+	flow/stage.sh $(STAMPS) finish route $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
+	  $(ORFS) do-finish
+
+gds: finish
+	flow/stage.sh $(STAMPS) gds finish $(RESULTS)/6_final.gds $(FINISH_INPUTS) -- \
+	  $(ORFS) do-gds
+
+flow: gds
 
 .PHONY: do-place
 do-place:
@@ -90,7 +113,25 @@ image: place
 bumps: floorplan
 	$(ORFS) run RUN_SCRIPT=flow/bumps.tcl RUN_LOG_NAME_STEM=2_5_bumps BUMPS_TOML=signoff/duffel_mlag.bumps.toml
 
-# Sign-off
+# Sign-off of the routed design: the whole command in both modes, then the project's own checks
+# Both run to the end, so that one report shows every miss.
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the routed design, each also on a bad input
+own-checks: reset-check final-scan-shift physical
+
+final-scan-shift: gds
+	tests/scan_shift/run.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv
+	tests/scan_shift/run.sh --bad $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv
+
+physical: gds
+	tests/physical/run.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	tests/physical/run.sh --bad $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD)/early
 

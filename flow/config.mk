@@ -74,3 +74,7 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
+
+
+# Settings of the later stages, kept apart so that changing them reruns only those stages
+include flow/cts.mk flow/route.mk

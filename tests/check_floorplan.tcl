@@ -129,6 +129,16 @@ if {abs($aspect - 1.25) <= 0.01} {
   fail [format "core is %.3f x %.3f um, %.3f times as tall as wide instead of 1.25" $core_width $core_height $aspect]
 }
 
+# Hold the outline that the RTL freeze fixed
+set die [$block getDieArea]
+set outline [format "die %.3f x %.3f um, core %.3f x %.3f um" [expr {[$die dx] / double($dbu)}] \
+  [expr {[$die dy] / double($dbu)}] $core_width $core_height]
+if {$outline eq "die 228.960 x 285.120 um, core 224.640 x 280.800 um"} {
+  pass "frozen outline: $outline"
+} else {
+  fail "outline is $outline, not the frozen die 228.960 x 285.120 um, core 224.640 x 280.800 um"
+}
+
 # Macro rows
 puts "check_floorplan: macros of $placed_path"
 set block [open_layout $placed_path]

@@ -1,0 +1,348 @@
+# After the clock tree: SRAM clocks onto the register tree, port budgets, repair
+
+source $::env(DUFFEL_FLOW)/clock_lib.tcl
+if {![info exists ::env(DUFFEL_FROM_TREE)]} {
+  orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::duffel_corner slow
+
+set_wire_rc -clock -layer M5
+if {[info exists ::duffel_tree_dont_use]} {
+  unset_dont_use $::duffel_tree_dont_use
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc duffel_arrival {pin_name} {
+  set times [::duffel_clock::arrival [sta::find_pin $pin_name]]
+  if {![dict exists $times $::duffel_corner]} {
+    error "cts_post: $pin_name is not clocked at $::duffel_corner"
+  }
+  return [dict get $times $::duffel_corner]
+}
+
+proc duffel_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc duffel_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Register clock pins below a net, through buffers
+proc duffel_registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set below [[duffel_driver_of $inst] getNet]
+        if {$below ne "NULL"} { lappend nets $below }
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+proc duffel_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "cts_post: [$inst getName] has no output"
+}
+
+proc duffel_mean {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [duffel_arrival $pin]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Mean arrival over all registers
+set register_pins {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} { lappend register_pins "[$inst getName]/CLK" }
+}
+set register_mean [duffel_mean $register_pins]
+puts [format "cts_post: %d registers, mean clock arrival %.1f ps" [llength $register_pins] $register_mean]
+
+# Buffers below the clock gates, which are no nodes for a gate or an SRAM to hang on
+proc duffel_gated_buffers {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$load getMaster] getName]]} continue
+        dict set found [$load getName] 1
+        lappend nets [[duffel_driver_of $load] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Tree nodes: the outputs of the free tree's buffers
+proc duffel_nodes {} {
+  set nodes {}
+  set gated [duffel_gated_buffers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} continue
+    if {[dict exists $gated [$inst getName]]} continue
+    set out [duffel_driver_of $inst]
+    set net [$out getNet]
+    if {$net eq "NULL"} continue
+    lassign [duffel_center $inst] x y
+    lappend nodes [list $net $x $y [duffel_arrival "[$inst getName]/[[$out getMTerm] getName]"]]
+  }
+  return $nodes
+}
+
+# Pick the node whose predicted arrival at a pin is nearest a target
+# The prediction adds the wire (driver load and Elmore delay on M5) and the delay of the cell hung on it.
+proc duffel_pick {nodes x y target cell_delay {exclude {}}} {
+  # Only nodes within 40 um, so that the added wire barely slows the node's own registers
+  set near {}
+  set nearest ""
+  foreach node $nodes {
+    lassign $node net nx ny arrival
+    if {$net in $exclude} continue
+    set um [expr {(abs($nx - $x) + abs($ny - $y)) / 1000.0}]
+    if {$um <= 40.0} { lappend near $node }
+    if {$nearest eq "" || $um < [lindex $nearest 0]} { set nearest [list $um $node] }
+  }
+  if {![llength $near] && $nearest ne ""} { set near [list [lindex $nearest 1]] }
+  set best ""
+  foreach node $near {
+    lassign $node net nx ny arrival
+    if {$net in $exclude} continue
+    set um [expr {(abs($nx - $x) + abs($ny - $y)) / 1000.0}]
+    set predicted [expr {$arrival + $cell_delay + 0.15 * $um + 1.7e-3 * $um * $um}]
+    set score [expr {abs($predicted - $target) + 0.1 * $um}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $um $predicted]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# Registers behind each clock gate
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+  set sinks [duffel_registers_below [[$inst findITerm GCLK] getNet]]
+  set registers [lsearch -all -inline -not -glob $sinks *u_macro/*]
+  if {[llength $registers]} { lappend gates [list $inst $registers] }
+}
+
+# Move each gate onto a register-tree node near it, so that its registers meet the mean
+# The tree builder puts the gates on a tree of their own and balances it against the registers'
+# tree only roughly (gated registers came 75 ps early).
+set nodes [duffel_nodes]
+set moves {}
+foreach gate $gates {
+  lassign $gate inst registers
+  set clock_iterm [$inst findITerm CLK]
+  set gate_delay [expr {[duffel_mean $registers] - [duffel_arrival "[$inst getName]/CLK"]}]
+  lassign [duffel_center $clock_iterm] x y
+  lassign [duffel_pick $nodes $x $y [expr {$register_mean - $gate_delay}] 0.0] net um predicted
+  if {$um > 40.0} continue
+  set before [expr {[duffel_mean $registers] - $register_mean}]
+  lappend moves [list $clock_iterm $net $registers $before [$clock_iterm getNet]]
+}
+set hung {}
+foreach move $moves {
+  lassign $move clock_iterm net registers before old_net
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+}
+
+# Put back each gate that came out further from the mean than it was
+estimate_parasitics -placement
+set reverted {}
+foreach move $moves {
+  lassign $move clock_iterm net registers before old_net
+  set after [expr {[duffel_mean $registers] - $register_mean}]
+  if {abs($after) > abs($before)} {
+    lappend reverted [list $clock_iterm $old_net]
+  } else {
+    lappend hung [list gate $clock_iterm $registers]
+  }
+}
+foreach revert $reverted {
+  lassign $revert clock_iterm old_net
+  $clock_iterm disconnect
+  $clock_iterm connect $old_net
+}
+puts "cts_post: [llength $reverted] clock gates put back"
+
+# Remove the gates' old tree, whose nets now drive nothing but dummy loads
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} continue
+    set out [duffel_driver_of $inst]
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clk* [$inst getName]]} continue
+    set dummies {}
+    set real 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set load_master [[$load getMaster] getName]
+      if {([string match BUF* $load_master] || [string match INV* $load_master])
+          && [[duffel_driver_of $load] getNet] eq "NULL"} {
+        lappend dummies $load
+      } else {
+        incr real
+      }
+    }
+    incr real [llength [$net getBTerms]]
+    if {$real == 0} {
+      foreach load $dummies { odb::dbInst_destroy $load }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set changed 1
+    }
+  }
+}
+puts "cts_post: [llength $gates] clock gates moved, $removed buffers of their old tree removed"
+
+# Hang each SRAM clock pin on the net above a leaf buffer, the one whose driver lies nearest,
+# one SRAM to a net
+# Leaf buffers drive registers, so the net above one arrives a leaf buffer's delay (about 30 ps)
+# ahead of them. That lead is what the 50 ps hold of the SRAM address and write-data pins needs.
+# The 25 fF pin goes on that net directly, without a buffer of its own, which would take the
+# lead back. The replay buffer's gate, a strong ICG beside its macro, joins such a net too.
+proc duffel_leaves {} {
+  set leaves {}
+  set gated [duffel_gated_buffers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [dict exists $gated [$inst getName]]} continue
+    set drives_registers 0
+    foreach iterm [[[duffel_driver_of $inst] getNet] getITerms] {
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { set drives_registers 1; break }
+    }
+    if {$drives_registers} { lappend leaves $inst }
+  }
+  return $leaves
+}
+
+set leaves [duffel_leaves]
+set hang_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set used {}
+set hung_pins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set input [$inst findITerm clk]
+  } elseif {[string match ICG* [$master getName]]} {
+    set input [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if {[$input getNet] ne "NULL"} continue
+  lassign [duffel_center $input] x y
+  set nearest ""
+  foreach leaf $leaves {
+    set above [duffel_driver [[$leaf findITerm A] getNet]]
+    if {$above eq "" || [[$leaf findITerm A] getNet] in $used} continue
+    lassign [duffel_center [$above getInst]] ax ay
+    set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [[$leaf findITerm A] getNet]]
+    }
+  }
+  lassign $nearest distance node
+  lappend used $node
+  incr hung_pins
+  if {$distance <= 30 * $dbu || ![$master isBlock]} {
+    $input connect $node
+    continue
+  }
+  # A far node drives the pin through a BUFx8 beside it, which keeps the long wire off the pin
+  lassign [duffel_center $input] px py
+  set box [$inst getBBox]
+  if {abs($px - [$box xMin]) < abs($px - [$box xMax])} {
+    set bx [expr {[$box xMin] - [$hang_master getWidth] - 2 * $dbu}]
+  } else {
+    set bx [expr {[$box xMax] + 2 * $dbu}]
+  }
+  set buffer [odb::dbInst_create $block $hang_master sram_clk_buf_$hung_pins]
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clk_$hung_pins]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  [$buffer findITerm A] connect $node
+}
+if {$hung_pins != 19} { error "cts_post: expected 19 SRAM clock pins without a net, found $hung_pins" }
+
+# Report the hung pins
+estimate_parasitics -placement
+set mean [duffel_mean $register_pins]
+set report [open $::env(REPORTS_DIR)/4_clock_hang.rpt w]
+puts $report [format "registers %d, mean clock arrival %.1f ps at the slow corner (placement estimate, M5)" \
+  [llength $register_pins] $mean]
+puts $report [format "%-56s %-8s %10s %10s" pin kind arrival "to mean"]
+foreach entry $hung {
+  lassign $entry kind input sinks
+  set measured [duffel_mean $sinks]
+  puts $report [format "%-56s %-8s %10.1f %10.1f" "[[$input getInst] getName] registers" $kind $measured \
+    [expr {$measured - $mean}]]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set measured [duffel_arrival "[$inst getName]/clk"]
+  puts $report [format "%-56s %-8s %10.1f %10.1f" "[$inst getName]/clk" sram $measured [expr {$measured - $mean}]]
+}
+close $report
+
+# Port budgets against the built tree, then repair at both corners
+set ::clock_tree_built 1
+source $::env(DUFFEL_SDC)
+global_connect
+estimate_parasitics -placement
+if {[info exists ::duffel_no_repair]} { return }
+repair_timing_helper -setup
+# Free the HB delay cells for hold repair
+# The platform's *xp* pattern bars them with the weak gates, and plain buffers then need about
+# three times the cells for the same delay.
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+
+# Stop hold repair at a fifth of the instances, the resizer's default, and carry on if it does
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+  puts "cts_post: hold repair stopped: $message"
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
