@@ -114,10 +114,11 @@ bumps: floorplan
 	$(ORFS) run RUN_SCRIPT=flow/bumps.tcl RUN_LOG_NAME_STEM=2_5_bumps BUMPS_TOML=signoff/duffel_mlag.bumps.toml
 
 # Sign-off of the routed design: the whole command in both modes, then the project's own checks
-# Both run to the end, so that one report shows every miss.
+# Both run to the end, so that one report shows every miss. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

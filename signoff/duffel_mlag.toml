@@ -2,6 +2,9 @@
 include = ["signoff/duffel_mlag.limits.toml", "signoff/duffel_mlag.bumps.toml"]
 design = "design.json"
 
+# Tools get three times their time-outs at this size (about 60,000 placed cells, flat)
+patience = 3
+
 [files]
 synth = "build/duffel_mlag/results/1_2_yosys.v"
 odb = "build/duffel_mlag/results/6_final.odb"
