@@ -143,9 +143,25 @@ sized for a starting utilization of 52%, counted as the standard-cell area
 of the scan-inserted netlist plus the macro area, over the core area. The
 macros alone take 25,280 um2 (17 x 16.72 x 84 um plus 2 x 16.72 x 42 um).
 With the planned 51,000 cells at about 7,070 um2, the core is about 223 um
-wide and 279 um tall (62,200 um2). The flow computes the outline from the
-synthesized netlist until the RTL is frozen, and from then on the outline is
-fixed.
+wide and 279 um tall (62,200 um2).
+
+The RTL is frozen at the revision that first took the design through routing
+(queue depth 6). At that size the 52% starting utilization gives this
+outline, which is now fixed:
+
+==========  =====================  ===========
+Boundary    Width x height (um)    Area (um2)
+==========  =====================  ===========
+die         228.960 x 285.120      65,281
+core        224.640 x 280.800      63,079
+==========  =====================  ===========
+
+The core holds 7,491 um2 of standard cells in the scan netlist and
+25,281 um2 of macros, 51.95% of its area (run r3, floorplan step). The flow still derives the outline
+from the netlist, and the floorplan check in CI holds it to these figures,
+so an RTL change that moves the cell area shows there first. From the freeze
+on, an RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ================  ================  ==========================================================
 Region            y (um, approx.)   Contents
