@@ -24,7 +24,7 @@ CTS_INPUTS = flow/cts.mk flow/clock_lib.tcl flow/cts_pre.tcl flow/cts_post.tcl f
 ROUTE_INPUTS = flow/route.mk
 FINISH_INPUTS = flow/route.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image bumps check-floorplan \
+.PHONY: synth floorplan place cts grt route finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
   check-floorplan-bad check-flow-bad clean
 
 # Flow stages
@@ -108,6 +108,13 @@ check-floorplan-bad:
 image: place
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=3_8_image \
 	  IMAGE=$(REPORTS)/place.png
+
+# Pictures of the routed design and of its global-route congestion
+route-images: gds
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/save_route_images.tcl RUN_LOG_NAME_STEM=6_8_image_routed \
+	  IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_KIND=routed IMAGE=$(REPORTS)/routed.png
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/save_route_images.tcl RUN_LOG_NAME_STEM=6_8_image_congestion \
+	  IMAGE_ODB=$(RESULTS)/5_1_grt.odb IMAGE_KIND=congestion IMAGE=$(REPORTS)/congestion.png
 
 # Bump feed points for the IR drop, from the floorplan's M9 straps
 bumps: floorplan

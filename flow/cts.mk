@@ -3,7 +3,10 @@
 # Clock tree
 # One tree from clk for every flop and clock gate; the SRAM clock pins are taken off before it
 # and hang on it after (cts_pre.tcl, cts_post.tcl). LVT buffers, root buffers of double-width
-# wiring on the upper half of the tree.
+# wiring on the upper half of the tree. Leaf clusters are driven by BUFx12f, which keeps a leaf
+# of 30 registers within one buffer stage; the obstruction-aware mode steers the trunk round the
+# SRAMs, a detour in insertion delay, so the tree goes over them (clock wires route on M5 and
+# above, which the macros leave free) and the placer legalizes any buffer that lands on one.
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export DUFFEL_FLOW = flow
@@ -11,7 +14,8 @@ export DUFFEL_SDC = flow/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -apply_ndr half -sink_clustering_size 30 -sink_clustering_max_diameter 40
+  -root_buf BUFx16f_ASAP7_75t_L -apply_ndr half -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+  -sink_clustering_buffer BUFx12f_ASAP7_75t_L -no_obstruction_aware
 
 # Repair at both corners, with 10 ps of hold margin
 export HOLD_SLACK_MARGIN = 10

@@ -71,6 +71,31 @@ proc duffel_mean {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Take the tree builder's root buffers out: clkbuf_regs_* parts the registers from the gates and
+# delaybuf_* delay the faster of the two, each a stage of insertion delay for every register.
+# The gates are balanced below by hanging them on register-tree nodes, so neither is needed.
+proc duffel_bypass {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[duffel_driver_of $inst] getNet]
+  set id [$inst getId]
+  foreach iterm [$out_net getITerms] {
+    if {[[$iterm getInst] getId] == $id} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_regs_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
+    duffel_bypass $inst
+    incr bypassed
+  }
+}
+puts "cts_post: $bypassed root buffers taken out"
+estimate_parasitics -placement
+
 # Mean arrival over all registers
 set register_pins {}
 foreach inst [$block getInsts] {
@@ -117,15 +142,16 @@ proc duffel_nodes {} {
 
 # Pick the node whose predicted arrival at a pin is nearest a target
 # The prediction adds the wire (driver load and Elmore delay on M5) and the delay of the cell hung on it.
-proc duffel_pick {nodes x y target cell_delay {exclude {}}} {
-  # Only nodes within 40 um, so that the added wire barely slows the node's own registers
+proc duffel_pick {nodes x y target cell_delay {exclude {}} {limit 40.0}} {
+  # Only nodes within the limit (40 um for a gate), so that the added wire barely slows the
+  # node's own registers
   set near {}
   set nearest ""
   foreach node $nodes {
     lassign $node net nx ny arrival
     if {$net in $exclude} continue
     set um [expr {(abs($nx - $x) + abs($ny - $y)) / 1000.0}]
-    if {$um <= 40.0} { lappend near $node }
+    if {$um <= $limit} { lappend near $node }
     if {$nearest eq "" || $um < [lindex $nearest 0]} { set nearest [list $um $node] }
   }
   if {![llength $near] && $nearest ne ""} { set near [list [lindex $nearest 1]] }
@@ -137,7 +163,7 @@ proc duffel_pick {nodes x y target cell_delay {exclude {}}} {
     set predicted [expr {$arrival + $cell_delay + 0.15 * $um + 1.7e-3 * $um * $um}]
     set score [expr {abs($predicted - $target) + 0.1 * $um}]
     if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $um $predicted]
+      set best [list $score $net $um $predicted $nx $ny]
     }
   }
   return [lrange $best 1 end]
@@ -230,76 +256,148 @@ while {$changed} {
 }
 puts "cts_post: [llength $gates] clock gates moved, $removed buffers of their old tree removed"
 
-# Hang each SRAM clock pin on the net above a leaf buffer, the one whose driver lies nearest,
-# one SRAM to a net
-# Leaf buffers drive registers, so the net above one arrives a leaf buffer's delay (about 30 ps)
-# ahead of them. That lead is what the 50 ps hold of the SRAM address and write-data pins needs.
-# The 25 fF pin goes on that net directly, without a buffer of its own, which would take the
-# lead back. The replay buffer's gate, a strong ICG beside its macro, joins such a net too.
-proc duffel_leaves {} {
-  set leaves {}
-  set gated [duffel_gated_buffers]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]] || [dict exists $gated [$inst getName]]} continue
-    set drives_registers 0
-    foreach iterm [[[duffel_driver_of $inst] getNet] getITerms] {
-      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { set drives_registers 1; break }
+# Move each leaf whose registers are more than 15 ps off the mean onto another trunk node
+# A leaf buffer drives up to 30 registers. Its input moves to the trunk node within 80 um whose
+# predicted arrival brings its registers to the registers' mean, and goes back if they come out
+# further off than they were. Only trunk nodes (no leaf outputs) are candidates, so no leaf
+# hangs below another. The tree comes out with a gradient from south to north: the south strip's
+# port registers came 18 ps early on average and the north strip's 28 ps late (up to 43 ps), so
+# a late north leaf needs a node higher in the tree, further away than its neighbours.
+estimate_parasitics -placement
+set register_mean [duffel_mean $register_pins]
+set gated [duffel_gated_buffers]
+set leaves {}
+set leaf_outputs {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [dict exists $gated [$inst getName]]} continue
+  set out_net [[duffel_driver_of $inst] getNet]
+  if {$out_net eq "NULL"} continue
+  set registers {}
+  foreach iterm [$out_net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    if {$drives_registers} { lappend leaves $inst }
   }
-  return $leaves
+  if {![llength $registers]} continue
+  lappend leaves [list $inst $registers]
+  lappend leaf_outputs $out_net
 }
+set trunk {}
+foreach node [duffel_nodes] {
+  if {[lindex $node 0] ni $leaf_outputs} { lappend trunk $node }
+}
+set leaf_moves {}
+foreach leaf $leaves {
+  lassign $leaf inst registers
+  set input [$inst findITerm A]
+  set mean [duffel_mean $registers]
+  set before [expr {$mean - $register_mean}]
+  if {abs($before) <= 15.0} continue
+  set leaf_delay [expr {$mean - [duffel_arrival "[$inst getName]/A"]}]
+  lassign [duffel_center $input] x y
+  lassign [duffel_pick $trunk $x $y $register_mean $leaf_delay [list [$input getNet]] 80.0] net um predicted
+  if {$net eq "" || $um > 80.0 || abs($predicted - $register_mean) >= abs($before) - 5.0} continue
+  lappend leaf_moves [list $input $net $registers $before [$input getNet]]
+}
+foreach move $leaf_moves {
+  lassign $move input net registers before old_net
+  $input disconnect
+  $input connect $net
+}
+estimate_parasitics -placement
+set moved_mean [duffel_mean $register_pins]
+set leaves_back 0
+foreach move $leaf_moves {
+  lassign $move input net registers before old_net
+  if {abs([duffel_mean $registers] - $moved_mean) > abs($before)} {
+    $input disconnect
+    $input connect $old_net
+    incr leaves_back
+  }
+}
+estimate_parasitics -placement
+set register_mean [duffel_mean $register_pins]
+puts [format "cts_post: %d of %d leaves moved, %d put back; registers' mean %.1f ps" \
+  [llength $leaf_moves] [llength $leaves] $leaves_back $register_mean]
 
-set leaves [duffel_leaves]
-set hang_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set used {}
+# Hang each SRAM clock pin on the free register tree, 30 ps ahead of the registers' mean
+# Each pin gets a BUFx12f, whose input joins the free-tree node (a clock buffer's output) within
+# 130 um whose predicted arrival at the pin is nearest the target. The lead of 20 to 40 ps is
+# what the 50 ps hold of the SRAM address and write-data pins needs. The buffer stands beside the
+# node's driver and drives the long wire to the pin itself: hung beside the macros, 19 such
+# wires on the trunk's nodes made every register 13 ps later. The replay buffer's gate, a strong ICG beside its macro,
+# hangs the same way and its macro's pin is measured behind it. One correction pass then picks
+# each node again with the error measured on the estimate.
+set hang_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_target [expr {$register_mean - 30.0}]
+set nodes [duffel_nodes]
+set hangs {}
 set hung_pins 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set input [$inst findITerm clk]
+    set measured_pin "[$inst getName]/clk"
+    set cell_delay 20.0
   } elseif {[string match ICG* [$master getName]]} {
     set input [$inst findITerm CLK]
+    if {[$input getNet] ne "NULL"} continue
+    set measured_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set measured_pin "[[$iterm getInst] getName]/clk" }
+    }
+    if {$measured_pin eq ""} { error "cts_post: clock gate [$inst getName] drives no SRAM" }
+    set cell_delay 55.0
   } else {
     continue
   }
   if {[$input getNet] ne "NULL"} continue
-  lassign [duffel_center $input] x y
-  set nearest ""
-  foreach leaf $leaves {
-    set above [duffel_driver [[$leaf findITerm A] getNet]]
-    if {$above eq "" || [[$leaf findITerm A] getNet] in $used} continue
-    lassign [duffel_center [$above getInst]] ax ay
-    set distance [expr {abs($ax - $x) + abs($ay - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance [[$leaf findITerm A] getNet]]
-    }
-  }
-  lassign $nearest distance node
-  lappend used $node
   incr hung_pins
-  if {$distance <= 30 * $dbu || ![$master isBlock]} {
-    $input connect $node
-    continue
-  }
-  # A far node drives the pin through a BUFx8 beside it, which keeps the long wire off the pin
   lassign [duffel_center $input] px py
-  set box [$inst getBBox]
-  if {abs($px - [$box xMin]) < abs($px - [$box xMax])} {
-    set bx [expr {[$box xMin] - [$hang_master getWidth] - 2 * $dbu}]
-  } else {
-    set bx [expr {[$box xMax] + 2 * $dbu}]
-  }
+  lassign [duffel_pick $nodes $px $py $sram_target $cell_delay {} 130.0] node um predicted nx ny
+  if {$node eq ""} { error "cts_post: no tree node for [$inst getName]" }
   set buffer [odb::dbInst_create $block $hang_master sram_clk_buf_$hung_pins]
-  $buffer setLocation $bx $py
+  $buffer setLocation $nx $ny
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block sram_clk_$hung_pins]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $input connect $net
   [$buffer findITerm A] connect $node
+  lappend hangs [list $buffer $measured_pin $cell_delay $px $py $predicted]
 }
 if {$hung_pins != 19} { error "cts_post: expected 19 SRAM clock pins without a net, found $hung_pins" }
+
+# Three correction passes with the measured error, against the mean as it then stands
+# The hung buffers load the nodes, which moves the registers' mean too.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set register_mean [duffel_mean $register_pins]
+  set sram_target [expr {$register_mean - 30.0}]
+  set nodes [duffel_nodes]
+  set repicked 0
+  set corrected {}
+  foreach hang $hangs {
+    lassign $hang buffer measured_pin cell_delay px py predicted
+    set measured [duffel_arrival $measured_pin]
+    if {abs($measured - $sram_target) <= 5.0} {
+      lappend corrected $hang
+      continue
+    }
+    set cell_delay [expr {$cell_delay + $measured - $predicted}]
+    lassign [duffel_pick $nodes $px $py $sram_target $cell_delay {} 130.0] node um predicted nx ny
+    set input [$buffer findITerm A]
+    if {$node ne "" && $node ne [$input getNet]} {
+      $input disconnect
+      $input connect $node
+      $buffer setLocation $nx $ny
+      incr repicked
+    }
+    lappend corrected [list $buffer $measured_pin $cell_delay $px $py $predicted]
+  }
+  set hangs $corrected
+  puts "cts_post: $hung_pins SRAM clock pins hung, $repicked moved in correction pass $pass"
+}
 
 # Report the hung pins
 estimate_parasitics -placement
@@ -327,6 +425,22 @@ source $::env(DUFFEL_SDC)
 global_connect
 estimate_parasitics -placement
 if {[info exists ::duffel_no_repair]} { return }
+
+# Keep hold buffers off the input ports' own nets
+# Each input port reaches its input buffer, a BUFx2 inside the core, over a stub of about 15 um,
+# which the port budgets assume. In run r4, hold repair put its buffers on that stub, at the pin
+# on the die edge, and the legalizer moved them away from the north strip: the pass_in nets grew
+# to 52 fF and missed setup by up to 282 ps at global route. Hold buffers go after the input
+# buffer instead, beside the port register.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+      || [$bterm getName] eq "clk"} continue
+  $net setDoNotTouch 1
+  incr kept
+}
+puts "cts_post: $kept input port nets kept from repair"
 repair_timing_helper -setup
 # Free the HB delay cells for hold repair
 # The platform's *xp* pattern bars them with the weak gates, and plain buffers then need about
