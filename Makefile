@@ -21,8 +21,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/
   flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl flow/place_report.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_lib.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/flow.sdc constraints/func.sdc
-ROUTE_INPUTS = flow/route.mk
-FINISH_INPUTS = flow/route.mk flow/final_pre.tcl
+ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
+FINISH_INPUTS = flow/route.mk flow/grt_pre.tcl flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
   check-floorplan-bad check-flow-bad clean
