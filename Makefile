@@ -132,13 +132,18 @@ signoff: gds
 # The project's own checks on the routed design, each also on a bad input
 own-checks: reset-check final-scan-shift physical
 
+# Each runs its bad input too when the design misses, and fails if either run does
 final-scan-shift: gds
-	tests/scan_shift/run.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv
-	tests/scan_shift/run.sh --bad $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv
+	@status=0; \
+	tests/scan_shift/run.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv || status=1; \
+	tests/scan_shift/run.sh --bad $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.tsv || status=1; \
+	exit $$status
 
 physical: gds
-	tests/physical/run.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
-	tests/physical/run.sh --bad $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	@status=0; \
+	tests/physical/run.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
+	tests/physical/run.sh --bad $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
+	exit $$status
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD)/early

@@ -97,28 +97,32 @@ Plan review
      - An ICGx1 driving the replay buffer's 25 fF clock pin puts that pin near
        386 ps of insertion delay.
      - A strong clock gate placed at the macro.
-     - clock tree run (not yet run)
+     - clock tree, run r5: an ICGx4 beside the macro; its pin is 328.5 ps or
+       less from ``clk``, like every clock pin (``tests/physical``)
    * - R11
      - serious
      - SRAM clock pins 60 ps after the launching flops need about 10,000 hold
        buffers on the SRAM inputs.
      - SRAM clock pins 20 to 40 ps ahead of the mean register arrival, and
        inputs launched from registers about 50 um away.
-     - clock tree run (not yet run)
+     - clock tree, run r5: 5 of 19 pins inside the lead (-9.9 to +75.4 ps);
+       6,694 hold buffers in all, 7.50% of cell area. Open: the lead
    * - R12
      - serious
      - Port registers late in a 60 ps window move the mean arrival, so one
        port register leaves sign-off's port window.
      - Budgets count from the mean over all registers, and every port
        register is within 30 ps of it.
-     - clock tree run (not yet run)
+     - clock tree, run r5: port registers -13.3 to +20.9 ps from the mean
+       (``tests/physical``); sign-off ``clocks`` passed (20.9 ps against
+       47.2)
    * - R13
      - serious
      - One feed point per bump gives about 4.1% static drop at the macro
        rows' 2.5 W/mm2.
      - Feed points along the M9 straps under each 16 um pad, and straps over
        the macro rows sized for 2.5 W/mm2.
-     - sign-off ``ir`` (not yet run)
+     - sign-off ``ir``, run r5: VDD 1.53%, VSS 3.16% against 3%. Open: VSS
    * - R14
      - minor
      - The locked cell setting is twice the estimate, so the size check would

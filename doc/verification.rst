@@ -168,9 +168,16 @@ only when each of the six figures with a target misses it and the
 utilization is still measured. Utilization has no target of its own, so the
 bad run cannot make it fail.
 
-Not yet run
------------
+Runs on the routed design
+-------------------------
 
-Gate-level simulation, equivalence, crossings, the timing checks on the
-routed database and every layout check need the routed design, which does
-not exist yet.
+Run r5 took the design to GDS, and ``make signoff`` ran the whole sign-off
+command and then the project's own checks on it (``runs/r5.rst``). Gate-level
+simulation of the synthesized and final netlists, equivalence, crossings,
+placement, macros, grid, DRC and LVS passed; ``rtl``, ``structure``, ``routing``, ``ir``,
+``slack`` and ``electrical`` failed, and each miss is listed in
+``signoff/pending``. The scan shift passed through all eight chains of the
+routed netlist, and ``tests/physical`` missed only the SRAM clock lead (5 of
+19 pins inside 20 to 40 ps). Each own check also failed on its bad input.
+
+Not yet run: repair on the routed database, and the hand-off views.

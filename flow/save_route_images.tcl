@@ -3,8 +3,9 @@
 #
 # The routed picture leaves out the power grid, which would cover the signal wiring. The
 # congestion map needs the global router's grid, which a database does not keep: global routing
-# is run again on the stage's database (5_1_grt.odb) with the platform's layer settings, and its
-# usage is shown as a heat map over the macros.
+# is run again on the stage's database (5_1_grt.odb) with the stage's layer settings (the
+# platform's, then flow/grt_pre.tcl), and its usage is shown as a heat map over the macros.
+# Overflow, if any, is shown rather than stopping the picture.
 
 read_db $::env(IMAGE_ODB)
 switch $::env(IMAGE_KIND) {
@@ -22,7 +23,8 @@ switch $::env(IMAGE_KIND) {
   }
   congestion {
     source $::env(FASTROUTE_TCL)
-    global_route
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    global_route -allow_congestion
     set controls {
       gui::set_display_controls {*} visible false
       gui::set_display_controls {Instances/Macro} visible true

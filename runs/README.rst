@@ -77,3 +77,27 @@ core. Cells are placed standard cells without taps.
      - 53,022
      - 52.53%
      - 228.960 x 285.120
+   * - r3
+     - clock tree; global-route repair stalled and was stopped
+     - +15.2 (after the tree, placement parasitics)
+     - 0.0
+     - not counted
+     - 54.0%
+     - 228.960 x 285.120
+   * - r4
+     - detailed routing; build lost with its machine
+     - -282.3 (global route)
+     - -1,042
+     - not counted
+     - not measured
+     - 228.960 x 285.120
+   * - r5
+     - GDS and the whole sign-off run
+     - -16.5 (sign-off, extracted)
+     - -100.9
+     - 60,907
+     - 54.05%
+     - 228.960 x 285.120
+
+From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
+record (``r3.rst``, ``r4.rst``, ``r5.rst``) gives the stage and the tool of each figure.

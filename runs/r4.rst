@@ -1,5 +1,5 @@
 r4: second clock tree, through global routing
-============================================
+=============================================
 
 Run r4 started from r3's placement (same netlist and outline) with a second tree. It reached
 detailed routing, which was converging (25 violations after its fifth optimization pass) when

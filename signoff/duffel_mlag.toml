@@ -36,3 +36,19 @@ reason = "the flops are swapped for scan flops at the floorplan and stitched int
 # Power at the workload, fed from the bumps
 [power]
 mode = "func"
+
+# Port bits that the interface leaves fixed or unread (doc/interface.rst, Peer-link streams)
+[[allow]]
+what = "constant_output"
+names = ["tx_data[80]", "tx_data[81]", "tx_data[82]", "tx_data[83]", "tx_data[84]", "tx_data[85]",
+         "tx_data[86]", "tx_data[87]", "tx_data[88]", "tx_data[90]", "tx_data[126]", "tx_data[127]"]
+reason = "the north stream sends only one-beat messages of types 1 to 7, so som (bit 127) is always 1 and the type's top bit (126) always 0; no north message has a field in bits 88:80, and a response's status is 0 or 1, so bit 90 is 0; fields not listed are sent as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_data[64]", "rx_data[65]", "rx_data[66]", "rx_data[67]", "rx_data[68]", "rx_data[69]",
+         "rx_data[70]", "rx_data[71]", "rx_data[72]", "rx_data[73]", "rx_data[74]", "rx_data[75]",
+         "rx_data[76]", "rx_data[77]", "rx_data[80]", "rx_data[81]", "rx_data[82]", "rx_data[83]",
+         "rx_data[84]", "rx_data[85]", "rx_data[86]", "rx_data[87]", "rx_data[88]", "rx_data[89]",
+         "rx_data[90]"]
+reason = "no south message has a field in bits 90:80, and bits 77:64 carry only a received learn event's port and flags, which need no local action (a configuration message's data ends at bit 63); fields not listed are ignored on receipt"
