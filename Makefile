@@ -22,9 +22,10 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl flow/place_report.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_lib.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/flow.sdc constraints/func.sdc
 ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
+ECO_INPUTS = flow/eco.tcl flow/flow.sdc constraints/func.sdc
 FINISH_INPUTS = flow/route.mk flow/grt_pre.tcl flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
+.PHONY: synth floorplan place cts grt route eco finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
   check-floorplan-bad check-flow-bad clean
 
 # Flow stages
@@ -48,12 +49,19 @@ grt: cts
 	flow/stage.sh $(STAMPS) grt cts $(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS) -- \
 	  $(ORFS) do-5_1_grt
 
+# The routed database before the ECO is kept as 5_3_route_noeco.odb, which the ECO reads
 route: grt
-	flow/stage.sh $(STAMPS) route grt $(RESULTS)/5_route.odb $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	flow/stage.sh $(STAMPS) route grt $(RESULTS)/5_3_route_noeco.odb $(ROUTE_INPUTS) -- \
+	  sh -c '$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_noeco.odb'
 
-finish: route
-	flow/stage.sh $(STAMPS) finish route $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
+# Repair on the extracted routed design and routing of the changed nets (5_route.odb)
+eco: route
+	flow/stage.sh $(STAMPS) eco route $(RESULTS)/5_4_eco.spef $(ECO_INPUTS) -- \
+	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+finish: eco
+	flow/stage.sh $(STAMPS) finish eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
 	  $(ORFS) do-finish
 
 gds: finish
