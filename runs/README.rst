@@ -92,9 +92,9 @@ core. Cells are placed standard cells without taps.
      - not measured
      - 228.960 x 285.120
    * - r5
-     - GDS and the whole sign-off run
-     - -16.5 (sign-off, extracted)
-     - -100.9
+     - GDS, ECO and the whole sign-off run
+     - +19.2 (sign-off, after the ECO; -16.5 before)
+     - 0.0
      - 60,907
      - 54.05%
      - 228.960 x 285.120

@@ -109,8 +109,8 @@ utilization           54.05%                                     reported
 
 Its planted-fault run failed all six figures with a target, as it must.
 
-Sign-off
---------
+Sign-off before the ECO
+-----------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran the whole command in ``func`` and ``shift`` at the
 slow (SS), typical and fast corners in about 24 minutes, recorded ``runs/signoff.csv`` and ended in
@@ -147,3 +147,47 @@ listed in the report), ``gatesim``, ``size``, ``equiv``, ``crossings``, ``placem
 
 The project's own checks on the routed design: the four-state reset check and the scan shift
 through all eight chains of the routed netlist passed, and each failed on its bad input.
+
+ECO on the routed database
+--------------------------
+
+``make eco`` (``flow/eco.tcl``, ``flow/eco_apply.tcl``) times the routed database on its own
+extraction with the SDC sourced against the built tree. There the flow saw setup WNS -35.6 ps and
+hold WNS -3.6 ps. Three versions were tried:
+
+* Repair of slew, setup and hold with new cells (45 slew buffers, 67 swaps, 129 hold buffers),
+  detailed placement, and the 663 nets on changed or moved cells stripped of their wires and
+  routed again: detailed routing reached 1.75 million violations halfway through its first
+  pass and was stopped.
+* Setup repair by swaps of the same footprint alone, in the resizer's session: the swaps went
+  through the global router's callbacks, which took the wires of the 134 nets on the swapped
+  cells. Sign-off found them open (``lvs`` and ``parasitics`` failed), and a check that every
+  routed net keeps its wire, added then, stopped the next trial.
+* The version kept: the resizer decides the swaps and writes ``5_4_eco_swaps.tsv``; a session
+  that only reads the database makes them, and checks that all 64,434 routed nets keep their
+  wires. 67 HB4xp67 hold buffers on ``pass_in`` paths became BUFx4 (SLVT) of the same
+  footprint, and the flow's setup WNS went from -35.6 to +0.04 ps. ``tests/physical`` after
+it: the same clock figures, hold buffers still 7.50% (the swapped cells keep their names and
+area), SLVT 5.06% (3,081 of 60,907 cells).
+
+Sign-off after the ECO
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on the database after the ECO, recorded in
+``runs/signoff.csv``: 23 checks passed; ``rtl``, ``routing``, ``ir`` and ``electrical`` failed
+with every item on the pending list (open), and ``slack`` failed only on the pending row for
+setup, which the ECO had cleared and which was then removed; ``signoff run --only slack`` with
+the list as it now stands read SIGNOFF PARTIAL with ``slack`` open. LVS, DRC (134 windows),
+parasitics and the bench on the final netlist passed.
+
+========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode      setup SS    setup TT    setup FF    hold SS     hold TT     hold FF
+========  ==========  ==========  ==========  ==========  ==========  ==========
+func      +19.2 ps    +145.8 ps   +202.5 ps   -20.5 ps    -17.6 ps    -18.2 ps
+shift     +4,816 ps   +5,103 ps   +5,238 ps   -20.5 ps    -17.6 ps    -18.2 ps
+========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Slew (59 pins), the VSS drop (3.16%), the one M4 spacing violation and the ``rtl`` findings are
+as before the ECO.
+
+``r5-signoff.txt`` beside this file holds an excerpt of that run's output.

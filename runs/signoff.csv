@@ -8,8 +8,8 @@ duffel_mlag,excepted_endpoints,0
 duffel_mlag,exceptions,1
 duffel_mlag,hold_slack_ns,-0.020458
 duffel_mlag,period_ns,0.943
-duffel_mlag,power_mw,184.983
-duffel_mlag,setup_slack_ns,-0.016496
+duffel_mlag,power_mw,185.024
+duffel_mlag,setup_slack_ns,0.019159
 duffel_mlag,synth_cells,49233
 duffel_mlag,timed_endpoints,56157
 duffel_mlag,wire_length_um,944962
