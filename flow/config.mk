@@ -34,7 +34,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# No FSM extraction: in run r5 synthesis re-encoded the sequencer's kind and phase registers
+# one-hot, and sign-off's rtl check then found no partner for them, nor for the 625 registers
+# that they steer (u_sequencer.*), and 172 of those with a partner differing. With the RTL's own
+# encoding every register keeps its partner.
+export SYNTH_ARGS = -noabc -nofsm
 
 # Keep every flop scan-replaceable and every clock gate
 # The platform assigns its list after this file is read, hence the override. DFFHQx4 and
@@ -71,6 +75,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Repair slews to 30% inside the limit
+# The estimates before routing read low on long wires: in run r5 global route saw no pin over
+# 320 ps, and the extracted design had 59 (up to 431 ps, on the 270 um pass-through from the north
+# strip to the south one), with 1,527 pins over 224 ps.
+export SLEW_MARGIN = 30
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl

@@ -27,7 +27,7 @@ module mlag_tx_arbiter (
   logic         push;
   logic [127:0] push_beat;
 
-  logic [127:0] fifo_beat [2];
+  logic [126:0] fifo_beat [2];
   logic [1:0]   fifo_count;
   logic         fifo_head;
   logic         fifo_tail;
@@ -35,7 +35,7 @@ module mlag_tx_arbiter (
   logic         port_load;
   logic         port_valid;
   logic         port_clk;
-  logic [127:0] port_data;
+  logic [126:0] port_data;
 
   // Grant round-robin after the class served last
   assign room = (fifo_count != 2'd2);
@@ -103,7 +103,7 @@ module mlag_tx_arbiter (
   // Queue granted beats
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo_beat[fifo_tail] <= push_beat;
+      fifo_beat[fifo_tail] <= push_beat[126:0];
     end
   end
 
@@ -155,7 +155,12 @@ module mlag_tx_arbiter (
     port_data <= fifo_beat[fifo_head];
   end
 
+  // Every north message is one beat, so som (bit 127) is 1 in every beat that the classes
+  // offer: the queue and the port register hold bits 126:0, and bit 127 is driven high. With
+  // the bit stored, synthesis tied it high all the same (the stored value never changes), while
+  // the unreset register started unknown, and sign-off's rtl check found tx_data[127] differing
+  // (run r5).
   assign tx_valid = port_valid;
-  assign tx_data = port_data;
+  assign tx_data = {1'b1, port_data};
 
 endmodule
