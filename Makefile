@@ -26,7 +26,7 @@ ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/flow.sdc constraints/func.sdc
 FINISH_INPUTS = flow/route.mk flow/grt_pre.tcl flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route eco finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
-  check-floorplan-bad check-flow-bad clean
+  check-floorplan-bad check-flow-bad clean handoff handoff-views
 
 # Flow stages
 synth:
@@ -180,3 +180,75 @@ scan-shift: place
 
 clean:
 	rm -rf $(BUILD)
+
+# Hand-off views of the finished database
+# HANDOFF_FROM holds 6_final.odb, .gds and .spef, and the views go to HANDOFF_DIR, with the logs and
+# checks of each session in its work folder. No flow stage is a prerequisite, so a database from
+# another run can be handed off.
+HANDOFF_FROM ?= $(RESULTS)
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_DATABASE = $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef
+HANDOFF_INPUTS = $(HANDOFF_DATABASE) flow/handoff_common.tcl
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/duffel_mlag,.gds .lef _SS.lib _TT.lib _FF.lib .v .spef \
+  _func.sdc _shift.sdc _port_arrivals.tsv)
+HANDOFF_RUN = $(ORFS) NUM_CORES=4 WORK_HOME=$(HANDOFF_WORK) RESULTS_DIR=$(HANDOFF_WORK) \
+  LOG_DIR=$(HANDOFF_WORK)/logs REPORTS_DIR=$(HANDOFF_WORK) OBJECTS_DIR=$(HANDOFF_WORK)/objects \
+  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) run
+
+# Remake every view when the content of the database, the constraints or a script changes
+handoff:
+	@for file in $(HANDOFF_DATABASE) $(HANDOFF_FROM)/6_final.gds; do \
+	  test -s $$file || { echo "handoff: $$file is missing or empty. The views are made from the finished"; \
+	    echo "handoff: flow (make gds), or from another run's results with HANDOFF_FROM=FOLDER."; exit 1; }; \
+	done
+	flow/stage.sh $(HANDOFF_DIR)/stamps handoff - $(HANDOFF_DIR)/README.txt $(HANDOFF_DATABASE) \
+	  $(HANDOFF_FROM)/6_final.gds $(wildcard flow/handoff_*.tcl) constraints/func.sdc constraints/shift.sdc \
+	  $(wildcard tests/physical/*) -- \
+	  sh -c 'rm -f $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README.txt && $(MAKE) --no-print-directory handoff-views'
+
+handoff-views: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_DIR)/README.txt
+
+$(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.spef:
+	@echo "handoff: $@ is missing. The views are made from the finished flow (make gds), or from"
+	@echo "handoff: another run's results with HANDOFF_FROM=FOLDER."
+	@exit 1
+
+$(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS) $(HANDOFF_FROM)/6_final.gds flow/handoff_manifest.tcl
+	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff_manifest.tcl RUN_LOG_NAME_STEM=manifest
+
+# Copy the layout and the parasitics as the flow wrote them
+$(HANDOFF_DIR)/duffel_mlag.gds: $(HANDOFF_FROM)/6_final.gds
+$(HANDOFF_DIR)/duffel_mlag.spef: $(HANDOFF_FROM)/6_final.spef
+$(HANDOFF_DIR)/duffel_mlag.gds $(HANDOFF_DIR)/duffel_mlag.spef:
+	@test -s $< || { echo "handoff: $< is empty"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@.part
+	mv $@.part $@
+
+$(HANDOFF_DIR)/duffel_mlag.lef $(HANDOFF_DIR)/duffel_mlag.v &: $(HANDOFF_INPUTS) flow/handoff_views.tcl
+	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff_views.tcl RUN_LOG_NAME_STEM=views
+
+# One session per corner
+$(HANDOFF_DIR)/duffel_mlag_%.lib: $(HANDOFF_INPUTS) constraints/func.sdc flow/handoff_liberty.tcl
+	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=liberty_$* HANDOFF_CORNER=$*
+
+# Write the mode's constraints, then read them back on the hand-off netlist
+$(HANDOFF_DIR)/duffel_mlag_%.sdc: $(HANDOFF_INPUTS) constraints/%.sdc $(HANDOFF_DIR)/duffel_mlag.v \
+    flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl
+	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$* HANDOFF_MODE=$*
+	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff_sdc_check.tcl RUN_LOG_NAME_STEM=sdc_check_$* HANDOFF_MODE=$*
+
+# Take the port-register arrivals from the clock report
+# The report fails while the design misses any of its targets, so only a missing window fails here.
+$(HANDOFF_DIR)/duffel_mlag_port_arrivals.tsv: $(HANDOFF_DATABASE) constraints/func.sdc $(wildcard tests/physical/*)
+	@mkdir -p $(HANDOFF_WORK)
+	PHYSICAL_BUILD=$(HANDOFF_WORK)/physical tests/physical/run.sh $(HANDOFF_FROM)/6_final.odb \
+	  $(HANDOFF_FROM)/6_final.spef || echo "handoff: the clock report failed, its window is checked below"
+	@grep -P '^port_register_window\t(pass|miss)\t' $(HANDOFF_WORK)/physical/run/results.tsv || \
+	  { echo "handoff: the clock report measured no port-register window"; exit 1; }
+	@test $$(wc -l < $(HANDOFF_WORK)/physical/run/port_register_arrivals.tsv) -gt 1 || \
+	  { echo "handoff: the clock report wrote no port register"; exit 1; }
+	cp $(HANDOFF_WORK)/physical/run/results.tsv $(HANDOFF_WORK)/physical_results.tsv
+	cp $(HANDOFF_WORK)/physical/run/port_register_arrivals.tsv $@.part
+	mv $@.part $@

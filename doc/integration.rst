@@ -90,6 +90,89 @@ The buffer-manager bus ``pass_in`` to ``pass_out`` has a fixed latency of two
 cycles, no reset and no logic, and keeps running through a reset of the
 block.
 
+Hand-off views
+--------------
+
+The views for chip integration are made from the finished database of the
+flow with::
+
+   make handoff
+
+It reads ``6_final.odb``, ``6_final.gds`` and ``6_final.spef`` from
+``build/duffel_mlag/results`` and the mode constraints from ``constraints/``,
+and writes into ``build/duffel_mlag/handoff``. It starts no flow stage, and
+it stops with a message when ``6_final.odb`` is missing. To hand off the
+results of another run, set ``HANDOFF_FROM`` to their folder and
+``HANDOFF_DIR`` to a new output folder. Every view is remade when the content
+of the database, the constraints or a hand-off script changes, and the target
+is then up to date until one of them changes again. The sessions'
+logs and intermediate files stay in the ``work`` folder inside the output
+folder, which is not part of the hand-off.
+
+=================================  ===========================================================
+File                               Contents
+=================================  ===========================================================
+``duffel_mlag.gds``                the layout, a copy of ``6_final.gds``
+``duffel_mlag.lef``                abstract (``write_abstract_lef -bloat_occupied_layers``)
+``duffel_mlag_SS.lib``             timing model of the function mode at SS, 0.63 V, 100 C
+``duffel_mlag_TT.lib``             the same at TT, 0.70 V, 25 C
+``duffel_mlag_FF.lib``             the same at FF, 0.77 V, 0 C
+``duffel_mlag.v``                  netlist without taps, fillers and decaps
+``duffel_mlag.spef``               extracted parasitics, a copy of ``6_final.spef``
+``duffel_mlag_func.sdc``           standalone constraints of the function mode
+``duffel_mlag_shift.sdc``          standalone constraints of the scan shift mode
+``duffel_mlag_port_arrivals.tsv``  clock arrival at every port register, slow and fast corners
+``README.txt``                     the source database with its checksums, and each file's
+                                   source and corner
+=================================  ===========================================================
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, so
+no wire of the top level can cross the block. The supply pins are the M9
+straps of ``VDD`` and ``VSS``.
+
+Each timing model is written in an OpenROAD session of its own with the
+Liberty of that corner alone, because with several corners loaded the fast
+model takes the slow corner's clock to output. The clock tree of the block is
+inside the model, so an input's setup and hold and an output's delay are
+stated at the pin against ``clk`` at its pin. The model is written from a
+copy of ``constraints/func.sdc`` without its driving cells, since the driver
+of ``clk`` would otherwise add about 20 ps to every arc. The models hold no
+clock uncertainty and no derate, so apply your own at the top level. Arcs
+through the SRAMs rest on their typical-only views and are estimates.
+Ports without a timed path in the function mode have no arcs. These are the
+inputs that reach no register, the tied outputs and ``scan_en``, which the
+mode holds at 0. ``README.txt`` lists them.
+
+The SDC files need no other file. The port budgets are set against the
+register whose clock arrival is nearest the mean over all registers, and
+each delay names that register's clock pin as its ``-reference_pin``. When
+you time the block from its netlist and SPEF, its budgets therefore count
+from the same arrival as in sign-off. Both files are read back on the
+hand-off netlist and SPEF, where they must give no warning and the same worst
+slacks as the mode's own constraints.
+
+The port arrivals are those of the project's clock report
+(``tests/physical``), in ps:
+
+===================  ==============================================================
+Column               Contents
+===================  ==============================================================
+``register``         the port register
+``port``             the port that it samples or drives
+``edge``             the die edge of the port
+``arrival_slow_ps``  rising edge of ``core_clk`` at the clock pin, slow corner
+``arrival_fast_ps``  the same at the fast corner
+``offset_slow_ps``   the arrival less the mean over all flops, slow corner
+``offset_fast_ps``   the same at the fast corner
+===================  ==============================================================
+
+The arrival is taken midway between the early and late arrivals of the
+extracted design. The target fails when a view is empty, when the abstract
+misses a pin or an obstruction, when a model misses an arc on a timed port,
+or when the clock report measures no window. A miss of the clock report's
+own targets does not stop the hand-off, and ``README.txt`` states whether
+the window is met.
+
 Open points
 -----------
 

@@ -102,9 +102,12 @@ Two control mutants survive, and no specified check can catch them:
   descriptor, which changes ``dec1_data`` only in cycles where
   ``dec1_valid`` is low, and :doc:`interface` leaves ``dec1_data`` undefined
   there.
-* ``u_sequencer.enqueue_turn`` stuck at 1. The receive side then always wins
-  a tie with the learn side for a queue entry, and :doc:`interface` leaves
-  the order of the two sources free.
+* ``u_sequencer.enqueue_turn`` stuck at 1. The learn side's link entry then
+  always wins a tie with the receive side for a queue entry, and
+  :doc:`interface` leaves the order of the two sources free. The receive side
+  still loses at most one tie in a row, because the learn mirror offers a new
+  link entry only in a cycle after the last one was taken, so no fairness
+  bound separates the two either.
 
 Own checks
 ----------
