@@ -98,6 +98,13 @@ core. Cells are placed standard cells without taps.
      - 60,907
      - 54.05%
      - 228.960 x 285.120
+   * - r6
+     - GDS, ECO and the whole sign-off run
+     - +4.4 (sign-off, after the ECO)
+     - 0.0
+     - 60,674
+     - 54.09%
+     - 228.960 x 285.120
 
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
-record (``r3.rst``, ``r4.rst``, ``r5.rst``) gives the stage and the tool of each figure.
+record (``r3.rst`` to ``r6.rst``) gives the stage and the tool of each figure.

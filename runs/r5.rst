@@ -78,16 +78,8 @@ session) gives setup WNS -7.5 ps and TNS -27.3 ps, the worst from ``pass_in[180]
 HB4xp67 hold buffers to ``u_pass_through.north_stage[180]``, and a static drop of 3.16% on VDD
 and 2.99% on VSS with the flow's own feed.
 
-.. image:: ../doc/images/routed.png
-   :width: 400
-   :alt: Routed layout of r5 without the power grid
-
-.. image:: ../doc/images/congestion.png
-   :width: 400
-   :alt: Global-route congestion of r5; the macros block M1 to M4 and read as full
-
-Both pictures come from ``make route-images`` (``flow/save_route_images.tcl``), reduced to
-640 pixels.
+The routed and congestion pictures of r5 (``make route-images``) were later replaced in
+``doc/images`` by those of run r6.
 
 Routed clock tree and cells
 ---------------------------

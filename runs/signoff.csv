@@ -1,15 +1,15 @@
 name,figure,value
 duffel_mlag,bench_decisions_per_cycle,2
 duffel_mlag,bench_latency_cycles,6
-duffel_mlag,cell_area_um2,8810.45
+duffel_mlag,cell_area_um2,8840.66
 duffel_mlag,core_area_um2,63078.9
 duffel_mlag,die_area_um2,65281.1
 duffel_mlag,excepted_endpoints,0
 duffel_mlag,exceptions,1
-duffel_mlag,hold_slack_ns,-0.020458
+duffel_mlag,hold_slack_ns,-0.012461
 duffel_mlag,period_ns,0.943
-duffel_mlag,power_mw,185.024
-duffel_mlag,setup_slack_ns,0.019159
-duffel_mlag,synth_cells,49233
-duffel_mlag,timed_endpoints,56157
-duffel_mlag,wire_length_um,944962
+duffel_mlag,power_mw,185.019
+duffel_mlag,setup_slack_ns,0.004381
+duffel_mlag,synth_cells,48977
+duffel_mlag,timed_endpoints,56137
+duffel_mlag,wire_length_um,934171

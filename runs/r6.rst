@@ -1,0 +1,144 @@
+r6: fixes for the sign-off misses of r5
+=======================================
+
+Run r6 rebuilds every stage from the committed files with five changes, each aimed at a miss of
+run r5's sign-off. Figures are at the slow corner unless marked, and sign-off's unless the text
+names the flow's own report or ``tests/physical``.
+
+Changes
+-------
+
+========================================  ==========================================================
+Change                                    Miss of r5 that it answers
+========================================  ==========================================================
+``tx_data[127]`` driven high in the       ``rtl``: synthesis tied the bit high (every north beat has
+RTL; the queue and the port register      ``som`` set), while the unreset 128-bit port register of
+hold bits 126:0                           the RTL started unknown
+Synthesis without FSM extraction          ``rtl``: the sequencer's ``kind`` and ``phase`` registers
+(``SYNTH_ARGS = -noabc -nofsm``)          were re-encoded one-hot, which left 625 registers without
+                                          a partner and 172 more differing
+``SLEW_MARGIN = 30``                      ``electrical``: 59 pins over 320 ps (up to 431 ps) on the
+                                          pass-through, where global route had seen none
+Scan inputs repaired as if 50 ps early    ``slack``: ``scan_in[0]`` to the first flop of its chain
+(``flow/flow.sdc`` only)                  missed hold by 20.5 ps
+Bump lattice centred on the die           ``ir``: VSS drop 3.16% at the south-west SRAMs
+(``flow/bumps.tcl``)
+========================================  ==========================================================
+
+Two of them were tried before the run. ``signoff run --only rtl`` on the new synthesized netlist
+passed all 7 items, and ``signoff run --only ir`` on r5's routed design with the centred lattice
+gave VDD 2.03% and VSS 2.64%. With the other rail on the outer points, VSS read 3.30%.
+
+Flow
+----
+
+Synthesis gave 48,977 cells (45,272 without buffers and ties). Placement reached a setup WNS of
++81.3 ps on ideal clocks (r5: +30.3 ps), 52,866 cells and 52.57% utilization, and repair with
+repair added 3,936 buffers on 1,882 nets.
+
+The clock tree builder and ``flow/cts_post.tcl`` ran as in r5: 4 root buffers out, 7 of 227
+leaves moved (1 put back), and the SRAM pins hung with 16, 12 and 8 moves in the three
+correction passes. Hold repair added 5,430 buffers (r5: 5,994). The flow's estimate after the tree
+was setup -24.3 ps and hold +9.3 ps.
+
+Global routing ended without overflow (20.7% of the resources used). Its repair found no slew
+miss left, cleared 58 setup misses (-96.3 ps, all at ``u_pass_through.north_stage``) by taking
+out 53 buffers, and ended hold at +5.6 ps (RSZ-0064 at ``u_tx_arbiter.fifo_head``, within its
+10 ps margin). Detailed routing took 105 minutes on 8 threads beside other work (peak 33 GB) and
+left 1 violation, the same M4 spacing marker as in r5. The ECO stage's 8 swaps took the flow's
+setup from -7.1 to +1.2 ps.
+
+.. image:: ../doc/images/routed.png
+   :width: 400
+   :alt: Routed layout of r6 without the power grid
+
+.. image:: ../doc/images/congestion.png
+   :width: 400
+   :alt: Global-route congestion of r6; the macros block M1 to M4 and read as full
+
+Both pictures come from ``make route-images`` (``flow/save_route_images.tcl``), reduced to
+640 pixels.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran the whole command and recorded ``runs/signoff.csv``.
+It printed SIGNOFF FAIL with 22 checks passed. ``rtl`` and ``ir`` failed only on their pending
+rows, which nothing failed under any more and which were then removed. ``clocks`` failed on a
+new miss, now listed. ``routing``, ``slack`` and ``electrical`` were open.
+
+========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode      setup SS    setup TT    setup FF    hold SS     hold TT     hold FF
+========  ==========  ==========  ==========  ==========  ==========  ==========
+func      +4.4 ps     +137.3 ps   +207.8 ps   +12.2 ps    +6.8 ps     -12.5 ps
+shift     +4,756 ps   +5,101 ps   +5,266 ps   +12.2 ps    +6.8 ps     -12.5 ps
+========  ==========  ==========  ==========  ==========  ==========  ==========
+
+==============================  ==================================  ==================================
+Check                           r5 after its ECO                    r6
+==============================  ==================================  ==================================
+``rtl``                         tx_data[127] and 797 registers      passed (10,373 of 10,550 registers
+                                differ                              proved, 177 on random runs)
+``ir``                          VDD 1.53%, VSS 3.16%                VDD 2.04%, VSS 2.27%
+``electrical`` (data slew)      59 pins, worst 431 ps               1 pin, 324 ps
+``slack`` (hold)                scan_in[0], -20.5 ps at SS          8 SRAM address pins, -12.5 ps at
+                                                                    FF
+``clocks``                      passed                              14 clock pins over 60 ps at TT
+                                                                    (64.2 ps); port skew 45.8 ps
+                                                                    against 47.2
+``routing``                     1 M4 spacing marker                 the same marker
+power                           185 mW                              185 mW
+==============================  ==================================  ==================================
+
+The hold misses are at ``u_lane0.g_orphan[1]`` and the replay buffer's address pins. At FF the
+launching flop ``u_lane0.orphan_address[6]`` is clocked at 175.6 ps and the SRAM at 240.0 ps, so
+the 50 ps hold of the pin is not met by a path of three cells (an inverter that is already RVT, a
+placement buffer and the flop). The path has 643 ps of setup slack, but no swap of the same
+footprint adds 12.5 ps there, and added buffers need routing that keeps the other wires.
+
+The M4 marker lies where the two port-table macros abut. ``u_lane1.u_port_table.u_macro``
+(8.208 to 24.928 um by 12.96 to 54.96 um) and ``u_lane0.u_port_table.u_macro`` (54.96 to
+96.96 um) are both mirrored with their pins on the east edge, so lane 0's ``rd_out[0]`` sits at
+the corner of lane 1's macro. A gap between the two is the fix for the next floorplan.
+
+Own checks
+----------
+
+``tests/physical`` on ``6_final.odb`` and ``6_final.spef``:
+
+====================  =====================================  ===================================  ==============
+Figure                r5                                     r6                                   Limit
+====================  =====================================  ===================================  ==============
+insertion delay       328.5 ps slow, 233.7 ps fast           358.7 ps slow, 237.7 ps fast         350 ps
+flop skew             38.4 ps slow, 40.4 ps fast             72.3 ps slow, 56.6 ps fast           80 ps
+port registers        -13.3 to +20.9 ps slow                 -22.3 to +45.8 ps slow, -12.9 to     within 30 ps
+                                                             +40.2 ps fast
+SRAM clock lead       5 of 19 inside, -9.9 to +75.4 ps       3 of 19 inside, -18.3 to +70.9 ps    20 to 40 ps
+hold buffers          7.50% (6,694)                          7.09% (6,447)                        under 10%
+SLVT share            5.06%                                  3.89% (2,361 of 60,674)              at most 32%
+utilization           54.05%                                 54.09%                               reported
+====================  =====================================  ===================================  ==============
+
+The late end of the tree and of the port window is the east edge's decision registers
+(``u_lane0.dec_data``). The tree of r6 showed the same on the placement estimate right after it
+was built (393.5 ps and +53.1 ps), with or without the SRAM pins hung on it, so it comes from
+the tree builder's result on r6's placement and not from the SRAM hanging. The scan shift
+through all eight chains of the routed netlist and the four-state reset check passed, and each
+failed on its bad input.
+
+Not done
+--------
+
+* ECO repair with new cells. A second trial on r5's routed database (225 new or resized cells,
+  452 nets without wires, global routing in incremental mode) read all 647,401 guides and
+  reached 1.1 million violations at 30% of detailed routing's first pass, at 35 GB, and was
+  stopped. Detailed routing rerouted every net rather than the 452.
+* The SRAM clock lead. On r5's routed design nearly all the error lies in the long wire from
+  each pin's BUFx12f to the SRAM pin, which the router takes for a leaf net and puts on any
+  layer from M2 to M7 (53 ps faster to 27 ps slower than the estimate). A branch that ends on a
+  buffer beside the macro stays on M5 to M7 with the trunk. That change, with nodes picked by a
+  fitted branch model and the pin buffer sized to trim, put 18 of 19 pins inside the lead on
+  r6's saved tree (placement estimate, without repair). It is kept on the branch
+  ``cts-sram-branches`` and has not been routed.
+
+``r6-signoff.txt`` beside this file holds an excerpt of the sign-off run's output.
