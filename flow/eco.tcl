@@ -1,9 +1,9 @@
-# ECO on the routed database: setup repair by threshold-voltage swaps alone
+# ECO on the routed database: setup and slew repair by threshold-voltage swaps alone
 #
 # Sign-off of run r5 found 13 pass_in paths short of setup at the slow corner, which the repair
 # on global-route parasitics had not seen. This step times the routed design on its own
-# extracted parasitics and repairs setup only by swapping cells for faster flavors of the same
-# footprint, which leaves every pin and wire where it is, so nothing is routed again.
+# extracted parasitics and repairs setup and slew only by swapping cells for faster flavors of
+# the same footprint, which leaves every pin and wire where it is, so nothing is routed again.
 #
 # In this session the swaps run through the global router's callbacks, which take the wires of
 # the swapped cells' nets. So the resizer only decides here: the swaps are written to
@@ -12,8 +12,8 @@
 #
 # A first version also repaired slew and hold with new buffers and routed the changed nets
 # again (663 nets without wires). Its detailed routing reached 1.75 million violations halfway
-# through the first pass and was stopped; repair that needs routing waits for an ECO that keeps
-# the other nets' routes (runs/r5.rst).
+# through the first pass and was stopped, and a second in run r6 did the same (runs/r5.rst,
+# runs/r6.rst); repair that needs routing waits for an ECO that keeps the other nets' routes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_route_noeco.odb 5_1_grt.sdc
@@ -50,6 +50,44 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+
+# Swap the drivers of pins near the slew limit for SLVT
+# Run r6 ended with one pass-through pin at 324 ps against the 320 ps limit at the slow corner,
+# and sign-off's extraction differs from this one by a few ps, so every pin over 304 ps (5%
+# inside) counts. A swap that takes a hold path through the driver below 5 ps, or below where
+# it stood if that was less, is undone.
+set_max_transition 304 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_swaps 0
+set drivers {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    if {[get_full_name $driver] ni $drivers} { lappend drivers [get_full_name $driver] }
+  }
+}
+foreach driver_name $drivers {
+  set driver [get_pins $driver_name]
+  set cell [get_cells -of_objects $driver]
+  set old [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_[LR]$} $old {_ASAP7_75t_SL} new]} continue
+  set faster [lindex [get_lib_cells -quiet */$new] 0]
+  if {$faster eq ""} continue
+  set hold_before [get_property $driver slack_min]
+  replace_cell $cell $faster
+  set hold_after [get_property $driver slack_min]
+  if {$hold_after < min($hold_before, 5.0)} {
+    replace_cell $cell [lindex [get_lib_cells */$old] 0]
+    puts [format "eco: %s kept as %s, hold %.1f ps as %s" [get_full_name $cell] $old $hold_after $new]
+  } else {
+    incr slew_swaps
+  }
+}
+puts "eco: [llength $drivers] drivers of pins over 304 ps, $slew_swaps swapped for SLVT"
 
 # Every instance must stand where it stood, in a master of the same size
 set swaps {}

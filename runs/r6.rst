@@ -45,8 +45,8 @@ Global routing ended without overflow (20.7% of the resources used). Its repair 
 miss left, cleared 58 setup misses (-96.3 ps, all at ``u_pass_through.north_stage``) by taking
 out 53 buffers, and ended hold at +5.6 ps (RSZ-0064 at ``u_tx_arbiter.fifo_head``, within its
 10 ps margin). Detailed routing took 105 minutes on 8 threads beside other work (peak 33 GB) and
-left 1 violation, the same M4 spacing marker as in r5. The ECO stage's 8 swaps took the flow's
-setup from -7.1 to +1.2 ps.
+left 1 violation, the same M4 spacing marker as in r5. The ECO stage's 8 setup swaps took the
+flow's setup from -7.1 to +1.2 ps.
 
 .. image:: ../doc/images/routed.png
    :width: 400
@@ -62,10 +62,15 @@ Both pictures come from ``make route-images`` (``flow/save_route_images.tcl``), 
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--record`` ran the whole command and recorded ``runs/signoff.csv``.
-It printed SIGNOFF FAIL with 22 checks passed. ``rtl`` and ``ir`` failed only on their pending
-rows, which nothing failed under any more and which were then removed. ``clocks`` failed on a
-new miss, now listed. ``routing``, ``slack`` and ``electrical`` were open.
+``make signoff SIGNOFF_ARGS=--record`` ran the whole command twice. The first run, after the
+ECO stage's 8 setup swaps, printed SIGNOFF FAIL with 22 checks passed. ``rtl`` and ``ir``
+failed only on their pending rows, which nothing failed under any more and which were then
+removed. ``clocks`` failed on a new miss, now listed, and ``electrical`` was open on one pin
+(``u_pass_through.pass_out[316]/D`` at 324 ps against 320 ps). The ECO stage then also swapped
+the drivers of pins over 304 ps for SLVT, here the BUFx3 ``place13019`` that drives that pin,
+which took it to 309 ps. The second run, recorded in ``runs/signoff.csv``, passed 24 checks and
+failed only on the electrical row, which was removed (``signoff run --only electrical`` then
+passed). ``routing``, ``slack`` and ``clocks`` are open. Slack was the same in both runs.
 
 ========  ==========  ==========  ==========  ==========  ==========  ==========
 Mode      setup SS    setup TT    setup FF    hold SS     hold TT     hold FF
@@ -75,12 +80,12 @@ shift     +4,756 ps   +5,101 ps   +5,266 ps   +12.2 ps    +6.8 ps     -12.5 ps
 ========  ==========  ==========  ==========  ==========  ==========  ==========
 
 ==============================  ==================================  ==================================
-Check                           r5 after its ECO                    r6
+Check                           r5 after its ECO                    r6 after its ECO
 ==============================  ==================================  ==================================
 ``rtl``                         tx_data[127] and 797 registers      passed (10,373 of 10,550 registers
                                 differ                              proved, 177 on random runs)
 ``ir``                          VDD 1.53%, VSS 3.16%                VDD 2.04%, VSS 2.27%
-``electrical`` (data slew)      59 pins, worst 431 ps               1 pin, 324 ps
+``electrical`` (data slew)      59 pins, worst 431 ps               passed, worst 309 ps
 ``slack`` (hold)                scan_in[0], -20.5 ps at SS          8 SRAM address pins, -12.5 ps at
                                                                     FF
 ``clocks``                      passed                              14 clock pins over 60 ps at TT
@@ -89,6 +94,11 @@ Check                           r5 after its ECO                    r6
 ``routing``                     1 M4 spacing marker                 the same marker
 power                           185 mW                              185 mW
 ==============================  ==================================  ==================================
+
+The clock slew miss is one leaf, ``clkbuf_leaf_220_clk_regs``, which drives the south edge's
+receive registers. In a trial session on the routed design, its BUFx12f in SLVT took the worst
+pin's slew (the worst over the slow, typical and fast corners) only from 66.8 to 64.4 ps, so that
+swap was not made. A stronger driver has another footprint and needs routing.
 
 The hold misses are at ``u_lane0.g_orphan[1]`` and the replay buffer's address pins. At FF the
 launching flop ``u_lane0.orphan_address[6]`` is clocked at 175.6 ps and the SRAM at 240.0 ps, so
@@ -115,7 +125,7 @@ port registers        -13.3 to +20.9 ps slow                 -22.3 to +45.8 ps s
                                                              +40.2 ps fast
 SRAM clock lead       5 of 19 inside, -9.9 to +75.4 ps       3 of 19 inside, -18.3 to +70.9 ps    20 to 40 ps
 hold buffers          7.50% (6,694)                          7.09% (6,447)                        under 10%
-SLVT share            5.06%                                  3.89% (2,361 of 60,674)              at most 32%
+SLVT share            5.06%                                  3.89% (2,362 of 60,674)              at most 32%
 utilization           54.05%                                 54.09%                               reported
 ====================  =====================================  ===================================  ==============
 
@@ -141,4 +151,4 @@ Not done
   r6's saved tree (placement estimate, without repair). It is kept on the branch
   ``cts-sram-branches`` and has not been routed.
 
-``r6-signoff.txt`` beside this file holds an excerpt of the sign-off run's output.
+``r6-signoff.txt`` beside this file holds an excerpt of the second sign-off run's output.
