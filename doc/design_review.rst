@@ -97,32 +97,35 @@ Plan review
      - An ICGx1 driving the replay buffer's 25 fF clock pin puts that pin near
        386 ps of insertion delay.
      - A strong clock gate placed at the macro.
-     - clock tree, run r5: an ICGx4 beside the macro; its pin is 328.5 ps or
-       less from ``clk``, like every clock pin (``tests/physical``)
+     - clock tree, runs r5 and r6: an ICGx4 beside the macro; its pin is
+       316.5 ps from ``clk`` in r6, within the 350 ps that r6's latest flop
+       (358.7 ps) misses (``tests/physical``)
    * - R11
      - serious
      - SRAM clock pins 60 ps after the launching flops need about 10,000 hold
        buffers on the SRAM inputs.
      - SRAM clock pins 20 to 40 ps ahead of the mean register arrival, and
        inputs launched from registers about 50 um away.
-     - clock tree, run r5: 5 of 19 pins inside the lead (-9.9 to +75.4 ps);
-       6,694 hold buffers in all, 7.50% of cell area. Open: the lead
+     - clock tree, run r6: 3 of 19 pins inside the lead (-18.3 to +70.9 ps);
+       6,447 hold buffers in all, 7.09% of cell area; sign-off hold misses
+       at 8 SRAM address pins at FF (-12.5 ps). Open: the lead
    * - R12
      - serious
      - Port registers late in a 60 ps window move the mean arrival, so one
        port register leaves sign-off's port window.
      - Budgets count from the mean over all registers, and every port
        register is within 30 ps of it.
-     - clock tree, run r5: port registers -13.3 to +20.9 ps from the mean
-       (``tests/physical``); sign-off ``clocks`` passed (20.9 ps against
-       47.2)
+     - clock tree, run r6: port registers -22.3 to +45.8 ps from the mean
+       (``tests/physical``; r5 had -13.3 to +20.9 ps); sign-off's port skew
+       passed (45.8 ps against 47.2). Open: the window
    * - R13
      - serious
      - One feed point per bump gives about 4.1% static drop at the macro
        rows' 2.5 W/mm2.
      - Feed points along the M9 straps under each 16 um pad, and straps over
        the macro rows sized for 2.5 W/mm2.
-     - sign-off ``ir``, run r5: VDD 1.53%, VSS 3.16% against 3%. Open: VSS
+     - sign-off ``ir``, run r6: VDD 2.04%, VSS 2.27% against 3%, with the
+       bump lattice centred on the die (r5: VSS 3.16%)
    * - R14
      - minor
      - The locked cell setting is twice the estimate, so the size check would

@@ -174,13 +174,17 @@ bad run cannot make it fail.
 Runs on the routed design
 -------------------------
 
-Run r5 took the design to GDS, and ``make signoff`` ran the whole sign-off
-command and then the project's own checks on it (``runs/r5.rst``). Gate-level
-simulation of the synthesized and final netlists, equivalence, crossings,
-placement, macros, grid, DRC and LVS passed; ``rtl``, ``structure``, ``routing``, ``ir``,
-``slack`` and ``electrical`` failed, and each miss is listed in
-``signoff/pending``. The scan shift passed through all eight chains of the
-routed netlist, and ``tests/physical`` missed only the SRAM clock lead (5 of
-19 pins inside 20 to 40 ps). Each own check also failed on its bad input.
+Run r6 took the design to GDS, and ``make signoff`` ran the whole sign-off
+command and then the project's own checks on it (``runs/r6.rst``). Gate-level
+simulation of the synthesized and final netlists, equivalence, ``rtl``,
+crossings, placement, macros, grid, IR drop, electrical, DRC and LVS passed.
+``slack`` (hold at eight SRAM address pins at FF), ``clocks`` (clock slew of
+one leaf at TT) and ``routing`` (one M4 marker) are open, and each miss is
+listed in ``signoff/pending``. The scan shift passed through all eight chains
+of the routed netlist, and ``tests/physical`` missed insertion delay, the
+port-register window and the SRAM clock lead. Each own check also failed on
+its bad input. ``make handoff`` writes the hand-off views from the finished
+database (``doc/integration.rst``).
 
-Not yet run: repair on the routed database, and the hand-off views.
+Not yet run: ECO repair that adds cells, which needs routing that keeps the
+other nets' wires.
