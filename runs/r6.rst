@@ -136,6 +136,15 @@ the tree builder's result on r6's placement and not from the SRAM hanging. The s
 through all eight chains of the routed netlist and the four-state reset check passed, and each
 failed on its bad input.
 
+Hand-off views
+--------------
+
+``make handoff`` wrote all ten views from r6's finished database in 11 minutes. Both SDC files
+read back on the hand-off netlist and SPEF with the worst slacks of the mode constraints (func:
+setup +4.47 ps and hold +12.17 ps at slow, setup +208.00 ps and hold -12.46 ps at fast). The
+timing models have no arc on 38 ports: the 25 unread ``rx_data`` bits, the 12 fixed ``tx_data``
+bits and ``scan_en``, which the function mode holds at 0. The views carry the misses above.
+
 Not done
 --------
 
