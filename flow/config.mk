@@ -50,6 +50,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4
 # Outline
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_ASPECT_RATIO = 1.25
+export OUTLINE_CORE = 224.640 280.800
 export OUTLINE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 
@@ -59,6 +60,7 @@ export MACRO_CHANNEL = 10
 export STRIP_HEIGHT = 10
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_STACK_GAP = 0.96
 
 # Pins
 export IO_PLACER_H = M4 M6

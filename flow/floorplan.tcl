@@ -1,4 +1,4 @@
-# Outline from the scan netlist
+# Outline of the scan netlist
 
 # Replace the flops first, so that the core is sized with the scan flops in it
 source [file join [file dirname [info script]] scan_replace.tcl]
@@ -19,13 +19,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the target utilization and aspect ratio
-# Width steps by 0.432 um (8 sites, 9 M4 tracks) and height by 0.54 um (a row pair).
-set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
-set aspect $::env(OUTLINE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {round(sqrt($core_area / $aspect) / 0.432) * 0.432}]
-set height [expr {round($width * $aspect / 0.54) * 0.54}]
+# Take the core frozen at RTL freeze
+# The first netlist sized it at OUTLINE_UTILIZATION and OUTLINE_ASPECT_RATIO (width in steps of
+# 0.432 um, 8 sites and 9 M4 tracks, height in row pairs of 0.54 um). Later netlists keep it.
+lassign $::env(OUTLINE_CORE) width height
+set sized_area [expr {($cell_area + $macro_area) / ($::env(OUTLINE_UTILIZATION) / 100.0)}]
+set sized_width [expr {round(sqrt($sized_area / $::env(OUTLINE_ASPECT_RATIO)) / 0.432) * 0.432}]
+utl::info FLW 713 [format "This netlist at %s%% would size a core %.3f um wide, the frozen core is %.3f um." \
+  $::env(OUTLINE_UTILIZATION) $sized_width $width]
 
 # Frame the core with the margin
 set margin $::env(OUTLINE_MARGIN)

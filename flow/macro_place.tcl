@@ -86,6 +86,10 @@ set south_y [expr {ceil(($core_bottom + $strip) / 2.16) * 2.16}]
 set north_y [expr {floor(($core_top - $strip - $row_height) / 2.16) * 2.16}]
 
 # Place both rows
+# The two logical-port tables stand one above the other with their pins on the same edge. Leave
+# a gap between them, because abutted, a wire to the upper table's lowest M4 pin runs along the
+# lower table's M4 blockage at less than the spacing rule.
+set stack_gap $::env(MACRO_STACK_GAP)
 foreach row [list $north_row $south_row] y [list $north_y $south_y] {
   set previous ""
   foreach slot $row place $slots {
@@ -100,7 +104,7 @@ foreach row [list $north_row $south_row] y [list $north_y $south_y] {
     foreach inst $slot {
       place_macro -macro_name [$inst getName] -location [list $x $stack_y] -orientation $orientation
       $inst setPlacementStatus LOCKED
-      set stack_y [expr {$stack_y + [[$inst getMaster] getHeight] / double($dbu)}]
+      set stack_y [expr {$stack_y + [[$inst getMaster] getHeight] / double($dbu) + $stack_gap}]
     }
   }
 }

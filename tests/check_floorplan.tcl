@@ -209,9 +209,12 @@ if {"" ni [concat $north $south $upper_table]} {
   if {[[[lindex $north 0] getBBox] yMin] <= [[$upper_table getBBox] yMax]} {
     fail "the north row does not stand above the south row"
   }
-  if {[[$upper_table getBBox] xMin] != [[[lindex $south 0] getBBox] xMin] ||
-      [[$upper_table getBBox] yMin] != [[[lindex $south 0] getBBox] yMax]} {
+  set stack_gap [expr {([[$upper_table getBBox] yMin] - [[[lindex $south 0] getBBox] yMax]) / double($dbu)}]
+  if {[[$upper_table getBBox] xMin] != [[[lindex $south 0] getBBox] xMin] || $stack_gap < 0} {
     fail "the logical-port tables are not stacked, lane 0 on lane 1"
+  } elseif {$stack_gap < 0.48 || abs($stack_gap - [setting MACRO_STACK_GAP]) > 0.001} {
+    fail [format "the logical-port tables stand %.3f um apart, where the flow asks for %s um and M4 spacing for 0.48 at least" \
+      $stack_gap [setting MACRO_STACK_GAP]]
   }
 
   # Orientation: single macros and even banks pins east, odd banks pins west
