@@ -23,16 +23,18 @@ register like every other input.
 
 If ``rst_n`` is low at the pins in cycles a to b, every register with a reset
 holds its reset value in cycles a+2 to b+2. While it does, ``dec0_valid``,
-``dec1_valid``, ``desc_slot_req``, ``learn_ready``, ``rx_ready`` and
-``tx_valid`` are low. Transfers taken in cycles a and a+1, descriptors
+``dec1_valid``, ``desc_slot_req``, ``learn_ready``, ``link_ready``,
+``rx_ready`` and ``tx_valid`` are low. Transfers taken in cycles a and a+1, descriptors
 presented in cycles a to b+1, and decisions due in cycles a+2 to b+2 are lost.
 A descriptor presented in cycle b+2, the first cycle after ``rst_n`` is
-sampled high, is decided normally. ``learn_ready`` and ``rx_ready`` can rise
-in cycle b+3, and ``tx_valid`` as soon as a message is ready.
+sampled high, is decided normally. ``learn_ready``, ``link_ready`` and
+``rx_ready`` can rise in cycle b+3, and ``tx_valid`` as soon as a message is
+ready.
 
 A reset clears every state machine, pointer, queue and register except the
 pass-through and the SRAM contents. Pending table updates and unacknowledged
-sync beats are lost, and the learn mirror starts a new sequence at 0. The
+sync beats are lost, every mirror-pending bit is cleared, and the learn
+mirror starts a new sequence at 0. The
 configuration registers take the reset values given in `Registers`_.
 
 Ports
@@ -53,9 +55,12 @@ west          ``desc1_valid``                in    1      424     lane 1 descrip
 west          ``desc1_header``               in    96     424     lane 1 header
 west          ``desc1_key``                  in    320    424     lane 1 flow key
 west          ``desc_slot_req``              out   1      424     empty-slot request to the ingress pipeline
-west          ``learn_valid``                in    1      377     learn or link event valid
-west          ``learn_event``                in    80     377     learn or link event
+west          ``learn_valid``                in    1      377     learn event valid
+west          ``learn_event``                in    80     377     learn event
 west          ``learn_ready``                out   1      377     learn input ready
+west          ``link_valid``                 in    1      377     local link event valid
+west          ``link_event``                 in    20     377     local link event
+west          ``link_ready``                 out   1      377     link input ready
 east          ``dec0_valid``                 out   1      472     lane 0 decision valid
 east          ``dec0_data``                  out   112    472     lane 0 decision
 east          ``dec1_valid``                 out   1      472     lane 1 decision valid
@@ -81,7 +86,7 @@ held at 0 and the scan ports take the south edge's 424 ps.
 Handshakes
 ~~~~~~~~~~
 
-``learn`` and ``rx`` are valid/ready inputs. A beat is transferred in a cycle
+``learn``, ``link`` and ``rx`` are valid/ready inputs. A beat is transferred in a cycle
 in which both valid and ready are high. Ready is registered, and it is high
 only while the two-entry buffer behind the port register is empty, so a beat
 transferred in either of the two cycles before ready falls is kept. Data is
@@ -228,8 +233,8 @@ hash             ``seed_a`` [31:0], ``seed_b`` [47:32], peer-link port   0
 timers           replay timeout in cycles [15:0], peer-loss count        4096, 16
                  [23:16]
 errors           sticky error bits, below                                0
-counters         unmirrored learn events [15:0], unmirrored link events  0
-                 [31:16], stale link events [47:32], each saturating
+counters         unmirrored learn events [15:0], mirror beats [31:16],   0
+                 stale link events [47:32], each saturating
 sync             next_seq [15:0], base [31:16], rx_next [47:32],         0
                  session up [48], epoch [63:56]
 ===============  ======================================================  =====================
@@ -243,7 +248,7 @@ Error     Set when
 1         a start beat arrived where the second beat of a message was due
 2         a non-start beat arrived outside a message
 3         a south beat had an unknown message type
-4         a learn event or a sync beat had an unknown event kind
+4         a learn event of a kind other than 0, or a sync beat of kind 2 or 3
 5         a link event's list version did not match its row
 6         the session ended on the peer-loss timeout
 7         a configuration message had an unknown operation
@@ -255,7 +260,7 @@ Table updates
 Every change of a table, the failover mask or the hash register goes through
 the update sequencer. It has one queue of ``UPDATE_QUEUE_DEPTH`` entries
 (6 in this build), filled from the receive side (configuration messages and
-peer link beats) and from the learn input (local link events). At most one
+peer link beats) and from the link input (local link events). At most one
 entry enters a cycle. When both sources offer an entry in the same cycle, the
 order between them is free, and each source keeps its own order. The
 sequencer handles one entry at a time and commits entries in queue order.
@@ -305,6 +310,8 @@ link          read, write  sets ``up`` to the event's mask if the event's versio
 peer live     read, write  sets ``peer_live`` to 1 if the peer's mask is non-zero,
                            else 0
 row read      read         reads the lane 0 copy for a configuration response
+mirror read   read         reads the lane 0 copy for the link-state walk; takes no
+                           queue entry (`Link-state mirroring`_)
 registers     none         timers, register reads, error clear, unknown
                            operations: commit at the head of the queue
 ============  ===========  ==========================================================
@@ -324,24 +331,101 @@ up needs a link event with the current version.
 Learn input
 -----------
 
-``learn_event[79:78]`` gives the kind.
+``learn_event[79:78]`` gives the kind. The learn input carries learn events
+only.
 
 ===========  ==============================================================
 Kind         Fields
 ===========  ==============================================================
 0 learn      MAC [47:0], VLAN [59:48], port [65:60], flags [77:66]
-1 link       logical port [7:0], new member-up mask [15:8], list version
-             [19:16], other bits 0
-2, 3         unknown: taken and dropped, error bit 4
+1, 2, 3      not learn events: taken and dropped, error bit 4
 ===========  ==============================================================
 
 While the session is up, a learn event needs one free entry of the replay
-window and becomes a sync beat. A link event needs a free window entry and a
-free queue entry, becomes a sync beat, and enters the queue as a link update.
-While the session is not up, learn events are taken, counted and not
-mirrored, and link events need only the queue entry, are applied locally and
-counted. The input stalls while its oldest event cannot be taken, and
-``learn_ready`` then falls.
+window and becomes a sync beat. While the session is not up, learn events are
+taken, counted and not mirrored. The input stalls while its oldest event
+cannot be taken, and ``learn_ready`` then falls.
+
+Link input
+----------
+
+The L2 engine reports each change of a logical port's local member links on
+the link input.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+7:0        logical port
+15:8       new member-up mask
+19:16      list version of the row that the mask was computed from
+=========  ==========================================================
+
+An event enters the update queue as a link update (`Operations`_) and needs
+only a free queue entry, whatever the state of the session or the replay
+window. Only the queue holds the input back. ``link_ready`` is high only
+while both entries of the buffer behind the port register are free, so it
+falls after a single event that waits for the queue, and no event is lost
+when link events meet receive beats at a full queue.
+
+Link-state mirroring
+--------------------
+
+The peer is told the current local member-up mask of each row, never the
+event that changed it. Each logical port has a mirror-pending bit. The walk
+reads every row whose bit is set and sends its mask to the peer as a sync beat.
+
+A row's bit is set in the cycle in which a port-table write to that row lands
+in its write slot, when the write changes the row's local member-up mask:
+
+* a link update whose written ``up`` differs from the ``up`` it read,
+* a member-list write whose written ``up`` differs from the ``up`` it read
+  (it clears the up bits of the positions that changed),
+* every whole-row write, which has no read slot.
+
+A peer-live write sets no bit, and a cancelled write slot sets none. All 256
+bits are set when a handshake brings the session up, and when a restart is
+received in any state, because a restart means that the peer has lost its
+queue.
+
+While the session is up, no mirror read is outstanding and the replay window
+has a free entry (``next_seq - base`` below 256), the walk picks the next row
+with its bit set, in round-robin order from the row after the last pick. In
+the same cycle it reserves window entry ``next_seq`` and advances
+``next_seq``. A learn event waits in that cycle, so the pick never finds the
+window full at its read.
+
+The row is then read in a mirror read slot of its own. Mirror reads and the
+accesses of the queue's head use the same slot requests. When both wait, they
+take turns. A mirror read can fall between the read slot and the write slot of
+a read-modify-write, and then returns the row as it was before that write.
+At the mirror read the row's bit is cleared, and the reserved entry is filled
+with a sync beat whose event is of kind 1:
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+7:0        logical port
+15:8       member-up mask of the lane 0 copy
+19:16      list version of the row
+77:20      0
+79:78      1
+=========  ==========================================================
+
+A write that lands after the read and changes the mask sets the bit again, so
+a newer beat follows. If a bit is set in the cycle of its mirror read, the set
+wins. A cancelled mirror read clears nothing and is repeated at the next slot.
+The sequencer never waits for the window.
+
+Sync beats are sent in sequence order, so an unfilled entry at ``tx_ptr``
+stops the sync beats behind it until it is filled. Control beats and
+responses keep their turns meanwhile. If the session ends while a mirror read
+is outstanding, the reserved entry is dropped with the window, and the read,
+when it comes, fills no entry and clears no bit. The next handshake sets every
+bit again.
+
+Each mirror read counts one mirror beat (``counters[31:16]``). One walk of all
+256 rows takes at least 4,096 cycles, since a slot comes at most every 16
+cycles.
 
 Peer-link streams
 -----------------
@@ -404,7 +488,8 @@ A session starts with a handshake.
    peer-link path must therefore deliver or lose every beat within 4,096
    cycles.
 #. A side that receives restart(s), in any state, sets ``rx_next`` to s,
-   owes a restart answer with the echo s, and sets ``tx_ptr`` to ``base``.
+   owes a restart answer with the echo s, sets ``tx_ptr`` to ``base``, and
+   sets every mirror-pending bit.
    The answer carries ``base`` as it is when the answer is sent, not when the
    restart arrived. One answer is owed at a time, and a newer restart
    replaces the answer owed. No sync beat, acknowledge or negative
@@ -412,7 +497,8 @@ A session starts with a handshake.
    answered.
 #. A waiting side that receives an answer whose echo equals the sequence
    number of its own latest restart sets ``rx_next`` to the answer's
-   sequence number, and the session is up. A restart still due then is
+   sequence number, the session is up, and every mirror-pending bit is set.
+   A restart still due then is
    dropped, because a restart is sent only while waiting. Any other answer
    is dropped, as a duplicate or stale answer on a lossy link is expected.
 
@@ -422,7 +508,7 @@ and one that is due when a session ends is dropped.
 While the session is up:
 
 * A sync beat with ``seq`` equal to ``rx_next`` is taken and ``rx_next``
-  advances. A link event in it enters the queue as a peer-live update of its
+  advances. A beat of kind 1 enters the queue as a peer-live update of its
   logical port. A learn event needs no local action. If no queue entry is free
   for a link beat, the receive side stalls and the beat is not dropped.
 * A sync beat with any other ``seq`` is dropped. If it is ahead
@@ -491,8 +577,17 @@ descriptor on either lane in a granted slot            decided normally, ``slot_
 read-modify-write and a later update of the same row   the later update reads after the earlier one's write
 slot request while another is pending                  never made
 receive and learn entries in the same cycle            order free, each source in order
-link event with the queue full                         the learn input stalls
-learn or link event with the window full               the learn input stalls
+link event with the queue full                         the link input stalls
+learn event with the window full                       the learn input stalls
+learn event in the cycle of a walk pick                the pick takes the entry first and the learn
+                                                       event waits
+link events and receive beats at a full queue          both inputs stall, and nothing is lost
+mirror read between the read and write of a            the mirror read returns the row before the write,
+read-modify-write of the same row                      and the write sets the row's bit again
+unfilled window entry at ``tx_ptr``                    sync beats wait for it, other beats go on
+session loss with a mirror read outstanding            the entry is dropped, the read clears no bit
+restart received during a walk                         every bit is set again and replay starts from
+                                                       ``base``
 configuration or peer link beat with the queue full    the receive side stalls
 row read behind a queued update of that row            returns the row after the update
 acknowledgement outside the window                     ignored

@@ -33,11 +33,11 @@ split-horizon filter     ``mlag_split_horizon``      masks a peer-link frame's c
 update sequencer         ``mlag_update_sequencer``   pending-update queue, slot requests, read-modify-write,
                                                      write broadcast to every copy, epoch counter
 learn mirror             ``mlag_learn_mirror``       sync session, sync beats, 256 x 128 replay buffer,
-                                                     go-back-N replay, timers
+                                                     go-back-N replay, timers, link-state walk
 receive decoder          ``mlag_rx_decoder``         framing and decoding of the south stream
 transmit arbiter         ``mlag_tx_arbiter``         round-robin merge onto the north stream
-skid buffers             ``mlag_skid_buffer``        port register and two-entry buffer of the learn and
-                                                     receive inputs
+skid buffers             ``mlag_skid_buffer``        port register and two-entry buffer of the learn, link
+                                                     and receive inputs
 pass-through             ``mlag_pass_through``       two flop stages of 576 bits, no reset and no logic
 wrappers                 ``mlag_sram_256x128``,      ``fakeram_256x128``, ``fakeram_256x64``,
                          ``mlag_sram_256x64``,       ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``
@@ -130,6 +130,24 @@ The replay buffer is single-ported. A new beat is written at ``next_seq`` and,
 when no older beat waits, is sent in the same cycle. Otherwise beats are read
 back from ``tx_ptr``. A read has priority over a write, so the learn input
 waits while a replay runs.
+
+Link-state mirroring
+--------------------
+
+Local link events arrive on their own input and go straight to the update
+queue, so a dead peer that fills the replay window never holds back a local
+link-down event. The peer learns the local member-up mask of each row from a
+walk over 256 mirror-pending bits instead (:doc:`interface`, Link-state
+mirroring). A bit is set by every port-table write that changes a row's mask,
+and all bits are set when a session comes up or a restart arrives, so a mask
+changed while the session was down, or lost with either side's queue in a
+reset, is sent again.
+
+The walk reserves its window entry and sequence number when it picks a row.
+Its read takes a slot of its own and fills the entry, so the sequencer never
+waits for the window and the north stream waits only for an entry that is
+still unfilled. A walk of all rows takes at least 4,096 cycles, and the peer's
+read-modify-writes of the beats take about 12,000.
 
 The protocol and the sequencer's pipeline were model-checked before the RTL
 of those units was written. The models, their sizes and their findings are in
