@@ -11,7 +11,8 @@ REPORTS = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
 
 # OpenROAD-flow-scripts, run from this folder with every folder under the build
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# Its steps always run one at a time, also under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=flow/config.mk DESIGN_JSON=$(DESIGN_JSON) WORK_HOME=$(BUILD) \
   RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(BUILD)/objects
 
@@ -25,7 +26,7 @@ ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/flow.sdc constraints/func.sdc
 FINISH_INPUTS = flow/route.mk flow/grt_pre.tcl flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route eco finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
+.PHONY: ci-bench ci-layout synth floorplan place cts grt route eco finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
   check-floorplan-bad check-flow-bad clean handoff handoff-views
 
 # Flow stages
@@ -78,7 +79,16 @@ do-place:
 	$(ORFS) run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
 
 # CI: the bench, the flow through placement with its checks, early sign-off and a scan shift
-ci: function reset-check ci-flow early scan-shift
+# The bench side and the layout side share nothing, so they run side by side, each printed when
+# it ends.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-bench ci-layout
+
+ci-bench:
+	$(MAKE) --no-print-directory -j1 function reset-check
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 ci-flow early scan-shift
 
 # The flow through placement, its checks and the floorplan targets
 ci-flow: place
