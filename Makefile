@@ -252,3 +252,85 @@ $(HANDOFF_DIR)/duffel_mlag_port_arrivals.tsv: $(HANDOFF_DATABASE) constraints/fu
 	cp $(HANDOFF_WORK)/physical/run/results.tsv $(HANDOFF_WORK)/physical_results.tsv
 	cp $(HANDOFF_WORK)/physical/run/port_register_arrivals.tsv $@.part
 	mv $@.part $@
+
+# Hand-off views read back as their users read them, each in a session of its own
+# HANDOFF_SIGNOFF is sign-off's report on the same database, and HANDOFF_RECORD the recorded figures.
+# The checks go to HANDOFF_CHECK, so that views written elsewhere can be checked without writing there.
+# No check names a view as a prerequisite, because make would then remake the views in HANDOFF_DIR.
+# The stamp of handoff-check reruns every session when the content of a view changes.
+HANDOFF_CHECK ?= $(HANDOFF_DIR)/check
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/report.json
+HANDOFF_RECORD ?= runs/signoff.csv
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+HANDOFF_CHECK_VIEWS = $(filter-out %.gds,$(HANDOFF_VIEWS))
+HANDOFF_CHECK_RUN = $(ORFS) NUM_CORES=1 WORK_HOME=$(HANDOFF_CHECK) RESULTS_DIR=$(HANDOFF_CHECK) \
+  LOG_DIR=$(HANDOFF_CHECK)/logs REPORTS_DIR=$(HANDOFF_CHECK) OBJECTS_DIR=$(HANDOFF_CHECK)/objects \
+  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK=$(HANDOFF_CHECK) \
+  HANDOFF_SIGNOFF=$(abspath $(HANDOFF_SIGNOFF)) HANDOFF_RECORD=$(abspath $(HANDOFF_RECORD)) run
+HANDOFF_CHECK_RESULTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/model_$(corner).tsv \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/sdc_$(mode)_$(corner).tsv)) $(HANDOFF_CHECK)/arrivals.tsv
+
+.PHONY: handoff-check handoff-check-sessions handoff-check-bad handoff-pins handoff-list
+
+# Recheck every view when the content of a view, the database, a reference or a script changes
+handoff-check:
+	@for file in $(HANDOFF_CHECK_VIEWS) $(HANDOFF_DATABASE) $(HANDOFF_SIGNOFF) $(HANDOFF_RECORD); do \
+	  test -s $$file || { echo "handoff-check: $$file is missing or empty"; exit 1; }; \
+	done
+	flow/stage.sh $(HANDOFF_CHECK)/stamps check - $(HANDOFF_CHECK)/summary.txt $(HANDOFF_CHECK_VIEWS) \
+	  $(HANDOFF_DATABASE) $(HANDOFF_SIGNOFF) $(HANDOFF_RECORD) $(wildcard flow/handoff_check*.tcl) \
+	  $(wildcard tests/physical/*) -- \
+	  sh -c 'status=0; rm -rf $(HANDOFF_CHECK_RESULTS) $(HANDOFF_CHECK)/block_*.tsv $(HANDOFF_CHECK)/summary.txt; \
+	    $(MAKE) --no-print-directory -k handoff-check-sessions || status=1; \
+	    $(MAKE) --no-print-directory -k handoff-check-bad || status=1; \
+	    $(HANDOFF_CHECK_RUN) RUN_SCRIPT=flow/handoff_check_summary.tcl RUN_LOG_NAME_STEM=summary || status=1; \
+	    exit $$status'
+
+handoff-check-sessions: $(HANDOFF_CHECK_RESULTS)
+
+.PRECIOUS: $(HANDOFF_CHECK)/block_%.tsv
+
+# The routed block's own port timing, then the abstract and timing model read around it
+$(HANDOFF_CHECK)/block_%.tsv: flow/handoff_check_common.tcl flow/handoff_check_block.tcl
+	$(HANDOFF_CHECK_RUN) RUN_SCRIPT=flow/handoff_check_block.tcl RUN_LOG_NAME_STEM=block_$* HANDOFF_CORNER=$*
+
+$(HANDOFF_CHECK)/model_%.tsv: $(HANDOFF_CHECK)/block_%.tsv flow/handoff_check_common.tcl flow/handoff_check_model.tcl
+	$(HANDOFF_CHECK_RUN) RUN_SCRIPT=flow/handoff_check_model.tcl RUN_LOG_NAME_STEM=model_$* HANDOFF_CORNER=$*
+
+# Both modes at every corner, one session each
+define handoff_sdc_session
+$(HANDOFF_CHECK)/sdc_$(1)_$(2).tsv: flow/handoff_check_common.tcl flow/handoff_check_sdc.tcl
+	$$(HANDOFF_CHECK_RUN) RUN_SCRIPT=flow/handoff_check_sdc.tcl RUN_LOG_NAME_STEM=sdc_$(1)_$(2) \
+	  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_sdc_session,$(mode),$(corner)))))
+
+# A fresh clock report on the same database, compared with the delivered arrivals
+$(HANDOFF_CHECK)/arrivals.tsv: $(wildcard tests/physical/*) flow/handoff_check_common.tcl flow/handoff_check_arrivals.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	PHYSICAL_BUILD=$(HANDOFF_CHECK)/physical tests/physical/run.sh $(HANDOFF_FROM)/6_final.odb \
+	  $(HANDOFF_DIR)/duffel_mlag.spef || echo "handoff-check: the clock report failed, its arrivals are compared below"
+	$(HANDOFF_CHECK_RUN) RUN_SCRIPT=flow/handoff_check_arrivals.tcl RUN_LOG_NAME_STEM=arrivals
+
+# Every check once more on an edited copy of its view, where it must fail
+handoff-check-bad: $(HANDOFF_CHECK)/block_SS.tsv $(HANDOFF_CHECK)/arrivals.tsv
+	$(HANDOFF_CHECK_RUN) RUN_SCRIPT=flow/handoff_check_model.tcl RUN_LOG_NAME_STEM=model_SS_bad \
+	  HANDOFF_CORNER=SS HANDOFF_BAD=1
+	$(HANDOFF_CHECK_RUN) RUN_SCRIPT=flow/handoff_check_sdc.tcl RUN_LOG_NAME_STEM=sdc_func_FF_bad \
+	  HANDOFF_MODE=func HANDOFF_CORNER=FF HANDOFF_BAD=1
+	$(HANDOFF_CHECK_RUN) RUN_SCRIPT=flow/handoff_check_arrivals.tcl RUN_LOG_NAME_STEM=arrivals_bad HANDOFF_BAD=1
+
+# Pin table of the integration notes, from the finished database
+handoff-pins:
+	@test -s $(HANDOFF_FROM)/6_final.odb || { echo "handoff-pins: $(HANDOFF_FROM)/6_final.odb is missing"; exit 1; }
+	$(ORFS) NUM_CORES=1 run RUN_SCRIPT=flow/handoff_pins.tcl RUN_LOG_NAME_STEM=handoff_pins \
+	  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_PINS=$(abspath doc/pins.rst)
+
+# Committed list of the checked views with their checksums, for HANDOFF_RUN_NAME
+handoff-list:
+	@test -n "$(HANDOFF_RUN_NAME)" || { echo "handoff-list: name the run, for example HANDOFF_RUN_NAME=r6"; exit 1; }
+	$(ORFS) NUM_CORES=1 run RUN_SCRIPT=flow/handoff_list.tcl RUN_LOG_NAME_STEM=handoff_list \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK=$(HANDOFF_CHECK) HANDOFF_RUN_NAME=$(HANDOFF_RUN_NAME) \
+	  HANDOFF_LIST=$(abspath doc/handoff-manifest.txt)
