@@ -132,16 +132,32 @@ straps of ``VDD`` and ``VSS``.
 
 Each timing model is written in an OpenROAD session of its own with the
 Liberty of that corner alone, because with several corners loaded the fast
-model takes the slow corner's clock to output. The clock tree of the block is
-inside the model, so an input's setup and hold and an output's delay are
-stated at the pin against ``clk`` at its pin. The model is written from a
+model takes the slow corner's clock to output. The model is written from a
 copy of ``constraints/func.sdc`` without its driving cells, since the driver
 of ``clk`` would otherwise add about 20 ps to every arc. The models hold no
 clock uncertainty and no derate, so apply your own at the top level. Arcs
 through the SRAMs rest on their typical-only views and are estimates.
-Ports without a timed path in the function mode have no arcs. These are the
-inputs that reach no register, the tied outputs and ``scan_en``, which the
-mode holds at 0. ``README.txt`` lists them.
+
+The block's clock tree is carried by the ``clk`` pin of the model as a
+minimum and a maximum clock-tree path (132.4 and 227.3 ps at FF in run r6).
+The setup and hold arcs of the inputs and the clock-to-output arcs count
+from the end of that path, so they give the block's own timing only when
+you time the top level with a propagated clock. With an ideal clock every
+input's setup time reads the minimum path too late and its hold time the
+maximum path too early.
+
+The model has one clock-to-output arc per output, which counts from the
+block's latest clock-tree path. The latest output time is therefore up to
+6.5 ps later than the block's own, which is safe, but the earliest output
+time is the same arc after the shortest clock-tree path. It is later than
+the block's own earliest output time by up to 22.4 ps at FF, which makes a
+hold check at the receiving block optimistic by that much. Until the models
+carry an early arc, take the earliest output times from the netlist and
+SPEF with ``duffel_mlag_func.sdc``, or add that margin to your hold checks
+on paths from this block.
+
+Ports without a timed path in the function mode have no arcs. They are
+listed in ``README.txt`` and explained below.
 
 The SDC files need no other file. The port budgets are set against the
 register whose clock arrival is nearest the mean over all registers, and
@@ -172,6 +188,114 @@ misses a pin or an obstruction, when a model misses an arc on a timed port,
 or when the clock report measures no window. A miss of the clock report's
 own targets does not stop the hand-off, and ``README.txt`` states whether
 the window is met.
+
+Pin positions
+-------------
+
+Every signal pin lies on the die edge given below, on the layers given. The
+table is generated from the finished database by ``make handoff-pins`` and
+lists one row for each bus on each edge.
+
+.. include:: pins.rst
+
+Ports without timing arcs
+-------------------------
+
+These ports have no timed path in the function mode, so the timing models
+give them no arc. All of them follow from the message formats in
+:doc:`interface`.
+
+=======================  =========  ===========================================================
+Ports                    Direction  Reason
+=======================  =========  ===========================================================
+``tx_data[127]``         out        tied high: every north message is one beat, so each beat
+                                    starts a message and ``som`` is always 1
+``tx_data[126]``         out        tied low: the types sent north are 1 to 7, so the top bit
+                                    of the type is always 0
+``tx_data[88:80]``       out        tied low: no north message has a field in bits 88:80
+``tx_data[90]``          out        tied low: the response status is 0 or 1, so its upper bit
+                                    is always 0
+``rx_data[77:64]``       in         unread: in a south message these bits carry only the port
+                                    and flags of a peer's learn event, which needs no local
+                                    action, and configuration data ends at bit 63
+``rx_data[90:80]``       in         unread: no south message has a field in bits 90:80
+``scan_en``              in         held at 0 by the function mode, timed in the shift mode
+                                    against its 4,000 ps budget
+=======================  =========  ===========================================================
+
+Synthesis removes the registers of the tied and unread bits, so these ports
+connect to a tie cell or to nothing. Drive the unread inputs as you like and
+leave the tied outputs unread or check them as constants.
+
+Checking the views
+------------------
+
+Each view is read back as its user reads it, in sessions of its own, with::
+
+   make handoff-check HANDOFF_SIGNOFF=SIGNOFF_FOLDER/report.json
+
+The target reads the views in ``HANDOFF_DIR`` and the database in
+``HANDOFF_FROM``, and writes only into ``HANDOFF_CHECK`` (by default the
+``check`` folder of the output folder). ``HANDOFF_SIGNOFF`` is the
+``report.json`` of a sign-off run on the same database, and the target
+refuses one whose ``6_final.odb`` has another sha256. It reruns when the
+content of a view, the database, the sign-off report, ``runs/signoff.csv`` or
+a check script changes. ``summary.txt`` in ``HANDOFF_CHECK`` holds every
+figure.
+
+==================  ===============================================================
+Check               What it does
+==================  ===============================================================
+abstract            reads the platform's technology LEF with ``duffel_mlag.lef``,
+                    and checks the macro class, a shape on the outline for every
+                    signal pin, an obstruction on every pin layer, both supply pins,
+                    and the pin names and directions against the model and the
+                    database
+model               links a test top holding the block alone, written from the
+                    abstract's pins, with the model of one corner, and times every
+                    port against ``clk`` with a propagated clock
+model against       times the routed database with its SPEF at the same corner and
+block               under the same constraints (every port delay 0, the loads of
+                    ``duffel_mlag_func.sdc``, no uncertainty or derate), and compares
+                    the setup and hold time of every input and the latest and
+                    earliest clock-to-output time of every output
+constraints         reads ``duffel_mlag.v``, the SPEF and each mode's SDC at each
+                    corner in a session of its own, and compares the worst setup and
+                    hold slacks to registers and to outputs with sign-off's, and the
+                    worst of all with ``runs/signoff.csv``
+arrivals            runs ``tests/physical`` again on the database and the SPEF and
+                    compares its port-register arrivals with the delivered file
+==================  ===============================================================
+
+Each check is then run once on an edited copy of its view and must fail
+there: the abstract without the pin of one input and the SS model with one
+output's arcs 20 ps later, the function SDC without its derates at FF, and
+the arrivals file with one register 5 ps later and one row fewer.
+
+The tolerances are these:
+
+============================  ==========  ===========================================================
+Comparison                    Tolerance   Reason
+============================  ==========  ===========================================================
+model against block,          1 ps        the inputs match to 0.01 ps, and 1 ps is an eighth of the
+optimistic side                           hold uncertainty
+model against block,          10 ps       the latest output time counts from the block's latest
+pessimistic side                          clock-tree path, not from the port register (up to 6.5 ps)
+worst slacks against          1.5 ps      sign-off counts the port budgets from the register nearest
+sign-off                                  the mean arrival at each corner, the hand-off SDC from one
+                                          register for all corners, which in run r6 lies 0.3 ps from
+                                          the mean at SS and FF and up to 1.1 ps at TT
+port-register arrivals        0.05 ps     both files print the same measurement to 0.1 ps
+============================  ==========  ===========================================================
+
+A check that cannot run fails, as does a missing sign-off figure.
+
+The list of the views of a delivered run, with their sizes and checksums,
+is kept in ``doc/handoff-manifest.txt``. It is written by::
+
+   make handoff-list HANDOFF_RUN_NAME=r6
+
+which requires the summary of a check of the same views.
 
 Open points
 -----------
