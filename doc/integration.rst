@@ -146,15 +146,17 @@ you time the top level with a propagated clock. With an ideal clock every
 input's setup time reads the minimum path too late and its hold time the
 maximum path too early.
 
-The model has one clock-to-output arc per output, which counts from the
-block's latest clock-tree path. The latest output time is therefore up to
-6.5 ps later than the block's own, which is safe, but the earliest output
-time is the same arc after the shortest clock-tree path. It is later than
-the block's own earliest output time by up to 22.4 ps at FF, which makes a
-hold check at the receiving block optimistic by that much. Until the models
-carry an early arc, take the earliest output times from the netlist and
-SPEF with ``duffel_mlag_func.sdc``, or add that margin to your hold checks
-on paths from this block.
+The input arcs of the run r6 models match the routed block to 0.01 ps at
+every corner. The output arcs do not, and ``make handoff-check`` fails on
+them (see `Open points`_). Each output has one clock-to-output arc, and it
+is later than the block's own latest output time by up to 27.2 ps at SS,
+17.7 ps at TT and 12.5 ps at FF, which makes your setup checks on paths from
+this block pessimistic. The earliest output time is the same arc after the
+shortest clock-tree path, and it is later than the block's own earliest
+output time by 29.9 to 47.6 ps at SS, 21.4 to 34.2 ps at TT and 16.0 to
+25.9 ps at FF. A hold check at the receiving block is optimistic by that
+much. Until the models are rewritten, take the output times of hold checks
+from the netlist and SPEF with ``duffel_mlag_func.sdc``.
 
 Ports without a timed path in the function mode have no arcs. They are
 listed in ``README.txt`` and explained below.
@@ -279,8 +281,9 @@ Comparison                    Tolerance   Reason
 ============================  ==========  ===========================================================
 model against block,          1 ps        the inputs match to 0.01 ps, and 1 ps is an eighth of the
 optimistic side                           hold uncertainty
-model against block,          10 ps       the latest output time counts from the block's latest
-pessimistic side                          clock-tree path, not from the port register (up to 6.5 ps)
+model against block,          10 ps       a pessimistic model costs the top level margin but hides
+pessimistic side                          no failure, and 10 ps is about a third of the setup
+                                          uncertainty
 worst slacks against          1.5 ps      sign-off counts the port budgets from the register nearest
 sign-off                                  the mean arrival at each corner, the hand-off SDC from one
                                           register for all corners, which in run r6 lies 0.3 ps from
@@ -301,6 +304,14 @@ Open points
 -----------
 
 The following behaviours are known and not yet changed:
+
+* The output arcs of the timing models of run r6 are later than the routed
+  block's own output times, by up to 27.2 ps for the latest and 47.6 ps for
+  the earliest time (both at SS), so ``make handoff-check`` fails on all
+  930 timed outputs. The ratio of model to block is 1.02 to 1.07 for the
+  latest time, which points to the 5% late derate of the function SDC,
+  still present in the copy from which the models are written, and the
+  models have no early clock-to-output arc.
 
 * After a peer-loss timeout or a reset of the peer, the peer-live bits held
   by each chassis are not refreshed. Link events applied locally while the

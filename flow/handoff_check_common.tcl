@@ -25,10 +25,10 @@ proc fault {item text} {
   puts "FAIL $item: $text"
 }
 
-# Record a fault planted by the bad run
-proc plant {item text} {
+# Record a fault planted by the bad run, with the name that its failure must give
+proc plant {item text {mark ""}} {
   global planted
-  lappend planted $item
+  lappend planted [list $item $mark]
   puts "handoff check --bad: planted in $item: $text"
 }
 
@@ -44,8 +44,15 @@ proc finish {label} {
     return
   }
   set missed {}
-  foreach item [lsort -unique $planted] {
-    if {$item ni $seen} { lappend missed $item }
+  foreach entry $planted {
+    lassign $entry item mark
+    set found 0
+    foreach fault $faults {
+      if {[lindex $fault 0] eq $item && ($mark eq "" || [string first $mark [lindex $fault 1]] >= 0)} {
+        set found 1
+      }
+    }
+    if {!$found} { lappend missed [string trim "$item $mark"] }
   }
   if {![llength $planted]} {
     error "handoff check --bad: $label planted no fault"

@@ -41,18 +41,19 @@ proc later_by_20 {lines} {
 }
 
 # Plant the faults of the bad run
-# The abstract loses the pin of the first timed input, and the model's arcs of the first timed
-# output are made 20 ps later.
+# The abstract loses the pin of the first timed output, and the model's arcs of the first timed
+# input are made 20 ps later.
 if {$bad} {
-  set input [lindex [lsearch -inline -index 1 -all [lsearch -all -inline -not -index 2 $block_rows -] input] 0 0]
-  set output [lindex [lsearch -inline -index 1 -all [lsearch -all -inline -not -index 2 $block_rows -] output] 0 0]
+  set timed [lsearch -all -inline -not -index 2 $block_rows -]
+  set input [lindex [lsearch -inline -index 1 -all $timed input] 0 0]
+  set output [lindex [lsearch -inline -index 1 -all $timed output] 0 0]
   set bad_lef $check/${design}_bad.lef
-  edit_copy $lef $bad_lef "^\\s*PIN [regsub -all {[][]} $input {\\&}]\\s*$" "^\\s*END [regsub -all {[][]} $input {\\&}]\\s*$" \
-    {apply {{lines} { return {} }}}
-  plant abstract "$bad_lef without pin $input"
+  set pattern [regsub -all {[][]} $output {\\&}]
+  edit_copy $lef $bad_lef "^\\s*PIN $pattern\\s*$" "^\\s*END $pattern\\s*$" {apply {{lines} { return {} }}}
+  plant abstract "$bad_lef without pin $output" $output
   set bad_liberty $check/${design}_${corner}_bad.lib
-  edit_copy $liberty $bad_liberty "^\\s*pin\\(\"[regsub -all {[][]} $output {\\&}]\"\\)" {^\s*pin\(} later_by_20
-  plant liberty "$bad_liberty with the arcs of $output 20 ps later"
+  edit_copy $liberty $bad_liberty "^\\s*pin\\(\"[regsub -all {[][]} $input {\\&}]\"\\)" {^\s*pin\(} later_by_20
+  plant liberty "$bad_liberty with the arcs of $input 20 ps later" "$input setup"
   set lef $bad_lef
   set liberty $bad_liberty
 }
