@@ -270,8 +270,8 @@ arrivals            runs ``tests/physical`` again on the database and the SPEF a
 ==================  ===============================================================
 
 Each check is then run once on an edited copy of its view and must fail
-there: the abstract without the pin of one input and the SS model with one
-output's arcs 20 ps later, the function SDC without its derates at FF, and
+there: the abstract without the pin of one output and the SS model with one
+input's arcs 20 ps later, the function SDC without its derates at FF, and
 the arrivals file with one register 5 ps later and one row fewer.
 
 The tolerances are these:

@@ -93,7 +93,7 @@ proc worst_slacks {side} {
 # Sign-off counts the port budgets from the register nearest the mean arrival at each corner, and
 # the hand-off SDC from one register chosen at the slow and fast corners, so slacks of paths
 # through ports may differ by the offset between the two registers. In run r6 that is 0.3 ps at
-# SS and FF and 1.1 ps at TT. Paths between registers match to 0.01 ps.
+# SS and FF and 1.1 ps at TT. The worst hold path between registers at FF matches to 0.001 ps.
 set tolerance 1.5
 set rows {}
 foreach side {max min} {
