@@ -190,9 +190,10 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_DATABASE = $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef
 HANDOFF_INPUTS = $(HANDOFF_DATABASE) flow/handoff_common.tcl
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/duffel_mlag,.gds .lef _SS.lib _TT.lib _FF.lib .v .spef \
-  _func.sdc _shift.sdc _port_arrivals.tsv)
-HANDOFF_RUN = $(ORFS) NUM_CORES=4 WORK_HOME=$(HANDOFF_WORK) RESULTS_DIR=$(HANDOFF_WORK) \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/duffel_mlag,.gds .lef _SS.lib _SS_early.lib _TT.lib _TT_early.lib \
+  _FF.lib _FF_early.lib .v .spef _func.sdc _shift.sdc _port_arrivals.tsv)
+HANDOFF_CORES ?= 4
+HANDOFF_RUN = $(ORFS) NUM_CORES=$(HANDOFF_CORES) WORK_HOME=$(HANDOFF_WORK) RESULTS_DIR=$(HANDOFF_WORK) \
   LOG_DIR=$(HANDOFF_WORK)/logs REPORTS_DIR=$(HANDOFF_WORK) OBJECTS_DIR=$(HANDOFF_WORK)/objects \
   HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) run
 
@@ -229,8 +230,9 @@ $(HANDOFF_DIR)/duffel_mlag.gds $(HANDOFF_DIR)/duffel_mlag.spef:
 $(HANDOFF_DIR)/duffel_mlag.lef $(HANDOFF_DIR)/duffel_mlag.v &: $(HANDOFF_INPUTS) flow/handoff_views.tcl
 	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff_views.tcl RUN_LOG_NAME_STEM=views
 
-# One session per corner
-$(HANDOFF_DIR)/duffel_mlag_%.lib: $(HANDOFF_INPUTS) constraints/func.sdc flow/handoff_liberty.tcl
+# One session per corner writes its late and its early model
+$(HANDOFF_DIR)/duffel_mlag_%.lib $(HANDOFF_DIR)/duffel_mlag_%_early.lib: $(HANDOFF_INPUTS) constraints/func.sdc \
+    flow/handoff_liberty.tcl
 	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=liberty_$* HANDOFF_CORNER=$*
 
 # Write the mode's constraints, then read them back on the hand-off netlist

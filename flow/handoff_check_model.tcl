@@ -4,9 +4,11 @@ source [file dirname [info script]]/handoff_check_common.tcl
 set corner $::env(HANDOFF_CORNER)
 set lef $views/$design.lef
 set liberty $views/${design}_$corner.lib
+set early $views/${design}_${corner}_early.lib
 set block_rows [read_rows $check/block_$corner.tsv]
 need_file $lef
 need_file $liberty
+need_file $early
 
 # Copy a view with the lines of one block replaced
 # The block starts at the first line matching start and ends at the first line after it matching
@@ -41,12 +43,13 @@ proc later_by_20 {lines} {
 }
 
 # Plant the faults of the bad run
-# The abstract loses the pin of the first timed output, and the model's arcs of the first timed
-# input are made 20 ps later.
+# The abstract loses the pin of the first timed output, the late model's arcs of the first timed
+# input are made 20 ps later, and so are the early model's arcs of the second timed output.
 if {$bad} {
   set timed [lsearch -all -inline -not -index 2 $block_rows -]
   set input [lindex [lsearch -inline -index 1 -all $timed input] 0 0]
-  set output [lindex [lsearch -inline -index 1 -all $timed output] 0 0]
+  set outputs [lsearch -inline -index 1 -all $timed output]
+  set output [lindex $outputs 0 0]
   set bad_lef $check/${design}_bad.lef
   set pattern [regsub -all {[][]} $output {\\&}]
   edit_copy $lef $bad_lef "^\\s*PIN $pattern\\s*$" "^\\s*END $pattern\\s*$" {apply {{lines} { return {} }}}
@@ -54,8 +57,13 @@ if {$bad} {
   set bad_liberty $check/${design}_${corner}_bad.lib
   edit_copy $liberty $bad_liberty "^\\s*pin\\(\"[regsub -all {[][]} $input {\\&}]\"\\)" {^\s*pin\(} later_by_20
   plant liberty "$bad_liberty with the arcs of $input 20 ps later" "$input setup"
+  set early_output [lindex $outputs 1 0]
+  set bad_early $check/${design}_${corner}_early_bad.lib
+  edit_copy $early $bad_early "^\\s*pin\\(\"[regsub -all {[][]} $early_output {\\&}]\"\\)" {^\s*pin\(} later_by_20
+  plant liberty "$bad_early with the arcs of $early_output 20 ps later" "$early_output earliest"
   set lef $bad_lef
   set liberty $bad_liberty
+  set early $bad_early
 }
 
 # Read the abstract on the platform's technology
@@ -143,9 +151,10 @@ puts $file "  );"
 puts $file "endmodule"
 close $file
 
-# Read the model and link the test top
-puts "handoff check: reading $liberty and $netlist"
-read_liberty $liberty
+# Read the late and the early model and link the test top
+puts "handoff check: reading $liberty, $early and $netlist"
+read_liberty -max $liberty
+read_liberty -min $early
 read_verilog $netlist
 link_design $top
 
@@ -181,8 +190,7 @@ puts [format "handoff check: %s test top worst setup slack %.1f ps, worst hold s
 # Compare every port with the routed block
 # A model time that makes the top level optimistic (a smaller setup, hold or latest output time,
 # or a larger earliest output time) may differ by 1 ps, and one that makes it pessimistic by
-# 10 ps. The inputs match to 0.01 ps in run r6. The latest output time counts from the block's
-# latest clock-tree path rather than from the port register, which makes it up to 6.5 ps late.
+# 10 ps.
 set optimistic 1.0
 set pessimistic 10.0
 set kinds {setup hold latest earliest}

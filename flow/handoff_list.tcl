@@ -5,8 +5,9 @@ set views [file normalize $::env(HANDOFF_DIR)]
 set check [file normalize $::env(HANDOFF_CHECK)]
 set run $::env(HANDOFF_RUN_NAME)
 set target $::env(HANDOFF_LIST)
-set names [list $design.gds $design.lef ${design}_SS.lib ${design}_TT.lib ${design}_FF.lib $design.v $design.spef \
-  ${design}_func.sdc ${design}_shift.sdc ${design}_port_arrivals.tsv]
+set names [list $design.gds $design.lef ${design}_SS.lib ${design}_SS_early.lib ${design}_TT.lib \
+  ${design}_TT_early.lib ${design}_FF.lib ${design}_FF_early.lib $design.v $design.spef ${design}_func.sdc \
+  ${design}_shift.sdc ${design}_port_arrivals.tsv]
 
 # Take the source database and commit from the views' own README
 set file [open $views/README.txt r]

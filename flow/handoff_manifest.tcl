@@ -48,9 +48,12 @@ proc model_corner {corner} {
 set rows [list \
   [list $design.gds "6_final.gds, copied" "-"] \
   [list $design.lef "6_final.odb, write_abstract_lef" "-"] \
-  [list ${design}_SS.lib "6_final.odb and .spef, func.sdc" [model_corner SS]] \
-  [list ${design}_TT.lib "6_final.odb and .spef, func.sdc" [model_corner TT]] \
-  [list ${design}_FF.lib "6_final.odb and .spef, func.sdc" [model_corner FF]] \
+  [list ${design}_SS.lib "6_final.odb and .spef, func.sdc" "[model_corner SS], late"] \
+  [list ${design}_SS_early.lib "6_final.odb and .spef, func.sdc" "[model_corner SS], early"] \
+  [list ${design}_TT.lib "6_final.odb and .spef, func.sdc" "[model_corner TT], late"] \
+  [list ${design}_TT_early.lib "6_final.odb and .spef, func.sdc" "[model_corner TT], early"] \
+  [list ${design}_FF.lib "6_final.odb and .spef, func.sdc" "[model_corner FF], late"] \
+  [list ${design}_FF_early.lib "6_final.odb and .spef, func.sdc" "[model_corner FF], early"] \
   [list $design.v "6_final.odb, write_verilog" "-"] \
   [list $design.spef "6_final.spef, copied" "one RC corner for all"] \
   [list ${design}_func.sdc "6_final.odb and .spef, func.sdc" "slow and fast"] \
@@ -90,9 +93,12 @@ foreach row $rows {
 }
 puts $file ""
 puts $file "The Liberty models are of the function mode, written one corner per session from"
-puts $file "constraints/func.sdc without its driving cells, on the routed parasitics with the clock"
-puts $file "propagated. They hold no clock uncertainty or derate. Arcs through the SRAMs rest on their"
-puts $file "typical-only views and are estimates at SS and FF."
+puts $file "constraints/func.sdc without its driving cells and derates, on the routed parasitics with"
+puts $file "the clock propagated. They hold no clock uncertainty or derate. Each corner has a late model"
+puts $file "(read_liberty -max) and an early model (read_liberty -min), which differ only in the"
+puts $file "clock-to-output tables. These give the block's latest and earliest output times at the"
+puts $file "loads of func.sdc. Arcs through the SRAMs rest on their typical-only views and are"
+puts $file "estimates at SS and FF."
 set untimed [lsort -dictionary [lindex [dict get $models SS untimed] 0]]
 foreach corner {TT FF} {
   if {[lsort -dictionary [lindex [dict get $models $corner untimed] 0]] ne $untimed} {
