@@ -44,7 +44,8 @@ proc later_by_20 {lines} {
 
 # Plant the faults of the bad run
 # The abstract loses the pin of the first timed output, the late model's arcs of the first timed
-# input are made 20 ps later, and so are the early model's arcs of the second timed output.
+# input are made 20 ps later, and so are the early model's arcs of the first timed output of
+# another bus, whose test-top port the missing pin leaves in place.
 if {$bad} {
   set timed [lsearch -all -inline -not -index 2 $block_rows -]
   set input [lindex [lsearch -inline -index 1 -all $timed input] 0 0]
@@ -57,7 +58,11 @@ if {$bad} {
   set bad_liberty $check/${design}_${corner}_bad.lib
   edit_copy $liberty $bad_liberty "^\\s*pin\\(\"[regsub -all {[][]} $input {\\&}]\"\\)" {^\s*pin\(} later_by_20
   plant liberty "$bad_liberty with the arcs of $input 20 ps later" "$input setup"
-  set early_output [lindex $outputs 1 0]
+  regsub {\[[0-9]+\]$} $output {} bus
+  foreach row $outputs {
+    set early_output [lindex $row 0]
+    if {[regsub {\[[0-9]+\]$} $early_output {}] ne $bus} break
+  }
   set bad_early $check/${design}_${corner}_early_bad.lib
   edit_copy $early $bad_early "^\\s*pin\\(\"[regsub -all {[][]} $early_output {\\&}]\"\\)" {^\s*pin\(} later_by_20
   plant liberty "$bad_early with the arcs of $early_output 20 ps later" "$early_output earliest"
