@@ -114,9 +114,12 @@ File                               Contents
 =================================  ===========================================================
 ``duffel_mlag.gds``                the layout, a copy of ``6_final.gds``
 ``duffel_mlag.lef``                abstract (``write_abstract_lef -bloat_occupied_layers``)
-``duffel_mlag_SS.lib``             timing model of the function mode at SS, 0.63 V, 100 C
-``duffel_mlag_TT.lib``             the same at TT, 0.70 V, 25 C
-``duffel_mlag_FF.lib``             the same at FF, 0.77 V, 0 C
+``duffel_mlag_SS.lib``             late timing model of the function mode at SS, 0.63 V, 100 C
+``duffel_mlag_SS_early.lib``       early timing model of the same corner
+``duffel_mlag_TT.lib``             late timing model at TT, 0.70 V, 25 C
+``duffel_mlag_TT_early.lib``       early timing model of the same corner
+``duffel_mlag_FF.lib``             late timing model at FF, 0.77 V, 0 C
+``duffel_mlag_FF_early.lib``       early timing model of the same corner
 ``duffel_mlag.v``                  netlist without taps, fillers and decaps
 ``duffel_mlag.spef``               extracted parasitics, a copy of ``6_final.spef``
 ``duffel_mlag_func.sdc``           standalone constraints of the function mode
@@ -130,13 +133,41 @@ The abstract obstructs every layer from M1 to M9 over the whole outline, so
 no wire of the top level can cross the block. The supply pins are the M9
 straps of ``VDD`` and ``VSS``.
 
-Each timing model is written in an OpenROAD session of its own with the
-Liberty of that corner alone, because with several corners loaded the fast
-model takes the slow corner's clock to output. The model is written from a
-copy of ``constraints/func.sdc`` without its driving cells, since the driver
-of ``clk`` would otherwise add about 20 ps to every arc. The models hold no
-clock uncertainty and no derate, so apply your own at the top level. Arcs
-through the SRAMs rest on their typical-only views and are estimates.
+Each corner has a late and an early timing model. Read the late model with
+``read_liberty -max`` and the early one with ``read_liberty -min``, so that
+your setup checks take the block's latest output times and your hold checks
+its earliest. The two models carry the same setup and hold arcs and differ
+only in their clock-to-output tables, because a Liberty cell holds one
+clock-to-output arc per edge. A top level that reads the late model alone
+takes the latest output time for its hold checks as well, which is
+optimistic by up to the spread between the block's latest and earliest
+output times (40 ps at SS and 18 ps at FF in run r6).
+
+Both models of a corner are written in one OpenROAD session with the Liberty
+of that corner alone, because with several corners loaded the fast model
+takes the slow corner's clock to output. They are written from a copy of
+``constraints/func.sdc`` without its driving cells and derates, since the
+driver of ``clk`` would otherwise add about 20 ps to every arc. The models
+hold no clock uncertainty and no derate, so apply your own at the top level.
+Arcs through the SRAMs rest on their typical-only views and are estimates.
+
+``write_timing_model`` of the installed OpenROAD takes each output's latest
+arrival, which already includes the port load of the SDC, and builds the
+table by adding the output driver's delay into the top level's load once
+more. Its tables are therefore late by the delay of that load (10 to 27 ps
+at SS for the 5 and 10 fF loads), and it writes no early arc at all. The
+hand-off script keeps the writer's tables but moves each one, per output and
+edge, so that at the port load of ``duffel_mlag_func.sdc`` it gives the
+block's own latest time (late model) or earliest time (early model). Note
+that the model gives each output pin the capacitance of the block's own port
+wire, which your timer adds to your load, and the tables count it in.
+
+The slope of every output table is that of the output driver alone, so at
+loads other than those of ``duffel_mlag_func.sdc`` the model leaves out the
+port wire's resistance into the extra load. On six outputs at SS, between no
+load and 30 fF, the model was up to 1.9 ps later than the block. That is
+pessimistic for setup and optimistic for hold, so add 2 ps to the hold
+margin of paths from this block when your loads differ from the SDC's.
 
 The block's clock tree is carried by the ``clk`` pin of the model as a
 minimum and a maximum clock-tree path (132.4 and 227.3 ps at FF in run r6).
@@ -146,17 +177,10 @@ you time the top level with a propagated clock. With an ideal clock every
 input's setup time reads the minimum path too late and its hold time the
 maximum path too early.
 
-The input arcs of the run r6 models match the routed block to 0.01 ps at
-every corner. The output arcs do not, and ``make handoff-check`` fails on
-them (see `Open points`_). Each output has one clock-to-output arc, and it
-is later than the block's own latest output time by up to 27.2 ps at SS,
-17.7 ps at TT and 12.5 ps at FF, which makes your setup checks on paths from
-this block pessimistic. The earliest output time is the same arc after the
-shortest clock-tree path, and it is later than the block's own earliest
-output time by 29.9 to 47.6 ps at SS, 21.4 to 34.2 ps at TT and 16.0 to
-25.9 ps at FF. A hold check at the receiving block is optimistic by that
-much. Until the models are rewritten, take the output times of hold checks
-from the netlist and SPEF with ``duffel_mlag_func.sdc``.
+The models of run r6 match the routed block to 0.01 ps at every corner, on
+the setup and hold times of the 1,605 timed inputs and on the latest and
+earliest output times of the 930 timed outputs, at the port loads of
+``duffel_mlag_func.sdc``.
 
 Ports without a timed path in the function mode have no arcs. They are
 listed in ``README.txt`` and explained below.
@@ -254,8 +278,9 @@ abstract            reads the platform's technology LEF with ``duffel_mlag.lef``
                     and the pin names and directions against the model and the
                     database
 model               links a test top holding the block alone, written from the
-                    abstract's pins, with the model of one corner, and times every
-                    port against ``clk`` with a propagated clock
+                    abstract's pins, with the late and the early model of one
+                    corner, and times every port against ``clk`` with a
+                    propagated clock
 model against       times the routed database with its SPEF at the same corner and
 block               under the same constraints (every port delay 0, the loads of
                     ``duffel_mlag_func.sdc``, no uncertainty or derate), and compares
@@ -270,16 +295,17 @@ arrivals            runs ``tests/physical`` again on the database and the SPEF a
 ==================  ===============================================================
 
 Each check is then run once on an edited copy of its view and must fail
-there: the abstract without the pin of one output and the SS model with one
-input's arcs 20 ps later, the function SDC without its derates at FF, and
-the arrivals file with one register 5 ps later and one row fewer.
+there: the abstract without the pin of one output, the SS late model with
+one input's arcs 20 ps later and the SS early model with another output's
+arcs 20 ps later, the function SDC without its derates at FF, and the
+arrivals file with one register 5 ps later and one row fewer.
 
 The tolerances are these:
 
 ============================  ==========  ===========================================================
 Comparison                    Tolerance   Reason
 ============================  ==========  ===========================================================
-model against block,          1 ps        the inputs match to 0.01 ps, and 1 ps is an eighth of the
+model against block,          1 ps        the models match to 0.01 ps, and 1 ps is an eighth of the
 optimistic side                           hold uncertainty
 model against block,          10 ps       a pessimistic model costs the top level margin but hides
 pessimistic side                          no failure, and 10 ps is about a third of the setup
@@ -305,14 +331,11 @@ Open points
 
 The following behaviours are known and not yet changed:
 
-* The output arcs of the timing models of run r6 are later than the routed
-  block's own output times, by up to 27.2 ps for the latest and 47.6 ps for
-  the earliest time (both at SS), so ``make handoff-check`` fails on all
-  930 timed outputs. The ratio of model to block is 1.02 to 1.07 for the
-  latest time, which points to the 5% late derate of the function SDC,
-  still present in the copy from which the models are written, and the
-  models have no early clock-to-output arc.
-
+* The output tables of the timing models follow the output driver's slope,
+  so away from the loads of ``duffel_mlag_func.sdc`` they are up to 1.9 ps
+  late (six outputs at SS, no load to 30 fF). ``make handoff-check``
+  compares them at the SDC's loads only. Their output transition tables are
+  those of ``write_timing_model`` and are not compared with the block.
 * After a peer-loss timeout or a reset of the peer, the peer-live bits held
   by each chassis are not refreshed. Link events applied locally while the
   session was down, and peer link updates still queued when a block was

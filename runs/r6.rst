@@ -145,6 +145,40 @@ setup +4.47 ps and hold +12.17 ps at slow, setup +208.00 ps and hold -12.46 ps a
 timing models have no arc on 38 ports: the 25 unread ``rx_data`` bits, the 12 fixed ``tx_data``
 bits and ``scan_en``, which the function mode holds at 0. The views carry the misses above.
 
+``make handoff-check`` then failed on every timed output of all three models, while the inputs
+matched the routed block to 0.01 ps. The latest output time was 1.02 to 1.07 times the block's,
+which looked like the 5% late derate of the function SDC. It was not. The writer's SDC copy with
+every derate set to 1.0 gave a byte-identical model, and so did one with the derate lines
+dropped. The error follows the port load instead, about 27 ps on the 10 fF decision ports and 10
+to 15 ps on the 5 fF ports at SS. ``write_timing_model`` takes each output's latest arrival,
+which includes the SDC's ``set_load``, and adds the output driver's delay into the top level's
+load on top of it, counting from the driver's delay into the port wire alone::
+
+   loaded dec0_valid max_rise 458.88 max_fall 456.00 min_rise 436.21 min_fall 433.16
+   model  dec0_valid rise 485.69 fall 478.01   (table at 10 fF plus the 0.419 fF pin)
+
+The writer also keeps the max arrivals only, so the models had no early clock-to-output arc. On
+a design without parasitics its tables come out exact, which is why the error went unseen.
+
+The hand-off script now keeps the writer's tables and moves each output table, per edge, to the
+block's latest arrival at the SDC's port load, and writes a second, early model per corner
+moved to the earliest arrival, to be read with ``read_liberty -min``. The derate lines are
+dropped from the writer's SDC copy as well, because the arrivals are now taken from it. The
+views were written again from the same database into a folder of their own.
+
+=========  ========================  ========================  ==========================
+Corner     latest output, before     earliest output, before   every arc, after
+=========  ========================  ========================  ==========================
+SS         +10.3 to +27.2 ps         +29.9 to +47.6 ps         within 0.01 ps
+TT         up to +17.7 ps            +21.4 to +34.2 ps         within 0.01 ps
+FF         up to +12.5 ps            +16.0 to +25.9 ps         within 0.01 ps
+=========  ========================  ========================  ==========================
+
+The check now passes with its bad runs failing as intended, the early model's included. The
+tables keep the output driver's slope, so away from the SDC's loads the models drift. On six
+outputs at SS they were up to 1.9 ps late between no load and 30 fF, which the check does not
+cover, and the output transition tables are not compared.
+
 Not done
 --------
 
