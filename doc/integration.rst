@@ -114,9 +114,12 @@ File                               Contents
 =================================  ===========================================================
 ``duffel_mlag.gds``                the layout, a copy of ``6_final.gds``
 ``duffel_mlag.lef``                abstract (``write_abstract_lef -bloat_occupied_layers``)
-``duffel_mlag_SS.lib``             timing model of the function mode at SS, 0.63 V, 100 C
-``duffel_mlag_TT.lib``             the same at TT, 0.70 V, 25 C
-``duffel_mlag_FF.lib``             the same at FF, 0.77 V, 0 C
+``duffel_mlag_SS.lib``             late timing model of the function mode at SS, 0.63 V, 100 C
+``duffel_mlag_SS_early.lib``       early timing model of the same corner
+``duffel_mlag_TT.lib``             late timing model at TT, 0.70 V, 25 C
+``duffel_mlag_TT_early.lib``       early timing model of the same corner
+``duffel_mlag_FF.lib``             late timing model at FF, 0.77 V, 0 C
+``duffel_mlag_FF_early.lib``       early timing model of the same corner
 ``duffel_mlag.v``                  netlist without taps, fillers and decaps
 ``duffel_mlag.spef``               extracted parasitics, a copy of ``6_final.spef``
 ``duffel_mlag_func.sdc``           standalone constraints of the function mode
@@ -130,18 +133,57 @@ The abstract obstructs every layer from M1 to M9 over the whole outline, so
 no wire of the top level can cross the block. The supply pins are the M9
 straps of ``VDD`` and ``VSS``.
 
-Each timing model is written in an OpenROAD session of its own with the
-Liberty of that corner alone, because with several corners loaded the fast
-model takes the slow corner's clock to output. The clock tree of the block is
-inside the model, so an input's setup and hold and an output's delay are
-stated at the pin against ``clk`` at its pin. The model is written from a
-copy of ``constraints/func.sdc`` without its driving cells, since the driver
-of ``clk`` would otherwise add about 20 ps to every arc. The models hold no
-clock uncertainty and no derate, so apply your own at the top level. Arcs
-through the SRAMs rest on their typical-only views and are estimates.
-Ports without a timed path in the function mode have no arcs. These are the
-inputs that reach no register, the tied outputs and ``scan_en``, which the
-mode holds at 0. ``README.txt`` lists them.
+Each corner has a late and an early timing model. Read the late model with
+``read_liberty -max`` and the early one with ``read_liberty -min``, so that
+your setup checks take the block's latest output times and your hold checks
+its earliest. The two models carry the same setup and hold arcs and differ
+only in their clock-to-output tables, because a Liberty cell holds one
+clock-to-output arc per edge. A top level that reads the late model alone
+takes the latest output time for its hold checks as well, which is
+optimistic by up to the spread between the block's latest and earliest
+output times (40 ps at SS and 18 ps at FF in run r6).
+
+Both models of a corner are written in one OpenROAD session with the Liberty
+of that corner alone, because with several corners loaded the fast model
+takes the slow corner's clock to output. They are written from a copy of
+``constraints/func.sdc`` without its driving cells and derates, since the
+driver of ``clk`` would otherwise add about 20 ps to every arc. The models
+hold no clock uncertainty and no derate, so apply your own at the top level.
+Arcs through the SRAMs rest on their typical-only views and are estimates.
+
+``write_timing_model`` of the installed OpenROAD takes each output's latest
+arrival, which already includes the port load of the SDC, and builds the
+table by adding the output driver's delay into the top level's load once
+more. Its tables are therefore late by the delay of that load (10 to 27 ps
+at SS for the 5 and 10 fF loads), and it writes no early arc at all. The
+hand-off script keeps the writer's tables but moves each one, per output and
+edge, so that at the port load of ``duffel_mlag_func.sdc`` it gives the
+block's own latest time (late model) or earliest time (early model). Note
+that the model gives each output pin the capacitance of the block's own port
+wire, which your timer adds to your load, and the tables count it in.
+
+The slope of every output table is that of the output driver alone, so at
+loads other than those of ``duffel_mlag_func.sdc`` the model leaves out the
+port wire's resistance into the extra load. On six outputs at SS, between no
+load and 30 fF, the model was up to 1.9 ps later than the block. That is
+pessimistic for setup and optimistic for hold, so add 2 ps to the hold
+margin of paths from this block when your loads differ from the SDC's.
+
+The block's clock tree is carried by the ``clk`` pin of the model as a
+minimum and a maximum clock-tree path (132.4 and 227.3 ps at FF in run r6).
+The setup and hold arcs of the inputs and the clock-to-output arcs count
+from the end of that path, so they give the block's own timing only when
+you time the top level with a propagated clock. With an ideal clock every
+input's setup time reads the minimum path too late and its hold time the
+maximum path too early.
+
+The models of run r6 match the routed block to 0.01 ps at every corner, on
+the setup and hold times of the 1,605 timed inputs and on the latest and
+earliest output times of the 930 timed outputs, at the port loads of
+``duffel_mlag_func.sdc``.
+
+Ports without a timed path in the function mode have no arcs. They are
+listed in ``README.txt`` and explained below.
 
 The SDC files need no other file. The port budgets are set against the
 register whose clock arrival is nearest the mean over all registers, and
@@ -173,11 +215,127 @@ or when the clock report measures no window. A miss of the clock report's
 own targets does not stop the hand-off, and ``README.txt`` states whether
 the window is met.
 
+Pin positions
+-------------
+
+Every signal pin lies on the die edge given below, on the layers given. The
+table is generated from the finished database by ``make handoff-pins`` and
+lists one row for each bus on each edge.
+
+.. include:: pins.rst
+
+Ports without timing arcs
+-------------------------
+
+These ports have no timed path in the function mode, so the timing models
+give them no arc. All of them follow from the message formats in
+:doc:`interface`.
+
+=======================  =========  ===========================================================
+Ports                    Direction  Reason
+=======================  =========  ===========================================================
+``tx_data[127]``         out        tied high: every north message is one beat, so each beat
+                                    starts a message and ``som`` is always 1
+``tx_data[126]``         out        tied low: the types sent north are 1 to 7, so the top bit
+                                    of the type is always 0
+``tx_data[88:80]``       out        tied low: no north message has a field in bits 88:80
+``tx_data[90]``          out        tied low: the response status is 0 or 1, so its upper bit
+                                    is always 0
+``rx_data[77:64]``       in         unread: in a south message these bits carry only the port
+                                    and flags of a peer's learn event, which needs no local
+                                    action, and configuration data ends at bit 63
+``rx_data[90:80]``       in         unread: no south message has a field in bits 90:80
+``scan_en``              in         held at 0 by the function mode, timed in the shift mode
+                                    against its 4,000 ps budget
+=======================  =========  ===========================================================
+
+Synthesis removes the registers of the tied and unread bits, so these ports
+connect to a tie cell or to nothing. Drive the unread inputs as you like and
+leave the tied outputs unread or check them as constants.
+
+Checking the views
+------------------
+
+Each view is read back as its user reads it, in sessions of its own, with::
+
+   make handoff-check HANDOFF_SIGNOFF=SIGNOFF_FOLDER/report.json
+
+The target reads the views in ``HANDOFF_DIR`` and the database in
+``HANDOFF_FROM``, and writes only into ``HANDOFF_CHECK`` (by default the
+``check`` folder of the output folder). ``HANDOFF_SIGNOFF`` is the
+``report.json`` of a sign-off run on the same database, and the target
+refuses one whose ``6_final.odb`` has another sha256. It reruns when the
+content of a view, the database, the sign-off report, ``runs/signoff.csv`` or
+a check script changes. ``summary.txt`` in ``HANDOFF_CHECK`` holds every
+figure.
+
+==================  ===============================================================
+Check               What it does
+==================  ===============================================================
+abstract            reads the platform's technology LEF with ``duffel_mlag.lef``,
+                    and checks the macro class, a shape on the outline for every
+                    signal pin, an obstruction on every pin layer, both supply pins,
+                    and the pin names and directions against the model and the
+                    database
+model               links a test top holding the block alone, written from the
+                    abstract's pins, with the late and the early model of one
+                    corner, and times every port against ``clk`` with a
+                    propagated clock
+model against       times the routed database with its SPEF at the same corner and
+block               under the same constraints (every port delay 0, the loads of
+                    ``duffel_mlag_func.sdc``, no uncertainty or derate), and compares
+                    the setup and hold time of every input and the latest and
+                    earliest clock-to-output time of every output
+constraints         reads ``duffel_mlag.v``, the SPEF and each mode's SDC at each
+                    corner in a session of its own, and compares the worst setup and
+                    hold slacks to registers and to outputs with sign-off's, and the
+                    worst of all with ``runs/signoff.csv``
+arrivals            runs ``tests/physical`` again on the database and the SPEF and
+                    compares its port-register arrivals with the delivered file
+==================  ===============================================================
+
+Each check is then run once on an edited copy of its view and must fail
+there: the abstract without the pin of one output, the SS late model with
+one input's arcs 20 ps later and the SS early model with another output's
+arcs 20 ps later, the function SDC without its derates at FF, and the
+arrivals file with one register 5 ps later and one row fewer.
+
+The tolerances are these:
+
+============================  ==========  ===========================================================
+Comparison                    Tolerance   Reason
+============================  ==========  ===========================================================
+model against block,          1 ps        the models match to 0.01 ps, and 1 ps is an eighth of the
+optimistic side                           hold uncertainty
+model against block,          10 ps       a pessimistic model costs the top level margin but hides
+pessimistic side                          no failure, and 10 ps is about a third of the setup
+                                          uncertainty
+worst slacks against          1.5 ps      sign-off counts the port budgets from the register nearest
+sign-off                                  the mean arrival at each corner, the hand-off SDC from one
+                                          register for all corners, which in run r6 lies 0.3 ps from
+                                          the mean at SS and FF and up to 1.1 ps at TT
+port-register arrivals        0.05 ps     both files print the same measurement to 0.1 ps
+============================  ==========  ===========================================================
+
+A check that cannot run fails, as does a missing sign-off figure.
+
+The list of the views of a delivered run, with their sizes and checksums,
+is kept in ``doc/handoff-manifest.txt``. It is written by::
+
+   make handoff-list HANDOFF_RUN_NAME=r6
+
+which requires the summary of a check of the same views.
+
 Open points
 -----------
 
 The following behaviours are known and not yet changed:
 
+* The output tables of the timing models follow the output driver's slope,
+  so away from the loads of ``duffel_mlag_func.sdc`` they are up to 1.9 ps
+  late (six outputs at SS, no load to 30 fF). ``make handoff-check``
+  compares them at the SDC's loads only. Their output transition tables are
+  those of ``write_timing_model`` and are not compared with the block.
 * After a peer-loss timeout or a reset of the peer, the peer-live bits held
   by each chassis are not refreshed. Link events applied locally while the
   session was down, and peer link updates still queued when a block was
