@@ -10,6 +10,7 @@
     "rtl/mlag_member_resolver.sv",
     "rtl/mlag_split_horizon.sv",
     "rtl/mlag_lane.sv",
+    "rtl/mlag_mirror_pending.sv",
     "rtl/mlag_update_sequencer.sv",
     "rtl/mlag_learn_mirror.sv",
     "rtl/mlag_rx_decoder.sv",

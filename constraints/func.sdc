@@ -43,6 +43,10 @@ set_input_delay {*}$outside -max 377 [get_ports {learn_valid learn_event[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {learn_valid learn_event[*]}]
 set_output_delay {*}$outside -max 377 [get_ports learn_ready]
 set_output_delay {*}$outside -min 0 [get_ports learn_ready]
+set_input_delay {*}$outside -max 377 [get_ports {link_valid link_event[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {link_valid link_event[*]}]
+set_output_delay {*}$outside -max 377 [get_ports link_ready]
+set_output_delay {*}$outside -min 0 [get_ports link_ready]
 
 # East edge: decisions
 set_output_delay {*}$outside -max 472 [get_ports {dec0_* dec1_*}]

@@ -39,10 +39,13 @@ proc edge_pins {edge from to ports} {
   set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $from $to]
 }
 
-# West edge: learn, lane 0, lane 1
+# West edge: learn and link events, lane 0, lane 1
+# The two event inputs share the top 12% of the band in proportion to their pins (82 and 22).
 set learn_bottom [expr {$band_top - 0.12 * $band}]
+set link_top [expr {$learn_bottom + 0.025 * $band}]
 set lane_split [expr {$band_bottom + 0.44 * $band}]
-edge_pins left $learn_bottom $band_top [get_ports {learn_*}]
+edge_pins left $link_top $band_top [get_ports {learn_*}]
+edge_pins left $learn_bottom $link_top [get_ports {link_*}]
 edge_pins left [expr {$lane_split + 1}] [expr {$learn_bottom - 1}] [get_ports {desc0_*}]
 edge_pins left [expr {$lane_split - 1}] [expr {$lane_split + 1}] [get_ports desc_slot_req]
 edge_pins left $band_bottom [expr {$lane_split - 1}] [get_ports {desc1_*}]

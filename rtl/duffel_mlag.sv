@@ -13,6 +13,9 @@ module duffel_mlag #(
   input  logic         learn_valid,
   input  logic [79:0]  learn_event,
   output logic         learn_ready,
+  input  logic         link_valid,
+  input  logic [19:0]  link_event,
+  output logic         link_ready,
   output logic         dec0_valid,
   output logic [111:0] dec0_data,
   output logic         dec1_valid,
@@ -66,6 +69,7 @@ module duffel_mlag #(
   logic         learn_buffered_valid;
   logic [79:0]  learn_buffered_event;
   logic         learn_taken;
+  logic [19:0]  link_buffered_event;
   logic         rx_buffered_valid;
   logic [127:0] rx_buffered_beat;
   logic         rx_beat_taken;
@@ -85,6 +89,15 @@ module duffel_mlag #(
   logic         link_entry_taken;
   logic         queue_has_room;
   logic         config_room;
+
+  // Mirror walk
+  logic         mirror_mark_all;
+  logic         mirror_pick;
+  logic         mirror_drop;
+  logic         mirror_candidate;
+  logic         mirror_busy;
+  logic         mirror_fill;
+  logic [19:0]  mirror_fill_event;
 
   // Peer messages
   logic         peer_valid;
@@ -121,7 +134,6 @@ module duffel_mlag #(
   logic [15:0]  rx_next;
   logic         session_up;
   logic [15:0]  learn_count;
-  logic [15:0]  link_count;
 
   // Register the reset pin
   always_ff @(posedge clk) begin
@@ -233,6 +245,13 @@ module duffel_mlag #(
     .link_entry_taken   (link_entry_taken),
     .queue_has_room     (queue_has_room),
     .config_room        (config_room),
+    .mirror_mark_all    (mirror_mark_all),
+    .mirror_pick        (mirror_pick),
+    .mirror_drop        (mirror_drop),
+    .mirror_candidate   (mirror_candidate),
+    .mirror_busy        (mirror_busy),
+    .mirror_fill        (mirror_fill),
+    .mirror_fill_event  (mirror_fill_event),
     .response_valid     (response_valid),
     .response_beat      (response_beat),
     .response_taken     (response_taken),
@@ -264,7 +283,6 @@ module duffel_mlag #(
     .event_error        (event_error),
     .loss_error         (loss_error),
     .learn_count        (learn_count),
-    .link_count         (link_count),
     .next_seq           (next_seq),
     .base               (base),
     .rx_next            (rx_next),
@@ -283,12 +301,13 @@ module duffel_mlag #(
     .event_valid        (learn_buffered_valid),
     .event_data         (learn_buffered_event),
     .event_taken        (learn_taken),
-    .link_entry_valid   (link_entry_valid),
-    .link_entry_lport   (link_entry_lport),
-    .link_entry_mask    (link_entry_mask),
-    .link_entry_version (link_entry_version),
-    .link_entry_taken   (link_entry_taken),
-    .queue_has_room     (queue_has_room),
+    .mirror_mark_all    (mirror_mark_all),
+    .mirror_pick        (mirror_pick),
+    .mirror_drop        (mirror_drop),
+    .mirror_candidate   (mirror_candidate),
+    .mirror_busy        (mirror_busy),
+    .mirror_fill        (mirror_fill),
+    .mirror_fill_event  (mirror_fill_event),
     .peer_valid         (peer_valid),
     .peer_type          (peer_type),
     .peer_seq           (peer_seq),
@@ -310,7 +329,6 @@ module duffel_mlag #(
     .event_error        (event_error),
     .loss_error         (loss_error),
     .learn_count        (learn_count),
-    .link_count         (link_count),
     .next_seq           (next_seq),
     .base               (base),
     .rx_next            (rx_next),
@@ -385,6 +403,25 @@ module duffel_mlag #(
     .out_data  (learn_buffered_event),
     .out_ready (learn_taken)
   );
+
+  // Link input port register and skid buffer
+  // Only the update queue drains it, so neither the window nor the session can hold a link event.
+  mlag_skid_buffer #(
+    .WIDTH (20)
+  ) u_link_skid (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (link_valid),
+    .in_data   (link_event),
+    .in_ready  (link_ready),
+    .out_valid (link_entry_valid),
+    .out_data  (link_buffered_event),
+    .out_ready (link_entry_taken)
+  );
+
+  assign link_entry_lport = link_buffered_event[7:0];
+  assign link_entry_mask = link_buffered_event[15:8];
+  assign link_entry_version = link_buffered_event[19:16];
 
   // Receive input port register and skid buffer
   mlag_skid_buffer #(

@@ -7,12 +7,13 @@ module mlag_learn_mirror (
   input  logic         event_valid,
   input  logic [79:0]  event_data,
   output logic         event_taken,
-  output logic         link_entry_valid,
-  output logic [7:0]   link_entry_lport,
-  output logic [7:0]   link_entry_mask,
-  output logic [3:0]   link_entry_version,
-  input  logic         link_entry_taken,
-  input  logic         queue_has_room,
+  output logic         mirror_mark_all,
+  output logic         mirror_pick,
+  output logic         mirror_drop,
+  input  logic         mirror_candidate,
+  input  logic         mirror_busy,
+  input  logic         mirror_fill,
+  input  logic [19:0]  mirror_fill_event,
   input  logic         peer_valid,
   input  logic [2:0]   peer_type,
   input  logic [15:0]  peer_seq,
@@ -34,7 +35,6 @@ module mlag_learn_mirror (
   output logic         event_error,
   output logic         loss_error,
   output logic [15:0]  learn_count,
-  output logic [15:0]  link_count,
   output logic [15:0]  next_seq,
   output logic [15:0]  base,
   output logic [15:0]  rx_next,
@@ -103,18 +103,16 @@ module mlag_learn_mirror (
   logic         jump_pending;
   logic [15:0]  pending_target;
 
-  // Learn input
+  // Learn input and mirror walk
   logic [1:0]   event_kind;
   logic         window_full;
   logic [8:0]   window_count;
   logic         counted_beat;
-  logic         link_offer_free;
   logic         learn_mirrored;
-  logic         link_mirrored;
   logic         learn_unmirrored;
-  logic         link_unmirrored;
   logic         new_beat;
-  logic         link_load;
+  logic [7:0]   reserved_index;
+  logic         read_blocked;
 
   // Replay buffer
   logic         read_issue;
@@ -176,6 +174,9 @@ module mlag_learn_mirror (
 
   assign answer_match = peer_valid & ~session_up & is_answer & ~quiet & (peer_ack == next_seq);
   assign restart_received = peer_valid & is_restart;
+
+  // Mark every row for mirroring when the session comes up and on any restart
+  assign mirror_mark_all = answer_match | restart_received;
 
   // Time the replay and the restarts
   assign counting = ~session_up | (base != next_seq);
@@ -369,12 +370,15 @@ module mlag_learn_mirror (
     end
   end
 
-  // Take learn and link events
+  // Reserve a window entry for the next marked row
+  // The pick goes ahead of a learn event and takes the entry and its number at once. The row is
+  // read later in a slot of the sequencer, which then fills the entry.
   // The window check uses the count of the previous cycle plus the beat numbered in it. Base only
   // moves forward, so the check is conservative, and it keeps the acknowledgement logic out of
   // the learn input's path. No beat is numbered in the cycle in which the session ends.
-  assign event_kind = event_data[79:78];
   assign window_full = window_count[8] | ((window_count[7:0] == 8'hff) & counted_beat);
+  assign mirror_pick = session_up & ~session_end & ~window_full & ~mirror_busy & mirror_candidate;
+  assign mirror_drop = session_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -382,72 +386,53 @@ module mlag_learn_mirror (
       counted_beat <= 1'b0;
     end else begin
       window_count <= window_used;
-      counted_beat <= new_beat;
+      counted_beat <= new_beat | mirror_pick;
     end
   end
 
-  assign link_offer_free = ~link_entry_valid;
+  always_ff @(posedge clk) begin
+    if (mirror_pick) begin
+      reserved_index <= next_seq[7:0];
+    end
+  end
+
+  // Take learn events
+  // Every other kind is taken and dropped. The replay buffer's one port goes to a fill first.
+  assign event_kind = event_data[79:78];
 
   always_comb begin
     learn_mirrored = 1'b0;
-    link_mirrored = 1'b0;
     learn_unmirrored = 1'b0;
-    link_unmirrored = 1'b0;
     event_taken = 1'b0;
     if (event_valid & ~session_end) begin
-      case (event_kind)
-        EventLearn: begin
-          learn_mirrored = session_up & ~window_full & ~read_issue;
-          learn_unmirrored = ~session_up;
-          event_taken = learn_mirrored | learn_unmirrored;
-        end
-        EventLink: begin
-          link_mirrored = session_up & ~window_full & ~read_issue & link_offer_free & queue_has_room;
-          link_unmirrored = ~session_up & link_offer_free & queue_has_room;
-          event_taken = link_mirrored | link_unmirrored;
-        end
-        default: begin
-          event_taken = 1'b1;
-        end
-      endcase
+      if (event_kind == EventLearn) begin
+        learn_mirrored = session_up & ~window_full & ~read_issue & ~mirror_pick & ~mirror_fill;
+        learn_unmirrored = ~session_up;
+        event_taken = learn_mirrored | learn_unmirrored;
+      end else begin
+        event_taken = 1'b1;
+      end
     end
   end
 
-  assign new_beat = learn_mirrored | link_mirrored;
-  assign link_load = link_mirrored | link_unmirrored;
-
-  // Offer local link events to the update queue
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      link_entry_valid <= 1'b0;
-    end else if (link_load) begin
-      link_entry_valid <= 1'b1;
-    end else if (link_entry_taken) begin
-      link_entry_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (link_load) begin
-      link_entry_lport <= event_data[7:0];
-      link_entry_mask <= event_data[15:8];
-      link_entry_version <= event_data[19:16];
-    end
-  end
+  assign new_beat = learn_mirrored;
 
   // Number new beats
   always_ff @(posedge clk) begin
     if (reset) begin
       next_seq <= 16'd0;
-    end else if (new_beat) begin
+    end else if (new_beat | mirror_pick) begin
       next_seq <= next_seq + 16'd1;
     end
   end
 
   // Read back from tx_ptr while prefetch credits remain
-  // A read has priority over a new beat, so the learn input waits while a replay runs.
+  // A read has priority over a new beat, so the learn input waits while a replay runs. Reads stop
+  // at a reserved entry until it is filled, so no beat leaves before its row is read.
   assign credits_used = prefetch_count + {2'd0, read_drive} + {2'd0, read_return};
-  assign read_issue = session_up & ~jump_pending & unread & (credits_used < 3'(PrefetchDepth));
+  assign read_blocked = mirror_busy & (read_ptr[7:0] == reserved_index);
+  assign read_issue = session_up & ~jump_pending & unread & (credits_used < 3'(PrefetchDepth)) &
+                      ~read_blocked & ~mirror_fill;
 
   // Track read_ptr != next_seq in a flag, to keep the compare off the learn input's path
   assign read_last = (read_ptr + 16'd1 == next_seq);
@@ -456,12 +441,12 @@ module mlag_learn_mirror (
     if (reset) begin
       unread <= 1'b0;
     end else if (jump_pending) begin
-      unread <= (pending_target != next_seq) | new_beat;
+      unread <= (pending_target != next_seq) | new_beat | mirror_pick;
     end else if (direct_push) begin
       unread <= 1'b0;
     end else if (read_issue) begin
-      unread <= ~read_last;
-    end else if (new_beat) begin
+      unread <= ~read_last | mirror_pick;
+    end else if (new_beat | mirror_pick) begin
       unread <= 1'b1;
     end
   end
@@ -474,18 +459,24 @@ module mlag_learn_mirror (
       read_drive <= 1'b0;
       read_return <= 1'b0;
     end else begin
-      ram_enable <= read_issue | new_beat;
-      ram_write <= new_beat;
+      ram_enable <= read_issue | new_beat | mirror_fill;
+      ram_write <= new_beat | mirror_fill;
       read_drive <= read_issue & ~jump_pending;
       read_return <= read_drive & ~jump_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue | new_beat) begin
-      ram_address <= read_issue ? read_ptr[7:0] : next_seq[7:0];
+    if (read_issue) begin
+      ram_address <= read_ptr[7:0];
+    end else if (mirror_fill) begin
+      ram_address <= reserved_index;
+    end else if (new_beat) begin
+      ram_address <= next_seq[7:0];
     end
-    if (new_beat) begin
+    if (mirror_fill) begin
+      ram_write_event <= {EventLink, 58'd0, mirror_fill_event};
+    end else if (new_beat) begin
       ram_write_event <= event_data;
     end
   end
@@ -559,18 +550,12 @@ module mlag_learn_mirror (
   assign sync_valid = (prefetch_count != 3'd0) & ~answer_due & ~jump_pending;
   assign sync_beat = {1'b1, 1'b0, TypeSync, tx_ptr, rx_next, 11'd0, prefetch_event[prefetch_head]};
 
-  // Count events taken without mirroring
+  // Count learn events taken without mirroring
   always_ff @(posedge clk) begin
     if (reset) begin
       learn_count <= 16'd0;
-      link_count <= 16'd0;
-    end else begin
-      if (learn_unmirrored & (learn_count != 16'hffff)) begin
-        learn_count <= learn_count + 16'd1;
-      end
-      if (link_unmirrored & (link_count != 16'hffff)) begin
-        link_count <= link_count + 16'd1;
-      end
+    end else if (learn_unmirrored & (learn_count != 16'hffff)) begin
+      learn_count <= learn_count + 16'd1;
     end
   end
 
@@ -580,7 +565,7 @@ module mlag_learn_mirror (
       event_error <= 1'b0;
       loss_error <= 1'b0;
     end else begin
-      if (event_taken & event_kind[1]) begin
+      if (event_taken & (event_kind != EventLearn)) begin
         event_error <= 1'b1;
       end else if (accept_sync & peer_kind[1]) begin
         event_error <= 1'b1;

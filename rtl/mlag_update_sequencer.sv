@@ -20,6 +20,13 @@ module mlag_update_sequencer #(
   output logic         link_entry_taken,
   output logic         queue_has_room,
   output logic         config_room,
+  input  logic         mirror_mark_all,
+  input  logic         mirror_pick,
+  input  logic         mirror_drop,
+  output logic         mirror_candidate,
+  output logic         mirror_busy,
+  output logic         mirror_fill,
+  output logic [19:0]  mirror_fill_event,
   output logic         response_valid,
   output logic [127:0] response_beat,
   input  logic         response_taken,
@@ -51,7 +58,6 @@ module mlag_update_sequencer #(
   input  logic         event_error,
   input  logic         loss_error,
   input  logic [15:0]  learn_count,
-  input  logic [15:0]  link_count,
   input  logic [15:0]  next_seq,
   input  logic [15:0]  base,
   input  logic [15:0]  rx_next,
@@ -130,6 +136,23 @@ module mlag_update_sequencer #(
   logic [3:0]            age;
   logic                  take;
   logic                  rmw_row_kind;
+  logic                  entry_wait;
+
+  // Mirror read
+  logic                  mirror_wait;
+  logic                  request_mirror;
+  logic                  slot_mirror;
+  logic                  mirror_turn;
+  logic                  mirror_requested;
+  logic                  mirror_granted;
+  logic [7:0]            mirror_row;
+  logic [7:0]            mirror_candidate_row;
+  logic                  mirror_read;
+  logic                  mirror_done;
+  logic                  row_written;
+  logic                  mark_row;
+  logic                  mask_changed;
+  logic [15:0]           mirror_count;
 
   // Write staging
   logic [127:0]          staging;
@@ -161,7 +184,7 @@ module mlag_update_sequencer #(
   logic [7:0]            errors;
   logic                  clear_pulse;
 
-  // Choose between the receive and learn offers
+  // Choose between the receive and link offers
   assign queue_has_room = (queue_count != FullCount);
   assign config_room = queue_has_room & (reserved_count != FullCount);
   assign rx_is_config = (rx_entry_source == SourceConfig);
@@ -274,44 +297,71 @@ module mlag_update_sequencer #(
   assign take = (phase == PhaseIdle) & (queue_count != '0);
   assign rmw_row_kind = (kind == KindMembers) | (kind == KindLink) | (kind == KindPeer);
 
+  // Share the slot stream between the entry in hand and the mirror read
+  // When both wait, the one that did not have the last granted slot goes first, so a cancelled
+  // slot is repeated by its owner at the next slot.
+  assign entry_wait = ((phase == PhaseRead) | (phase == PhaseWrite)) & ~requested;
+  assign mirror_wait = mirror_busy & ~mirror_requested;
+  assign request_mirror = mirror_wait & (~entry_wait | mirror_turn);
+
   // Request a slot at least 16 cycles after the last one
-  assign slot_request = ((phase == PhaseRead) | (phase == PhaseWrite)) & ~requested & (age == 4'd15);
+  assign slot_request = (entry_wait | mirror_wait) & (age == 4'd15);
 
   // Give the slot to the sequencer only when both lanes left it empty
   assign seq_go = seq_slot & ~lane0_stage1_valid & ~lane1_stage1_valid;
 
   // Step through the entry's slots
   // The age counts cycles from the one in which desc_slot_req is high: slot in 5, write and
-  // commit at the edge after 6, read data in 8, merge in 9.
+  // commit at the edge after 6, read data in 8, merge in 9. Every step of one slot ends by age 9,
+  // before the next request, so the entry and the mirror read never see each other's ages.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= PhaseIdle;
       kind <= KindRegister;
       requested <= 1'b0;
       granted <= 1'b0;
+      mirror_requested <= 1'b0;
+      mirror_granted <= 1'b0;
+      slot_mirror <= 1'b0;
+      mirror_turn <= 1'b0;
       age <= 4'd15;
       seq_slot <= 1'b0;
-      seq_write <= 1'b0;
       seq_orphan_merge <= 1'b0;
       seq_orphan_load <= 1'b0;
       epoch <= 8'd0;
     end else begin
       if (slot_request) begin
         age <= 4'd0;
-        requested <= 1'b1;
-        granted <= 1'b0;
+        slot_mirror <= request_mirror;
+        if (request_mirror) begin
+          mirror_requested <= 1'b1;
+          mirror_granted <= 1'b0;
+        end else begin
+          requested <= 1'b1;
+          granted <= 1'b0;
+        end
       end else if (age != 4'd15) begin
         age <= age + 4'd1;
       end
 
-      seq_slot <= requested & (age == 4'd4);
+      seq_slot <= (age == 4'd4) & (slot_mirror ? mirror_requested : requested);
       seq_orphan_load <= requested & (age == 4'd4) & (phase == PhaseWrite) & (kind == KindWord);
       seq_orphan_merge <= granted & (age == 4'd7) & (phase == PhaseRead) & (kind == KindVlan);
 
       if (seq_slot) begin
-        granted <= seq_go;
-        if (~seq_go) begin
-          requested <= 1'b0;
+        if (seq_go) begin
+          mirror_turn <= ~slot_mirror;
+        end
+        if (slot_mirror) begin
+          mirror_granted <= seq_go;
+          if (~seq_go) begin
+            mirror_requested <= 1'b0;
+          end
+        end else begin
+          granted <= seq_go;
+          if (~seq_go) begin
+            requested <= 1'b0;
+          end
         end
       end
 
@@ -322,8 +372,6 @@ module mlag_update_sequencer #(
           KindRow, KindWord, KindFailover, KindHash: phase <= PhaseWrite;
           default: phase <= PhaseRead;
         endcase
-        seq_write <= (head_kind == KindRow) | (head_kind == KindWord) |
-                     (head_kind == KindFailover) | (head_kind == KindHash);
       end
 
       if ((phase == PhaseRegister) | commit) begin
@@ -336,10 +384,15 @@ module mlag_update_sequencer #(
       if ((phase == PhaseRead) & granted) begin
         if (((kind == KindVlan) & (age == 4'd8)) | (rmw_row_kind & (age == 4'd9))) begin
           phase <= PhaseWrite;
-          seq_write <= 1'b1;
           requested <= 1'b0;
           granted <= 1'b0;
         end
+      end
+
+      // Finish or drop the mirror read
+      if (mirror_drop | mirror_done) begin
+        mirror_requested <= 1'b0;
+        mirror_granted <= 1'b0;
       end
 
       if ((phase == PhaseWrite) & granted & (age == 4'd6)) begin
@@ -352,35 +405,103 @@ module mlag_update_sequencer #(
                   ((phase == PhaseRead) & granted & (age == 4'd8) & (kind == KindRowRead)) |
                   (phase == PhaseRegister);
 
-  // Set the access of the entry in hand
+  // Load the access of the slot being requested
   always_ff @(posedge clk) begin
     if (reset) begin
+      seq_write <= 1'b0;
       seq_port_table <= 1'b0;
       seq_orphan_banks <= 8'd0;
       seq_failover_write <= 1'b0;
       seq_hash_write <= 1'b0;
-    end else if (take) begin
-      seq_port_table <= (head_kind == KindMembers) | (head_kind == KindRow) |
-                        (head_kind == KindRowRead) | (head_kind == KindLink) |
-                        (head_kind == KindPeer);
-      seq_orphan_banks <= 8'd0;
-      if (head_kind == KindVlan) begin
-        seq_orphan_banks <= 8'hff;
-      end else if (head_kind == KindWord) begin
-        seq_orphan_banks <= 8'd1 << head.address[10:8];
+    end else if (slot_request) begin
+      if (request_mirror) begin
+        seq_write <= 1'b0;
+        seq_port_table <= 1'b1;
+        seq_orphan_banks <= 8'd0;
+        seq_failover_write <= 1'b0;
+        seq_hash_write <= 1'b0;
+      end else begin
+        seq_write <= (phase == PhaseWrite);
+        seq_port_table <= (kind == KindMembers) | (kind == KindRow) | (kind == KindRowRead) |
+                          (kind == KindLink) | (kind == KindPeer);
+        seq_orphan_banks <= 8'd0;
+        if (kind == KindVlan) begin
+          seq_orphan_banks <= 8'hff;
+        end else if (kind == KindWord) begin
+          seq_orphan_banks <= 8'd1 << head.address[10:8];
+        end
+        seq_failover_write <= (kind == KindFailover);
+        seq_hash_write <= (kind == KindHash);
       end
-      seq_failover_write <= (head_kind == KindFailover);
-      seq_hash_write <= (head_kind == KindHash);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_request) begin
+      if (request_mirror) begin
+        seq_address <= mirror_row;
+      end else begin
+        seq_address <= (kind == KindVlan) ? head.address[11:4] : head.address[7:0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      seq_address <= (head_kind == KindVlan) ? head.address[11:4] : head.address[7:0];
       seq_orphan_slice <= head.address[3:0];
       seq_load_bank <= head.address[10:8];
     end
   end
+
+  // Hold the picked row until its read
+  // The read clears the row's bit at the read edge and fills the reserved replay entry from the
+  // row captured two cycles later. A session that ends first drops the read.
+  assign mirror_read = slot_mirror & mirror_granted & (age == 4'd6) & ~mirror_drop;
+  assign mirror_done = slot_mirror & mirror_granted & (age == 4'd8);
+  assign mirror_fill = mirror_done & ~mirror_drop;
+  assign mirror_fill_event = {row_data[61:58], row_data[55:48], mirror_row};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mirror_busy <= 1'b0;
+    end else if (mirror_drop | mirror_done) begin
+      mirror_busy <= 1'b0;
+    end else if (mirror_pick) begin
+      mirror_busy <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mirror_pick) begin
+      mirror_row <= mirror_candidate_row;
+    end
+  end
+
+  // Mark a row when its written up mask differs from the one read
+  // A whole-row write has no read, so it always marks its row.
+  assign row_written = (phase == PhaseWrite) & granted & (age == 4'd6);
+  assign mark_row = row_written & ((kind == KindRow) | (((kind == KindMembers) | (kind == KindLink)) & mask_changed));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mask_changed <= 1'b0;
+    end else if (merge_row) begin
+      mask_changed <= (merged_row[55:48] != staging[55:48]);
+    end
+  end
+
+  mlag_mirror_pending u_mirror_pending (
+    .clk             (clk),
+    .reset           (reset),
+    .set_valid       (mark_row),
+    .set_row         (seq_address),
+    .clear_valid     (mirror_read),
+    .clear_row       (mirror_row),
+    .set_all         (mirror_mark_all),
+    .pick            (mirror_pick),
+    .candidate_valid (mirror_candidate),
+    .candidate_row   (mirror_candidate_row)
+  );
 
   // Merge the row read with the entry's own field
   for (genvar i = 0; i < 8; i++) begin : g_member
@@ -457,7 +578,7 @@ module mlag_update_sequencer #(
       3'd1: register_data = {10'd0, hash_value};
       3'd2: register_data = {40'd0, timers};
       3'd3: register_data = {56'd0, errors};
-      3'd4: register_data = {16'd0, stale_count, link_count, learn_count};
+      3'd4: register_data = {16'd0, stale_count, mirror_count, learn_count};
       3'd5: register_data = {epoch, 7'd0, session_up, rx_next, base, next_seq};
       default: register_data = 64'd0;
     endcase
@@ -534,7 +655,7 @@ module mlag_update_sequencer #(
     end
   end
 
-  // Keep the sequencer's own error bits and stale counter
+  // Keep the sequencer's own error bits and counters
   // The stale flag is registered first, so the version compare does not feed the counter.
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -550,6 +671,7 @@ module mlag_update_sequencer #(
       stale_error <= 1'b0;
       unknown_op_error <= 1'b0;
       stale_count <= 16'd0;
+      mirror_count <= 16'd0;
     end else begin
       if (clear_pulse & head.data[0]) begin
         slot_conflict_error <= 1'b0;
@@ -571,6 +693,9 @@ module mlag_update_sequencer #(
       end
       if ((phase == PhaseRegister) & (head.op >= 4'd10)) begin
         unknown_op_error <= 1'b1;
+      end
+      if (mirror_fill & (mirror_count != 16'hffff)) begin
+        mirror_count <= mirror_count + 16'd1;
       end
     end
   end

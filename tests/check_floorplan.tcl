@@ -315,7 +315,7 @@ foreach pattern {pass_in* pass_out*} {
 # Pins on their edges and layers
 puts "check_floorplan: pins"
 set edges {
-  desc0_* west desc1_* west desc_slot_req west learn_* west
+  desc0_* west desc1_* west desc_slot_req west learn_* west link_* west
   dec0_* east dec1_* east
   pass_in* north tx_* north
   pass_out* south rx_* south clk south rst_n south scan_* south

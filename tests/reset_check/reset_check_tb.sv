@@ -20,6 +20,8 @@ module reset_check_tb;
   logic [319:0] desc1_key = '0;
   logic         learn_valid = 1'b0;
   logic [79:0]  learn_event = '0;
+  logic         link_valid = 1'b0;
+  logic [19:0]  link_event = '0;
   logic [575:0] pass_in = '0;
   logic         tx_ready = 1'b0;
   logic         rx_valid = 1'b0;
@@ -29,6 +31,7 @@ module reset_check_tb;
 
   wire          desc_slot_req;
   wire          learn_ready;
+  wire          link_ready;
   wire          dec0_valid;
   wire [111:0]  dec0_data;
   wire          dec1_valid;
@@ -54,6 +57,9 @@ module reset_check_tb;
     .learn_valid   (learn_valid),
     .learn_event   (learn_event),
     .learn_ready   (learn_ready),
+    .link_valid    (link_valid),
+    .link_event    (link_event),
+    .link_ready    (link_ready),
     .dec0_valid    (dec0_valid),
     .dec0_data     (dec0_data),
     .dec1_valid    (dec1_valid),
@@ -94,14 +100,16 @@ module reset_check_tb;
         unknown = {unknown, " desc_slot_req"};
       if ($isunknown(learn_ready))
         unknown = {unknown, " learn_ready"};
+      if ($isunknown(link_ready))
+        unknown = {unknown, " link_ready"};
       if ($isunknown(rx_ready))
         unknown = {unknown, " rx_ready"};
       if ($isunknown(tx_valid))
         unknown = {unknown, " tx_valid"};
 
       note = (cycle < FirstChecked) ? "  (not checked)" : "";
-      $display("cycle %2d  dec0_valid %b  dec1_valid %b  desc_slot_req %b  learn_ready %b  rx_ready %b  tx_valid %b%s",
-               cycle, dec0_valid, dec1_valid, desc_slot_req, learn_ready, rx_ready, tx_valid, note);
+      $display("cycle %2d  dec0_valid %b  dec1_valid %b  desc_slot_req %b  learn_ready %b  link_ready %b  rx_ready %b  tx_valid %b%s",
+               cycle, dec0_valid, dec1_valid, desc_slot_req, learn_ready, link_ready, rx_ready, tx_valid, note);
       if (cycle >= FirstChecked && unknown != "") begin
         $display("ERROR: cycle %0d: unknown control output:%s", cycle, unknown);
         failures++;

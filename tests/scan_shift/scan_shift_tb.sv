@@ -18,6 +18,8 @@ module scan_shift_tb;
   logic [319:0] desc1_key = '0;
   logic         learn_valid = 1'b0;
   logic [79:0]  learn_event = '0;
+  logic         link_valid = 1'b0;
+  logic [19:0]  link_event = '0;
   logic [575:0] pass_in = '0;
   logic         tx_ready = 1'b0;
   logic         rx_valid = 1'b0;
@@ -27,6 +29,7 @@ module scan_shift_tb;
 
   wire          desc_slot_req;
   wire          learn_ready;
+  wire          link_ready;
   wire          dec0_valid;
   wire [111:0]  dec0_data;
   wire          dec1_valid;
@@ -65,6 +68,9 @@ module scan_shift_tb;
     .learn_valid   (learn_valid),
     .learn_event   (learn_event),
     .learn_ready   (learn_ready),
+    .link_valid    (link_valid),
+    .link_event    (link_event),
+    .link_ready    (link_ready),
     .dec0_valid    (dec0_valid),
     .dec0_data     (dec0_data),
     .dec1_valid    (dec1_valid),
