@@ -3,10 +3,9 @@
 module mlag_mirror_pending (
   input  logic       clk,
   input  logic       reset,
-  input  logic       set_valid,
-  input  logic [7:0] set_row,
-  input  logic       clear_valid,
-  input  logic [7:0] clear_row,
+  input  logic       row_valid,
+  input  logic       row_set,
+  input  logic [7:0] row,
   input  logic       set_all,
   input  logic       pick,
   output logic       candidate_valid,
@@ -14,9 +13,11 @@ module mlag_mirror_pending (
 );
 
   logic [255:0] pending;
-  logic [255:0] set_mask;
-  logic [255:0] clear_mask;
-  logic [255:0] search_bits;
+  logic [255:0] pending_next;
+  logic         every_row;
+  logic [15:0]  group_update;
+  logic [15:0]  member_update;
+  logic         update_value;
   logic [7:0]   last_pick;
 
   // Group search
@@ -32,50 +33,56 @@ module mlag_mirror_pending (
   logic [3:0]   above_group;
   logic         wrap_any;
   logic [3:0]   wrap_group;
+  logic [3:0]   next_group;
   logic         next_valid;
   logic [7:0]   next_row;
 
-  // Find the lowest set bit of a 16-bit vector
-  function automatic logic [4:0] first_set(input logic [15:0] bits);
-    logic [4:0] result;
-    result = 5'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (bits[i]) begin
-        result = {1'b1, 4'(i)};
-      end
-    end
-    return result;
+  // Find the lowest set bit of 4 bits, given the lower 3 (3 when none of them is set)
+  function automatic logic [1:0] first_of_four(input logic [2:0] bits);
+    return {~bits[0] & ~bits[1], ~bits[0] & (bits[1] | ~bits[2])};
   endfunction
 
-  // Decode the row written and the row read
-  assign set_mask = set_valid ? (256'd1 << set_row) : 256'd0;
-  assign clear_mask = clear_valid ? (256'd1 << clear_row) : 256'd0;
+  // Find the lowest set bit of 16 bits, with a flag for any
+  function automatic logic [4:0] first_set(input logic [15:0] bits);
+    logic [3:0] nibble_any;
+    logic [1:0] nibble_first [4];
+    logic [1:0] nibble;
+    for (int k = 0; k < 4; k++) begin
+      nibble_any[k] = |bits[4 * k +: 4];
+      nibble_first[k] = first_of_four(bits[4 * k +: 3]);
+    end
+    nibble = first_of_four(nibble_any[2:0]);
+    return {|nibble_any, nibble, nibble_first[nibble]};
+  endfunction
 
-  // Apply the set after the clear, so a set in the same cycle wins
-  assign search_bits = (pending & ~clear_mask) | set_mask;
+  // Decode the rows to update in two halves
+  // A slot either writes a row or reads it for mirroring, never both, so one decoder serves. A
+  // reset clears every row and set_all sets every row, and set_all wins over a clear.
+  assign every_row = reset | set_all;
+  assign group_update = ((16'd1 << row[7:4]) & {16{row_valid}}) | {16{every_row}};
+  assign member_update = (16'd1 << row[3:0]) | {16{every_row}};
+  assign update_value = ~reset & (set_all | row_set);
+
+  for (genvar i = 0; i < 256; i++) begin : g_row
+    assign pending_next[i] = (group_update[i / 16] & member_update[i % 16]) ? update_value : pending[i];
+  end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pending <= '0;
-    end else if (set_all) begin
-      pending <= '1;
-    end else begin
-      pending <= search_bits;
-    end
+    pending <= pending_next;
   end
 
   // Search every group of 16 rows
   for (genvar g = 0; g < 16; g++) begin : g_group
     logic [4:0] found;
 
-    assign found = first_set(search_bits[16 * g +: 16]);
+    assign found = first_set(pending_next[16 * g +: 16]);
     assign group_any[g] = found[4];
     assign group_first[g] = found[3:0];
   end
 
   // Search the rest of the last pick's group
   assign start_group = last_pick[7:4];
-  assign start_bits = search_bits[16 * start_group +: 16];
+  assign start_bits = pending_next[16 * start_group +: 16];
 
   assign start_above = start_bits & (16'hfffe << last_pick[3:0]);
   assign groups_above = group_any & (16'hfffe << start_group);
@@ -85,38 +92,24 @@ module mlag_mirror_pending (
   assign {wrap_any, wrap_group} = first_set(group_any);
 
   // Take the first set row after the last pick, wrapping around
-  always_comb begin
-    next_valid = wrap_any;
-    if (start_any) begin
-      next_row = {start_group, start_first};
-    end else if (above_any) begin
-      next_row = {above_group, group_first[above_group]};
-    end else begin
-      next_row = {wrap_group, group_first[wrap_group]};
-    end
-  end
+  assign next_group = above_any ? above_group : wrap_group;
+  assign next_valid = wrap_any;
+  assign next_row = start_any ? {start_group, start_first} : {next_group, group_first[next_group]};
 
   // Register the candidate for the next cycle
   // The search reads the bits as they will be after this edge, so the candidate always matches
   // the registered bits. It uses the last pick before this edge, which is safe because no pick
-  // follows another within the cycle after it (the read is then outstanding). Setting every bit
-  // makes the answer the row after the last pick, which keeps set_all off the search.
+  // follows another within the cycle after it (the read is then outstanding).
+  always_ff @(posedge clk) begin
+    candidate_valid <= next_valid;
+    candidate_row <= next_row;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      candidate_valid <= 1'b0;
-      candidate_row <= 8'd0;
       last_pick <= 8'hff;
-    end else begin
-      if (set_all) begin
-        candidate_valid <= 1'b1;
-        candidate_row <= last_pick + 8'd1;
-      end else begin
-        candidate_valid <= next_valid;
-        candidate_row <= next_row;
-      end
-      if (pick) begin
-        last_pick <= candidate_row;
-      end
+    end else if (pick) begin
+      last_pick <= candidate_row;
     end
   end
 

@@ -148,8 +148,8 @@ module mlag_update_sequencer #(
   logic [7:0]            mirror_row;
   logic [7:0]            mirror_candidate_row;
   logic                  mirror_read;
+  logic                  mirror_read_due;
   logic                  mirror_done;
-  logic                  row_written;
   logic                  mark_row;
   logic                  mask_changed;
   logic [15:0]           mirror_count;
@@ -456,7 +456,7 @@ module mlag_update_sequencer #(
   // Hold the picked row until its read
   // The read clears the row's bit at the read edge and fills the reserved replay entry from the
   // row captured two cycles later. A session that ends first drops the read.
-  assign mirror_read = slot_mirror & mirror_granted & (age == 4'd6) & ~mirror_drop;
+  assign mirror_read = mirror_read_due & ~mirror_drop;
   assign mirror_done = slot_mirror & mirror_granted & (age == 4'd8);
   assign mirror_fill = mirror_done & ~mirror_drop;
   assign mirror_fill_event = {row_data[61:58], row_data[55:48], mirror_row};
@@ -478,10 +478,9 @@ module mlag_update_sequencer #(
   end
 
   // Mark a row when its written up mask differs from the one read
-  // A whole-row write has no read, so it always marks its row.
-  assign row_written = (phase == PhaseWrite) & granted & (age == 4'd6);
-  assign mark_row = row_written & ((kind == KindRow) | (((kind == KindMembers) | (kind == KindLink)) & mask_changed));
-
+  // A whole-row write has no read, so it always marks its row. The mark and the mirror read's
+  // clear are registered from the granted slot, a cycle ahead of the read edge at which they
+  // take effect, to keep the slot logic off the round-robin search.
   always_ff @(posedge clk) begin
     if (reset) begin
       mask_changed <= 1'b0;
@@ -490,13 +489,24 @@ module mlag_update_sequencer #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mark_row <= 1'b0;
+      mirror_read_due <= 1'b0;
+    end else begin
+      mark_row <= seq_slot & seq_go & ~slot_mirror & (phase == PhaseWrite) &
+                  ((kind == KindRow) | (((kind == KindMembers) | (kind == KindLink)) & mask_changed));
+      mirror_read_due <= seq_slot & seq_go & slot_mirror & mirror_requested & ~mirror_drop;
+    end
+  end
+
+  // Both the write slot and the mirror read slot hold their row in seq_address
   mlag_mirror_pending u_mirror_pending (
     .clk             (clk),
     .reset           (reset),
-    .set_valid       (mark_row),
-    .set_row         (seq_address),
-    .clear_valid     (mirror_read),
-    .clear_row       (mirror_row),
+    .row_valid       (mark_row | mirror_read),
+    .row_set         (mark_row),
+    .row             (seq_address),
     .set_all         (mirror_mark_all),
     .pick            (mirror_pick),
     .candidate_valid (mirror_candidate),
