@@ -34,6 +34,9 @@ module mlag_mirror_pending (
   logic         wrap_any;
   logic [3:0]   wrap_group;
   logic [3:0]   next_group;
+  logic         row_wraps;
+  logic         next_wraps;
+  logic         row_first;
   logic         next_valid;
   logic [7:0]   next_row;
 
@@ -75,14 +78,14 @@ module mlag_mirror_pending (
   for (genvar g = 0; g < 16; g++) begin : g_group
     logic [4:0] found;
 
-    assign found = first_set(pending_next[16 * g +: 16]);
+    assign found = first_set(pending[16 * g +: 16]);
     assign group_any[g] = found[4];
     assign group_first[g] = found[3:0];
   end
 
   // Search the rest of the last pick's group
   assign start_group = last_pick[7:4];
-  assign start_bits = pending_next[16 * start_group +: 16];
+  assign start_bits = pending[16 * start_group +: 16];
 
   assign start_above = start_bits & (16'hfffe << last_pick[3:0]);
   assign groups_above = group_any & (16'hfffe << start_group);
@@ -97,12 +100,28 @@ module mlag_mirror_pending (
   assign next_row = start_any ? {start_group, start_first} : {next_group, group_first[next_group]};
 
   // Register the candidate for the next cycle
-  // The search reads the bits as they will be after this edge, so the candidate always matches
-  // the registered bits. It uses the last pick before this edge, which is safe because no pick
-  // follows another within the cycle after it (the read is then outstanding).
+  // The search runs on the registered bits, so the candidate lags them by one cycle. A row set in
+  // this cycle is put in ahead of the search result when it comes first after the last pick, and
+  // set_all makes the answer the row after the last pick. A clear or a pick is not corrected: the
+  // read that clears a row ends two cycles later and only then allows the next pick, and a pick
+  // makes the read outstanding, so the candidate is exact in every cycle in which a pick can happen.
+  assign row_wraps = (row <= last_pick);
+  assign next_wraps = ~start_any & ~above_any;
+  assign row_first = row_valid & row_set & (~next_valid | ({row_wraps, row} < {next_wraps, next_row}));
+
   always_ff @(posedge clk) begin
-    candidate_valid <= next_valid;
-    candidate_row <= next_row;
+    if (reset) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= set_all | next_valid | (row_valid & row_set);
+    end
+    if (set_all) begin
+      candidate_row <= last_pick + 8'd1;
+    end else if (row_first) begin
+      candidate_row <= row;
+    end else begin
+      candidate_row <= next_row;
+    end
   end
 
   always_ff @(posedge clk) begin
