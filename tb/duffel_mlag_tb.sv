@@ -234,6 +234,13 @@ module duffel_mlag_tb;
   int     member_pick [int];
   bit     record_picks = 1'b0;
 
+  // Local picks on one watched row, per lane, and those outside its allowed members
+  int     watch_row = -1;
+  longint watch_from = 0;
+  bit [7:0] watch_members = '0;
+  int     watch_picks [2];
+  int     watch_outside [2];
+
   function automatic header_t random_header();
     header_t header;
     header.lport = 8'(random_below(256));
@@ -479,6 +486,11 @@ module duffel_mlag_tb;
       decisions_resolved++;
     if (record_picks && descriptor.key_index >= 0 && actual.kind == KIND_UNICAST && !actual.to_peer)
       member_pick[descriptor.key_index] = int'(actual.member);
+    if (int'(descriptor.header.lport) == watch_row && descriptor.cycle >= watch_from && actual.kind == KIND_UNICAST && !actual.to_peer) begin
+      watch_picks[lane]++;
+      if (!watch_members[actual.member])
+        watch_outside[lane]++;
+    end
   endfunction
 
   function automatic void watch_decisions(longint c);
@@ -692,6 +704,11 @@ module duffel_mlag_tb;
   int        peer_naks_sent = 0;
   int        peer_replays = 0;
 
+  // Link state of the block as the peer has taken it from sync beats
+  bit [7:0]  peer_view_up [256];
+  bit [3:0]  peer_view_version [256];
+  bit        peer_view_valid [256];
+
   function automatic void peer_take_ack(bit [15:0] ack);
     if (16'(ack - peer_base) <= 16'(peer_next_seq - peer_base)) begin
       if (ack != peer_base)
@@ -719,6 +736,11 @@ module duffel_mlag_tb;
             peer_rx_next++;
             peer_received++;
             peer_ack_needed = 1'b1;
+            if (beat[79:78] == EVENT_LINK) begin
+              peer_view_up[beat[7:0]] = beat[15:8];
+              peer_view_version[beat[7:0]] = beat[19:16];
+              peer_view_valid[beat[7:0]] = 1'b1;
+            end
           end else if (distance < 16'd32768) begin
             if (!(peer_nak_done && peer_nak_value == peer_rx_next)) begin
               peer_nak_pending = 1'b1;
@@ -856,6 +878,8 @@ module duffel_mlag_tb;
     peer_nak_done = 1'b0;
     peer_ack_needed = 1'b0;
     peer_timer = 0;
+    foreach (peer_view_valid[n])
+      peer_view_valid[n] = 1'b0;
     note("peer: restarted");
   endfunction
 
@@ -2112,6 +2136,59 @@ module duffel_mlag_tb;
     end
   endfunction
 
+
+  // Send a local link event
+  task automatic send_link(int row, bit [7:0] up, bit [3:0] version);
+    learn_pending.push_back(link_event_bits(8'(row), up, version));
+  endtask
+
+  task automatic link_drain();
+    learn_drain();
+  endtask
+
+  function automatic int link_committed();
+    return tables.learn_committed();
+  endfunction
+
+  // Compare the link state that the peer holds with the block's rows, on every known up bit
+  function automatic int mirror_misses(int rows [$], bit report, string stage);
+    bit [63:0] value;
+    bit [63:0] known;
+    int        misses;
+    misses = 0;
+    foreach (rows[n]) begin
+      value = latest_row(rows[n], known);
+      if (known[55:48] != '1)
+        continue;
+      if (!peer_view_valid[rows[n]] || peer_view_up[rows[n]] != value[55:48] ||
+          (known[61:58] == '1 && peer_view_version[rows[n]] != value[61:58])) begin
+        misses++;
+        if (report && misses <= 6)
+          report_error($sformatf("%s: row %0d has up mask %h at version %0d, the peer holds %s", stage, rows[n],
+                                 value[55:48], value[61:58],
+                                 peer_view_valid[rows[n]] ? $sformatf("%h at version %0d", peer_view_up[rows[n]], peer_view_version[rows[n]])
+                                                          : "nothing"));
+      end
+    end
+    if (report && misses > 6)
+      report_error($sformatf("%s: %0d rows differ in all", stage, misses));
+    return misses;
+  endfunction
+
+  // Wait until the peer holds the link state of every row given
+  task automatic wait_mirror(int rows [$], int limit, string stage);
+    longint from;
+    from = cycle;
+    for (int waited = 0; mirror_misses(rows, 1'b0, stage) != 0; waited++) begin
+      if (waited > limit) begin
+        void'(mirror_misses(rows, 1'b1, stage));
+        return;
+      end
+      @(posedge clk);
+    end
+    note($sformatf("%s: the peer holds the link state of all %0d rows after %0d cycles", stage, rows.size(), cycle - from));
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -2978,6 +3055,134 @@ module duffel_mlag_tb;
     check_sync_register();
   endtask
 
+  task automatic test_mirror();
+    int        rows [$];
+    bit [63:0] result;
+    bit [63:0] row;
+    bit [47:0] members;
+    int        stalled;
+    int        links;
+    longint    sent;
+    note("mirror: the peer's copy of the local link state after a session loss, member-list writes and a dead peer");
+    range(rows, 0, 15);
+    desc_rows = rows;
+    range(link_rows, 8, 15);
+    range(config_rows, 0, 7);
+    desc_vlans.push_back(0);
+    wait_session();
+    load_tables(rows, '{0}, random_hash(3'd2), '0);
+    foreach (link_rows[n])
+      send_link(link_rows[n], 8'(random32()) | 8'h01, row_version(link_rows[n]));
+    link_drain();
+    settle_tables();
+    wait_mirror(link_rows, 6000, "link events while the session is up");
+
+    // S2: the session ends, link state changes while it is down, and the peer
+    // comes back with its numbers and its old copy
+    note("S2: session lost on the peer-loss timeout, link events and a member-list write while it is down");
+    set_timers(600, 1);
+    loss_allowed = 1'b1;
+    peer_silent = 1'b1;
+    learn_pending.push_back(learn_event_bits(48'(random64()), 12'd5, 6'd1, 12'd0));
+    for (int waited = 0; losses_seen == 0; waited++) begin
+      if (waited > 2000) begin
+        report_error("session did not end on the peer-loss count");
+        break;
+      end
+      @(posedge clk);
+    end
+    foreach (link_rows[n])
+      send_link(link_rows[n], (n % 3 == 0) ? 8'h00 : 8'(random32()) | 8'h10, row_version(link_rows[n]));
+    link_drain();
+    settle_tables();
+    members = 48'(random64());
+    cpu_do(OP_MEMBERS, 12'd12, {79'd0, 1'b1, members}, result);
+    settle_tables();
+    note("S2: the peer ends its own session and returns with its copy kept");
+    peer_end_session();
+    peer_silent = 1'b0;
+    wait_session();
+    set_timers(4096, 16);
+    loss_allowed = 1'b0;
+    drain_traffic();
+    wait_mirror(link_rows, 6000, "S2 after a session loss");
+
+    // R18: the row's last up member is moved by a member-list write
+    note("R18: a member-list write that clears the last up bit of row 9");
+    row = {2'b00, 4'd6, 1'b1, 1'b0, 8'h01, 48'h0};
+    for (int m = 0; m < 8; m++)
+      row[6*m +: 6] = 6'(m + 30);
+    cpu_do(OP_ROW, 12'd9, 128'(row), result);
+    send_link(9, 8'h01, 4'd6);
+    link_drain();
+    settle_tables();
+    wait_mirror('{9}, 6000, "R18 before the member-list write");
+    members = row[47:0];
+    members[5:0] = 6'd61;
+    cpu_do(OP_MEMBERS, 12'd9, {79'd0, 1'b1, members}, result);
+    settle_tables();
+    row = latest_row(9, result);
+    if (row[55:48] != 8'h00)
+      report_error($sformatf("model of row 9 after the member-list write is %h", row));
+    wait_mirror('{9}, 6000, "R18 after the member-list write");
+
+    // S4: a dead peer holds the whole window, then row 10 loses all members but one
+    note("S4: peer dead with the replay window full, then a link-down event on row 10");
+    row = {2'b00, 4'd2, 1'b1, 1'b0, 8'hFF, 48'h0};
+    for (int m = 0; m < 8; m++)
+      row[6*m +: 6] = 6'(m + 40);
+    cpu_do(OP_ROW, 12'd10, 128'(row), result);
+    desc_rows.delete();
+    desc_rows.push_back(10);
+    desc_flood_percent = 0;
+    desc_peer_percent = 0;
+    desc_known_percent = 100;
+    peer_silent = 1'b1;
+    learn_percent = 100;
+    stalled = 0;
+    for (int waited = 0; stalled < 40; waited++) begin
+      stalled = (learn_ready !== 1'b1) ? stalled + 1 : 0;
+      if (waited > 2000) begin
+        report_error("learn input did not stall with the peer dead");
+        break;
+      end
+      @(posedge clk);
+    end
+    sent = cycle;
+    links = link_transfers;
+    send_link(10, 8'h01, 4'd2);
+    for (int waited = 0; link_transfers == links || link_committed() != tables.learn_count || waited < 10; waited++) begin
+      if (waited > 1500)
+        break;
+      @(posedge clk);
+    end
+    if (link_committed() != tables.learn_count || learn_pending.size() > 0)
+      report_error($sformatf("S4: the link-down event of cycle %0d is not in the decisions after %0d cycles, with the peer dead and the window full",
+                             sent, cycle - sent));
+    else
+      note($sformatf("S4: the link-down event of cycle %0d is in the decisions after %0d cycles", sent, cycle - sent));
+    watch_row = 10;
+    watch_members = 8'h01;
+    watch_from = cycle;
+    watch_picks = '{0, 0};
+    watch_outside = '{0, 0};
+    wait_cycles(200);
+    watch_row = -1;
+    note($sformatf("S4: row 10 picks after the event: %0d and %0d, %0d and %0d of them on a member that is down",
+                   watch_picks[0], watch_picks[1], watch_outside[0], watch_outside[1]));
+    if (watch_picks[0] == 0 || watch_picks[1] == 0 || watch_outside[0] != 0 || watch_outside[1] != 0)
+      report_error("S4: the resolver did not pick the live member of row 10 in both lanes");
+    learn_percent = 0;
+    peer_silent = 1'b0;
+    desc_rows = rows;
+    desc_flood_percent = 10;
+    desc_peer_percent = 30;
+    drain_traffic();
+    wait_mirror(link_rows, 6000, "S4 after the peer returns");
+    read_register(REGISTER_ERRORS, result);
+    check_sync_register();
+  endtask
+
   task automatic test_config();
     int        rows [$];
     bit [63:0] result;
@@ -3437,6 +3642,7 @@ module duffel_mlag_tb;
       "reset":        test_reset();
       "backpressure": test_backpressure();
       "hash":         test_hash();
+      "mirror":       test_mirror();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
