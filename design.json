@@ -50,10 +50,10 @@
       "+test=restart",
       "+test=peer_loss",
       "+test=config",
-      "+test=framing",
       "+test=reset",
       "+test=backpressure",
-      "+test=hash"
+      "+test=hash",
+      "+test=mirror"
     ]
   },
   "spec": "doc/spec.rst",

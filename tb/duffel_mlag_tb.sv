@@ -20,6 +20,9 @@ module duffel_mlag_tb;
   logic         learn_valid = 1'b0;
   logic [79:0]  learn_event = '0;
   logic         learn_ready;
+  logic         link_valid = 1'b0;
+  logic [19:0]  link_event = '0;
+  logic         link_ready;
   logic         dec0_valid;
   logic [111:0] dec0_data;
   logic         dec1_valid;
@@ -49,6 +52,9 @@ module duffel_mlag_tb;
     .learn_valid   (learn_valid),
     .learn_event   (learn_event),
     .learn_ready   (learn_ready),
+    .link_valid    (link_valid),
+    .link_event    (link_event),
+    .link_ready    (link_ready),
     .dec0_valid    (dec0_valid),
     .dec0_data     (dec0_data),
     .dec1_valid    (dec1_valid),
@@ -87,7 +93,7 @@ module duffel_mlag_tb;
 
   string  test_name = "workload";
   int     error_count = 0;
-  longint watchdog_limit = 100000;
+  longint watchdog_limit = 250000;
   bit     finished = 1'b0;
 
   function automatic void note(string message);
@@ -168,7 +174,7 @@ module duffel_mlag_tb;
   int     generation = 0;
   bit     present_in_reset = 1'b0;
   int     restart_grace = 4200;
-  longint ready_rise [3];
+  longint ready_rise [4];
 
   function automatic bit reset_held(longint c);
     return c >= reset_start + 2 && c <= reset_end + 2;
@@ -231,6 +237,7 @@ module duffel_mlag_tb;
   int     decisions_resolved = 0;
   int     decisions_at [longint];
   bit     both_lanes_at [longint];
+  bit     slot_at [longint];
   int     member_pick [int];
   bit     record_picks = 1'b0;
 
@@ -318,6 +325,8 @@ module duffel_mlag_tb;
       end
     end
     both_lanes_at[c] = (sent == 2);
+    if (in_slot)
+      slot_at[c] = 1'b1;
 
     // Close the slot interval
     if (in_slot) begin
@@ -455,7 +464,7 @@ module duffel_mlag_tb;
       return;
     if (!tables.extend_to(epoch)) begin
       report_error($sformatf("lane %0d descriptor of cycle %0d carries epoch %0d, more write slots than the %0d receive and %0d learn updates queued",
-                             lane, descriptor.cycle, actual.epoch, tables.receive_count, tables.learn_count));
+                             lane, descriptor.cycle, actual.epoch, tables.receive_count, tables.link_count));
       return;
     end
     candidates = tables.feasible[epoch];
@@ -675,6 +684,9 @@ module duffel_mlag_tb;
   bit        peer_silent = 1'b0;
   bit        peer_up = 1'b0;
   bit        peer_hold_acks = 1'b0;
+  int        peer_ack_trickle = 0;
+  int        peer_trickle_timer = 0;
+  bit        peer_trickle_due = 1'b0;
   bit [15:0] peer_next_seq = '0;
   bit [15:0] peer_base = '0;
   bit [15:0] peer_tx_ptr = '0;
@@ -708,6 +720,18 @@ module duffel_mlag_tb;
   bit [7:0]  peer_view_up [256];
   bit [3:0]  peer_view_version [256];
   bit        peer_view_valid [256];
+
+  // The peer's own link state. With peer_mirror set, the peer sends every row
+  // again after each handshake and each restart it receives, as the block does.
+  bit        peer_mirror = 1'b0;
+  bit [7:0]  peer_state [int];
+  bit        peer_marked [int];
+
+  function automatic void peer_mark_all();
+    if (peer_mirror)
+      foreach (peer_state[row])
+        peer_marked[row] = 1'b1;
+  endfunction
 
   function automatic void peer_take_ack(bit [15:0] ack);
     if (16'(ack - peer_base) <= 16'(peer_next_seq - peer_base)) begin
@@ -761,6 +785,7 @@ module duffel_mlag_tb;
           peer_timer = 0;
         end
       MESSAGE_RESTART: begin
+        peer_mark_all();
         peer_rx_next = seq;
         peer_answer_pending = 1'b1;
         peer_answer_base = peer_base;
@@ -773,6 +798,7 @@ module duffel_mlag_tb;
           peer_rx_next = seq;
           peer_up = 1'b1;
           peer_timer = 0;
+          peer_mark_all();
           note($sformatf("peer: session up, expecting %0d from the block", seq));
         end
       default: ;
@@ -791,6 +817,9 @@ module duffel_mlag_tb;
     bit [127:0] beat;
     bit         send;
     bit [15:0]  ack;
+    bit [79:0]  event_bits;
+    bit         event_made;
+    int         row;
     if (!peer_enabled || peer_silent)
       return;
 
@@ -811,13 +840,31 @@ module duffel_mlag_tb;
 
     // Make new events while the window has room
     if (peer_up && 16'(peer_next_seq - peer_base) < 16'd250) begin
+      event_made = 1'b1;
       if (peer_inject.size() > 0) begin
-        peer_buffer[int'(peer_next_seq)] = peer_inject.pop_front();
-        peer_next_seq++;
+        event_bits = peer_inject.pop_front();
+      end else if (peer_marked.size() > 0) begin
+        void'(peer_marked.first(row));
+        peer_marked.delete(row);
+        event_bits = link_event_bits(8'(row), peer_state[row], 4'd0);
       end else if (chance(peer_event_percent)) begin
-        peer_buffer[int'(peer_next_seq)] = random_peer_event();
+        event_bits = random_peer_event();
+      end else begin
+        event_made = 1'b0;
+      end
+      if (event_made) begin
+        if (event_bits[79:78] == EVENT_LINK)
+          peer_state[int'(event_bits[7:0])] = event_bits[15:8];
+        peer_buffer[int'(peer_next_seq)] = event_bits;
         peer_next_seq++;
       end
+    end
+
+    // Acknowledge one more beat at a time while trickling
+    if (peer_ack_trickle > 0 && peer_up) begin
+      peer_trickle_timer++;
+      if (peer_trickle_timer >= peer_ack_trickle && peer_ack_sent != peer_rx_next)
+        peer_trickle_due = 1'b1;
     end
 
     // Send at most one beat, keeping two beats at most ahead of the receive port
@@ -827,6 +874,8 @@ module duffel_mlag_tb;
       return;
     send = 1'b1;
     ack = peer_hold_acks ? peer_ack_sent : peer_rx_next;
+    if (peer_ack_trickle > 0)
+      ack = peer_trickle_due ? peer_ack_sent + 16'd1 : peer_ack_sent;
     if (peer_answer_pending) begin
       beat = answer_beat(peer_answer_base, peer_answer_echo);
       peer_answer_pending = 1'b0;
@@ -844,15 +893,22 @@ module duffel_mlag_tb;
       beat = sync_beat(peer_tx_ptr, ack, peer_buffer[int'(peer_tx_ptr)]);
       peer_tx_ptr++;
       peer_ack_sent = ack;
-      if (!peer_hold_acks) begin
+      peer_trickle_due = 1'b0;
+      peer_trickle_timer = 0;
+      if (!peer_hold_acks && peer_ack_trickle == 0) begin
         peer_ack_needed = 1'b0;
         peer_ack_age = 0;
       end
-    end else if (peer_up && peer_ack_needed && peer_ack_age >= 3 && !peer_hold_acks) begin
-      beat = ack_beat(MESSAGE_ACK, peer_rx_next);
-      peer_ack_sent = peer_rx_next;
-      peer_ack_needed = 1'b0;
-      peer_ack_age = 0;
+    end else if (peer_up && !peer_hold_acks &&
+                 (peer_ack_trickle > 0 ? peer_trickle_due : peer_ack_needed && peer_ack_age >= 3)) begin
+      beat = ack_beat(MESSAGE_ACK, ack);
+      peer_ack_sent = ack;
+      if (ack == peer_rx_next) begin
+        peer_ack_needed = 1'b0;
+        peer_ack_age = 0;
+      end
+      peer_trickle_due = 1'b0;
+      peer_trickle_timer = 0;
     end else begin
       send = 1'b0;
     end
@@ -942,6 +998,23 @@ module duffel_mlag_tb;
   } logged_event_t;
 
   logged_event_t mirror_log [$];
+
+  // Mirror beats: new ones since reset, the last cycle each row left, and the
+  // last cycle at which the block had to mark every row
+  int            mirror_new = 0;
+  longint        mirror_sent_cycle [256];
+  longint        mirror_mark_cycle = 0;
+  bit            mirror_loose [int];
+  bit            mirror_logging = 1'b0;
+  int            mirror_rows [$];
+  longint        mirror_cycles [$];
+  bit [7:0]      mirror_masks [$];
+  bit            last_new_mirror = 1'b0;
+  longint        last_new_cycle = 0;
+  int            unfilled_waits = 0;
+  int            losses_at_reset = 0;
+  bit            mirror_exact = 1'b0;
+  int            every_row [$];
   int            mapped_index = -1;
   bit [79:0]     seq_event [int];
   bit [15:0]     next_new_seq = '0;
@@ -1001,7 +1074,7 @@ module duffel_mlag_tb;
             set_rx_next(block_rx_next + 16'd1, c);
             if (event_bits[79:78] == EVENT_LINK) begin
               update.kind = UPDATE_PEER_LIVE;
-              update.from_learn = 1'b0;
+              update.from_link = 1'b0;
               update.stamp = c;
               update.address = int'(event_bits[7:0]);
               update.data = '0;
@@ -1021,6 +1094,7 @@ module duffel_mlag_tb;
         if (block_up && 16'(ack - block_base) <= 16'(next_new_seq - block_base))
           block_base = ack;
       MESSAGE_RESTART: begin
+        mirror_mark_cycle = c;
         set_rx_next(seq, c);
         owed.base = block_base;
         owed.echo = seq;
@@ -1035,6 +1109,7 @@ module duffel_mlag_tb;
         if (!block_up && block_restart_seen && ack == block_restart_seq) begin
           set_rx_next(seq, c);
           block_up = 1'b1;
+          mirror_mark_cycle = c;
           note($sformatf("block: session up, expecting %0d from the peer", seq));
         end
       default: ;
@@ -1099,6 +1174,27 @@ module duffel_mlag_tb;
     end
   endfunction
 
+  // A mirror beat carries a state that its row held at some point after the
+  // updates queued before it, with every other event bit 0
+  function automatic void observe_mirror(bit [15:0] seq, bit [79:0] bits, longint c);
+    int row;
+    row = int'(bits[7:0]);
+    mirror_new++;
+    if (bits[77:20] != '0)
+      report_error($sformatf("mirror beat %0d sets event bits outside the logical port, mask and version: %h", seq, bits));
+    if (!mirror_loose.exists(row) && !tables.row_could_hold(row, bits[15:8], bits[19:16]))
+      report_error($sformatf("mirror beat %0d of row %0d carries up mask %h at version %0d, which the row never held",
+                             seq, row, bits[15:8], bits[19:16]));
+    mirror_sent_cycle[row] = c;
+    if (mirror_logging) begin
+      mirror_rows.push_back(row);
+      mirror_cycles.push_back(c);
+      mirror_masks.push_back(bits[15:8]);
+    end
+    last_new_mirror = 1'b1;
+    last_new_cycle = c;
+  endfunction
+
   function automatic void map_sync(bit [15:0] seq, bit [79:0] bits, longint c);
     int     index;
     longint unmirrored;
@@ -1110,6 +1206,12 @@ module duffel_mlag_tb;
     end
     if (seq != next_new_seq)
       report_error($sformatf("new sync beat %0d, expected %0d next", seq, next_new_seq));
+    if (bits[79:78] == EVENT_LINK) begin
+      observe_mirror(seq, bits, c);
+      seq_event[int'(seq)] = bits;
+      next_new_seq = seq + 16'd1;
+      return;
+    end
     index = mapped_index + 1;
     unmirrored = -1;
     while (index < mirror_log.size() && mirror_log[index].bits != bits) begin
@@ -1123,6 +1225,11 @@ module duffel_mlag_tb;
     end
     if (unmirrored >= 0)
       report_error($sformatf("learn event of cycle %0d was skipped although the session was up", unmirrored));
+
+    // A learn beat that waited behind the mirror beat ahead of it
+    if (last_new_mirror && mirror_log[index].cycle + 3 < last_new_cycle)
+      unfilled_waits++;
+    last_new_mirror = 1'b0;
     mapped_index = index;
     seq_event[int'(seq)] = bits;
     next_new_seq = seq + 16'd1;
@@ -1364,7 +1471,8 @@ module duffel_mlag_tb;
     int         receive_done;
     longint     sent;
     bit [23:0]  timers;
-    int         learn_floor;
+    int         link_floor;
+    int         mirror_floor;
   } request_t;
 
   request_t   expected_responses [$];
@@ -1376,13 +1484,14 @@ module duffel_mlag_tb;
   bit [15:0]  cpu_message_tag = '0;
   bit [15:0]  next_tag = 16'd1;
   bit [23:0]  timers_register = TIMERS_RESET;
-  int         learn_floor = 0;
+  int         link_floor = 0;
   bit         counters_check = 1'b0;
   int         counters_low [3];
-  string      counter_names [3] = '{"unmirrored learn", "unmirrored link", "stale link"};
+  string      counter_names [3] = '{"unmirrored learn", "mirror beats", "stale link"};
   int         counters_high [3];
   bit         sync_check = 1'b0;
   bit [48:0]  sync_expected = '0;
+  bit         sync_ahead = 1'b0;
   int         cpu_percent = 0;
   int         cpu_reads_only = 0;
   int         config_rows [$];
@@ -1403,7 +1512,7 @@ module duffel_mlag_tb;
   function automatic void add_update(update_kind_t kind, int address, bit [127:0] data, longint c);
     table_update_t update;
     update.kind = kind;
-    update.from_learn = 1'b0;
+    update.from_link = 1'b0;
     update.stamp = c;
     update.address = address;
     update.data = data;
@@ -1430,7 +1539,8 @@ module duffel_mlag_tb;
     endcase
     request.receive_done = tables.receive_count;
     request.timers = timers_register;
-    request.learn_floor = learn_floor;
+    request.link_floor = link_floor;
+    request.mirror_floor = mirror_new;
     expected_responses.push_back(request);
   endfunction
 
@@ -1447,12 +1557,12 @@ module duffel_mlag_tb;
       report_error($sformatf("row read of lport %0d returned %h, none of the outcomes that the order allows", request.address[7:0], value));
       return;
     end
-    for (int j = request.learn_floor; j <= tables.learn_count; j++) begin
+    for (int j = request.link_floor; j <= tables.link_count; j++) begin
       tables.row_at(int'(request.address[7:0]), request.receive_done, j, row_pair, known_pair, stale);
       if (((row_pair[0] ^ value) & known_pair[0]) == '0)
         return;
     end
-    tables.row_at(int'(request.address[7:0]), request.receive_done, tables.learn_count, row_pair, known_pair, stale);
+    tables.row_at(int'(request.address[7:0]), request.receive_done, tables.link_count, row_pair, known_pair, stale);
     report_error($sformatf("row read of lport %0d returned %h, expected %h (known bits %h)",
                            request.address[7:0], value, row_pair[0], known_pair[0]));
   endfunction
@@ -1460,6 +1570,7 @@ module duffel_mlag_tb;
   function automatic void check_register(request_t request, bit [63:0] value, longint c);
     bit [63:0] expected;
     bit [23:0] clamped;
+    int        mirror_high;
     case (int'(request.address[2:0]))
       REGISTER_FAILOVER: begin
         expected = tables.failover_at(request.receive_done);
@@ -1485,16 +1596,28 @@ module duffel_mlag_tb;
       REGISTER_COUNTERS: begin
         if (value[63:48] != '0)
           report_error($sformatf("counters read %h, bits above 47 set", value));
+
+        // Mirror beats read into the window count before they leave, and the
+        // window holds 256 at most, more if sessions ended since the reset
+        mirror_high = mirror_new + 256 * (losses_seen - losses_at_reset);
+        if (!mirror_exact)
+          mirror_high += 256;
+        if (mirror_high > 65535)
+          mirror_high = 65535;
+        if (int'(value[31:16]) < request.mirror_floor || int'(value[31:16]) > mirror_high)
+          report_error($sformatf("counter 1 (mirror beats) reads %0d, expected %0d to %0d", value[31:16], request.mirror_floor, mirror_high));
         if (counters_check)
-          for (int n = 0; n < 3; n++)
+          for (int n = 0; n < 3; n += 2)
             if (int'(value[16*n +: 16]) < counters_low[n] || int'(value[16*n +: 16]) > counters_high[n])
               report_error($sformatf("counter %0d (%s) reads %0d, expected %0d to %0d", n, counter_names[n],
                                      value[16*n +: 16], counters_low[n], counters_high[n]));
       end
       REGISTER_SYNC: begin
-        if (8'(value[63:56] - 8'(request.receive_done)) > 8'(tables.learn_count) && tables.learn_count < 256)
+        if (8'(value[63:56] - 8'(request.receive_done)) > 8'(tables.link_count) && tables.link_count < 256)
           report_error($sformatf("sync register epoch %0d is not reachable after %0d receive updates", value[63:56], request.receive_done));
-        if (value[55:49] != '0 || (sync_check && value[48:0] != sync_expected))
+        if (value[55:49] != '0 || (sync_check && value[48:16] != sync_expected[48:16]) ||
+            (sync_check && !sync_ahead && value[15:0] != sync_expected[15:0]) ||
+            (sync_check && sync_ahead && 16'(value[15:0] - value[31:16]) > 16'd256))
           report_error($sformatf("sync register reads %h, expected %h below the epoch", value, sync_expected));
       end
       default: ;
@@ -1543,7 +1666,7 @@ module duffel_mlag_tb;
   bit [79:0] learn_pending [$];
   bit        learn_holding = 1'b0;
   int        learn_percent = 0;
-  int        learn_link_percent = 0;
+  int        link_percent = 0;
   int        link_rows [$];
   int        learn_transfers = 0;
   int        link_transfers = 0;
@@ -1552,7 +1675,7 @@ module duffel_mlag_tb;
     bit [63:0] row_pair [2];
     bit [63:0] known_pair [2];
     int        stale;
-    tables.row_at(row, tables.receive_count, tables.learn_count, row_pair, known_pair, stale);
+    tables.row_at(row, tables.receive_count, tables.link_count, row_pair, known_pair, stale);
     known = known_pair[0];
     return row_pair[0];
   endfunction
@@ -1565,21 +1688,13 @@ module duffel_mlag_tb;
   endfunction
 
   function automatic bit [79:0] random_learn_event();
-    bit [63:0] row;
-    bit [63:0] known;
     bit [63:0] mac;
-    int        lport;
-    if (link_rows.size() > 0 && chance(learn_link_percent)) begin
-      lport = pick(link_rows);
-      row = latest_row(lport, known);
-      return link_event_bits(8'(lport), chance(10) ? 8'd0 : 8'(random32()), row[61:58]);
-    end
     mac = random64();
     return learn_event_bits(mac[47:0], 12'(random32()), 6'(random32()), 12'(random32()));
   endfunction
 
+  // Only kind 0 is a learn event. Link events and unknown kinds on this input are dropped.
   function automatic void learn_transfer(bit [79:0] bits, longint c);
-    table_update_t update;
     logged_event_t logged;
     if (reset_lost(c)) begin
       note("learn event taken in reset, lost");
@@ -1587,24 +1702,12 @@ module duffel_mlag_tb;
     end
     logged.bits = bits;
     logged.cycle = c;
-    case (bits[79:78])
-      EVENT_LEARN: begin
-        mirror_log.push_back(logged);
-        learn_transfers++;
-      end
-      EVENT_LINK: begin
-        mirror_log.push_back(logged);
-        update.kind = UPDATE_LINK;
-        update.from_learn = 1'b1;
-        update.stamp = c;
-        update.address = int'(bits[7:0]);
-        update.data = 128'(bits);
-        void'(tables.add(update));
-        link_transfers++;
-      end
-      default:
-        error_event(ERROR_EVENT, c, c + 64, 1'b0);
-    endcase
+    if (bits[79:78] == EVENT_LEARN) begin
+      mirror_log.push_back(logged);
+      learn_transfers++;
+    end else begin
+      error_event(ERROR_EVENT, c, c + 64, 1'b0);
+    end
   endfunction
 
   function automatic void drive_learn(longint c);
@@ -1621,6 +1724,60 @@ module duffel_mlag_tb;
     if (learn_valid && ready) begin
       learn_transfer(learn_pending.pop_front(), c);
       learn_holding = 1'b0;
+    end
+  endfunction
+
+  // Link input (L2 engine)
+
+  bit [19:0] link_pending [$];
+  bit        link_holding = 1'b0;
+  longint    link_offered = 0;
+  longint    link_wait_longest = 0;
+
+  function automatic bit [19:0] random_link_event();
+    bit [63:0] row;
+    bit [63:0] known;
+    int        lport;
+    lport = pick(link_rows);
+    row = latest_row(lport, known);
+    return 20'(link_event_bits(8'(lport), chance(10) ? 8'd0 : 8'(random32()), row[61:58]));
+  endfunction
+
+  function automatic void link_transfer(bit [19:0] bits, longint c);
+    table_update_t update;
+    if (reset_lost(c)) begin
+      note("link event taken in reset, lost");
+      return;
+    end
+    update.kind = UPDATE_LINK;
+    update.from_link = 1'b1;
+    update.stamp = c;
+    update.address = int'(bits[7:0]);
+    update.data = 128'(bits);
+    void'(tables.add(update));
+    link_transfers++;
+  endfunction
+
+  // Hold each event until it is taken, and note the longest wait for link_ready
+  function automatic void drive_link(longint c);
+    bit ready;
+    bit quiet;
+    ready = (link_ready === 1'b1) && c >= 2;
+    quiet = reset_quiet(c) && !present_in_reset;
+    if (ready && reset_held(c))
+      report_error($sformatf("link_ready high in cycle %0d while the block is in reset (cycles %0d to %0d)",
+                             c, reset_start + 2, reset_end + 2));
+    if (!link_holding && link_pending.size() > 0) begin
+      link_holding = 1'b1;
+      link_offered = c;
+    end
+    link_valid = link_holding && !quiet;
+    link_event = link_holding ? link_pending[0] : 20'(random32());
+    if (link_valid && ready) begin
+      if (c - link_offered > link_wait_longest)
+        link_wait_longest = c - link_offered;
+      link_transfer(link_pending.pop_front(), c);
+      link_holding = 1'b0;
     end
   endfunction
 
@@ -1726,6 +1883,8 @@ module duffel_mlag_tb;
   function automatic void generate_traffic(longint c);
     if (learn_percent > 0 && learn_pending.size() < 3 && chance(learn_percent))
       learn_pending.push_back(random_learn_event());
+    if (link_percent > 0 && link_rows.size() > 0 && link_pending.size() < 3 && chance(link_percent))
+      link_pending.push_back(random_link_event());
     if (cpu_percent > 0 && cpu_beats.size() < 4 && expected_responses.size() < 12 && chance(cpu_percent))
       random_cpu_request();
   endfunction
@@ -1735,7 +1894,7 @@ module duffel_mlag_tb;
   function automatic void start_generation(longint c);
     generation++;
     tables.restart();
-    learn_floor = 0;
+    link_floor = 0;
     interval_epoch.delete();
     interval_epoch[0] = 0;
     interval_top = 0;
@@ -1765,6 +1924,10 @@ module duffel_mlag_tb;
     strict_next = '0;
     mirror_log.delete();
     mapped_index = -1;
+    mirror_new = 0;
+    mirror_mark_cycle = c;
+    last_new_mirror = 1'b0;
+    losses_at_reset = losses_seen;
     seq_event.delete();
     next_new_seq = '0;
     last_not_up = c;
@@ -1772,6 +1935,7 @@ module duffel_mlag_tb;
     ready_rise[0] = -1;
     ready_rise[1] = -1;
     ready_rise[2] = -1;
+    ready_rise[3] = -1;
   endfunction
 
   // Note the first cycle after a reset in which each ready rises
@@ -1784,8 +1948,10 @@ module duffel_mlag_tb;
       ready_rise[1] = c;
     if (ready_rise[2] < 0 && tx_valid === 1'b1)
       ready_rise[2] = c;
-    if (c == reset_end + 12 && (ready_rise[0] < 0 || ready_rise[1] < 0))
-      report_error($sformatf("learn_ready or rx_ready still low 10 cycles after the reset of cycles %0d to %0d", reset_start, reset_end));
+    if (ready_rise[3] < 0 && link_ready === 1'b1)
+      ready_rise[3] = c;
+    if (c == reset_end + 12 && (ready_rise[0] < 0 || ready_rise[1] < 0 || ready_rise[3] < 0))
+      report_error($sformatf("learn_ready, rx_ready or link_ready still low 10 cycles after the reset of cycles %0d to %0d", reset_start, reset_end));
     if (c == reset_end + 2 + longint'(restart_grace) && ready_rise[2] < 0)
       report_error($sformatf("no restart on the north stream %0d cycles after the reset of cycles %0d to %0d", restart_grace, reset_start, reset_end));
   endfunction
@@ -1827,6 +1993,7 @@ module duffel_mlag_tb;
     peer_step(c);
     generate_traffic(c);
     drive_learn(c);
+    drive_link(c);
     drive_rx(c);
 
     // Lanes and pass-through
@@ -1876,6 +2043,16 @@ module duffel_mlag_tb;
     end
   endtask
 
+  task automatic link_drain();
+    for (int waited = 0; link_pending.size() > 0 || link_holding; waited++) begin
+      if (waited > 4000) begin
+        report_error($sformatf("%0d link events not taken", link_pending.size()));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
   task automatic learn_drain();
     for (int waited = 0; learn_pending.size() > 0 || learn_holding; waited++) begin
       if (waited > 4000) begin
@@ -1888,10 +2065,10 @@ module duffel_mlag_tb;
 
   // Wait until the decisions show that every queued update has committed
   task automatic settle_tables();
-    for (int waited = 0; tables.learn_committed() != tables.learn_count || tables.receive_committed() != tables.receive_count; waited++) begin
+    for (int waited = 0; tables.link_committed() != tables.link_count || tables.receive_committed() != tables.receive_count; waited++) begin
       if (waited > 6000) begin
         report_error($sformatf("updates not seen committed: %0d of %0d receive, %0d of %0d learn",
-                               tables.receive_committed(), tables.receive_count, tables.learn_committed(), tables.learn_count));
+                               tables.receive_committed(), tables.receive_count, tables.link_committed(), tables.link_count));
         return;
       end
       @(posedge clk);
@@ -1933,10 +2110,18 @@ module duffel_mlag_tb;
   // Read a row once every learn entry so far has surely entered the queue ahead of the read
   task automatic read_row_after_learn(int row, output bit [63:0] result);
     wait_cycles(24);
-    learn_floor = tables.learn_count;
+    link_floor = tables.link_count;
     cpu_do(OP_ROW_READ, 12'(row), '0, result);
-    learn_floor = 0;
+    link_floor = 0;
   endtask
+
+  // Put the timers back to a replay timeout of 600 cycles without waiting for
+  // the answer. A reserved mirror entry runs the replay timer while it waits
+  // for its read slot, so a 16-cycle timeout with a loss count of 1 ends every
+  // session that starts a walk.
+  function automatic void restore_timers();
+    void'(cpu_send(OP_TIMERS, 12'd0, 128'({8'd16, 16'd600})));
+  endfunction
 
   task automatic set_timers(int replay, int loss);
     bit [63:0] result;
@@ -1963,6 +2148,21 @@ module duffel_mlag_tb;
         void'(cpu_send(OP_ORPHAN_WORD, {1'b0, 3'(bank), 8'(words[n])}, random128()));
   endtask
 
+  // Write the rows that a reset left unknown, with the link input paused,
+  // because a link event and a row write of one row may commit in either order
+  task automatic rewrite_unknown(int rows [$]);
+    int stale [$];
+    int saved;
+    saved = link_percent;
+    link_percent = 0;
+    link_drain();
+    wait_cycles(8);
+    unknown_rows(rows, stale);
+    write_rows(stale);
+    cpu_drain();
+    link_percent = saved;
+  endtask
+
   // Rows of a set whose contents the bench no longer knows
   function automatic void unknown_rows(int rows [$], ref int stale [$]);
     bit [63:0] known;
@@ -1979,12 +2179,10 @@ module duffel_mlag_tb;
       values.push_back(n);
   endfunction
 
-  function automatic void expect_counters(int learn_low, int learn_high, int link_low, int link_high, int stale_low, int stale_high);
+  function automatic void expect_counters(int learn_low, int learn_high, int stale_low, int stale_high);
     counters_check = 1'b1;
     counters_low[0] = learn_low;
     counters_high[0] = learn_high;
-    counters_low[1] = link_low;
-    counters_high[1] = link_high;
     counters_low[2] = stale_low;
     counters_high[2] = stale_high;
   endfunction
@@ -2059,8 +2257,10 @@ module duffel_mlag_tb;
     bit delivered;
     int quiet;
     learn_percent = 0;
+    link_percent = 0;
     cpu_percent = 0;
     peer_event_percent = 0;
+    peer_ack_trickle = 0;
     drop_percent = 0;
     duplicate_percent = 0;
     delay_percent = 0;
@@ -2068,6 +2268,7 @@ module duffel_mlag_tb;
     peer_hold_acks = 1'b0;
     cpu_drain();
     learn_drain();
+    link_drain();
     quiet = 0;
     for (int waited = 0; quiet < 40; waited++) begin
       delivered = south_queue.size() == 0 && north_queue.size() == 0 && south_delayed.size() == 0 && north_delayed.size() == 0;
@@ -2077,9 +2278,13 @@ module duffel_mlag_tb;
         for (int n = mapped_index + 1; n < mirror_log.size(); n++)
           if (mirror_log[n].cycle - 24 > last_not_up)
             delivered = 1'b0;
+        if (delivered && mirror_misses(every_row, 1'b0, "") != 0)
+          delivered = 1'b0;
       end
       quiet = delivered ? quiet + 1 : 0;
-      if (waited > 6000) begin
+      if (waited > 16000) begin
+        if (peer_enabled)
+          void'(mirror_misses(every_row, 1'b1, "drain"));
         report_error($sformatf("streams did not drain: block base %0d next %0d, peer received %0d, peer base %0d next %0d, block rx_next %0d",
                                block_base, next_new_seq, peer_rx_next, peer_base, peer_next_seq, block_rx_next));
         return;
@@ -2113,44 +2318,15 @@ module duffel_mlag_tb;
     return {6'(random32()), 16'(random32()), seed_a};
   endfunction
 
-  // Longest stretch between two cycles in which both lanes carried a descriptor every cycle
-  function automatic void throughput_window(input longint from, input longint to, output longint first, output longint length);
-    longint run_first;
-    longint run_length;
-    first = 0;
-    length = 0;
-    run_length = 0;
-    run_first = 0;
-    for (longint c = from; c <= to; c++) begin
-      if (both_lanes_at.exists(c) && both_lanes_at[c]) begin
-        if (run_length == 0)
-          run_first = c;
-        run_length++;
-        if (run_length > length) begin
-          length = run_length;
-          first = run_first;
-        end
-      end else begin
-        run_length = 0;
-      end
-    end
-  endfunction
-
-
   // Send a local link event
-  task automatic send_link(int row, bit [7:0] up, bit [3:0] version);
-    learn_pending.push_back(link_event_bits(8'(row), up, version));
-  endtask
-
-  task automatic link_drain();
-    learn_drain();
-  endtask
-
-  function automatic int link_committed();
-    return tables.learn_committed();
+  function automatic void send_link(int row, bit [7:0] up, bit [3:0] version);
+    link_pending.push_back(20'(link_event_bits(8'(row), up, version)));
   endfunction
 
-  // Compare the link state that the peer holds with the block's rows, on every known up bit
+  // Count the rows whose link state the peer does not hold: no mirror beat
+  // since the block last had to mark every row, or an up mask that differs on
+  // a known bit. The version is not compared, because a member-list write that
+  // changes no up bit sets no pending bit.
   function automatic int mirror_misses(int rows [$], bit report, string stage);
     bit [63:0] value;
     bit [63:0] known;
@@ -2158,10 +2334,11 @@ module duffel_mlag_tb;
     misses = 0;
     foreach (rows[n]) begin
       value = latest_row(rows[n], known);
-      if (known[55:48] != '1)
-        continue;
-      if (!peer_view_valid[rows[n]] || peer_view_up[rows[n]] != value[55:48] ||
-          (known[61:58] == '1 && peer_view_version[rows[n]] != value[61:58])) begin
+      if (mirror_sent_cycle[rows[n]] <= mirror_mark_cycle) begin
+        misses++;
+        if (report && misses <= 6)
+          report_error($sformatf("%s: row %0d has had no mirror beat since cycle %0d", stage, rows[n], mirror_mark_cycle));
+      end else if (!peer_view_valid[rows[n]] || ((peer_view_up[rows[n]] ^ value[55:48]) & known[55:48]) != '0) begin
         misses++;
         if (report && misses <= 6)
           report_error($sformatf("%s: row %0d has up mask %h at version %0d, the peer holds %s", stage, rows[n],
@@ -2169,6 +2346,8 @@ module duffel_mlag_tb;
                                  peer_view_valid[rows[n]] ? $sformatf("%h at version %0d", peer_view_up[rows[n]], peer_view_version[rows[n]])
                                                           : "nothing"));
       end
+      if (misses > 0 && !report)
+        return misses;
     end
     if (report && misses > 6)
       report_error($sformatf("%s: %0d rows differ in all", stage, misses));
@@ -2179,7 +2358,7 @@ module duffel_mlag_tb;
   task automatic wait_mirror(int rows [$], int limit, string stage);
     longint from;
     from = cycle;
-    for (int waited = 0; mirror_misses(rows, 1'b0, stage) != 0; waited++) begin
+    for (int waited = 0; !(block_up && peer_up) || mirror_misses(rows, 1'b0, stage) != 0; waited++) begin
       if (waited > limit) begin
         void'(mirror_misses(rows, 1'b1, stage));
         return;
@@ -2189,16 +2368,39 @@ module duffel_mlag_tb;
     note($sformatf("%s: the peer holds the link state of all %0d rows after %0d cycles", stage, rows.size(), cycle - from));
   endtask
 
+  // Rows whose peer-live bit differs from the peer's own link state
+  function automatic int peer_live_misses(string stage);
+    bit [63:0] value;
+    bit [63:0] known;
+    int        misses;
+    misses = 0;
+    foreach (peer_state[row]) begin
+      value = latest_row(row, known);
+      if (!known[56] || value[56] != (peer_state[row] != 8'd0)) begin
+        misses++;
+        if (misses <= 6)
+          report_error($sformatf("%s: row %0d has peer-live %s, the peer's own mask is %h", stage, row,
+                                 known[56] ? $sformatf("%0d", value[56]) : "unknown", peer_state[row]));
+      end
+    end
+    return misses;
+  endfunction
+
   // Tests
 
   task automatic test_workload();
     int     rows [$];
     int     words [$];
-    longint first;
     longint length;
     longint decided;
     longint window_from;
     longint window_to;
+    longint busy;
+    longint empty;
+    longint idle;
+    int     mirrored;
+    int     learned;
+    int     links;
     note("workload: both lanes every cycle with table updates, learn and link events and peer sync traffic");
 
     // Spread the rows and the orphan words over every address bit
@@ -2224,29 +2426,42 @@ module duffel_mlag_tb;
 
     note("mixed traffic for 2500 cycles");
     learn_percent = 40;
-    learn_link_percent = 3;
+    link_percent = 1;
     peer_event_percent = 30;
     peer_link_percent = 3;
     cpu_percent = 3;
     wait_cycles(2500);
 
-    note("throughput window: register reads, learn and peer events only");
+    // The peer ends and restarts its session, so the block marks every row
+    // and walks them while the window is measured
+    note("throughput window: a walk of every row, with learn, link and peer events and register reads");
     cpu_percent = 0;
-    learn_link_percent = 0;
+    link_percent = 0;
     peer_link_percent = 0;
     cpu_drain();
     learn_drain();
+    link_drain();
     settle_tables();
+    wait_mirror(every_row, 12000, "walk before the throughput window");
+    peer_end_session();
+    wait_session();
+    mirrored = mirror_new;
+    learned = learn_transfers;
+    links = link_transfers;
+    link_percent = 1;
     cpu_reads_only = 2;
     cpu_percent = 1;
     window_from = cycle;
-    wait_cycles(1300);
+    wait_cycles(2000);
     window_to = cycle;
+    mirrored = mirror_new - mirrored;
+    learned = learn_transfers - learned;
+    links = link_transfers - links;
     cpu_reads_only = 0;
 
     note("draining");
     drain_traffic();
-    expect_counters(0, 0, 0, 0, 0, 0);
+    expect_counters(0, 0, 0, 0);
     begin
       bit [63:0] result;
       read_register(REGISTER_COUNTERS, result);
@@ -2254,16 +2469,38 @@ module duffel_mlag_tb;
     end
     check_sync_register();
 
-    throughput_window(window_from, window_to, first, length);
+    // Count the decisions of the descriptors presented in the window, and the
+    // cycles that the block asked the ingress pipeline to leave empty
+    busy = 0;
+    empty = 0;
+    idle = 0;
     decided = 0;
-    for (longint c = first + 6; c < first + length + 6; c++)
-      if (decisions_at.exists(c))
-        decided += longint'(decisions_at[c]);
-    note($sformatf("throughput window: cycles %0d to %0d, %0d decisions", first, first + length - 1, decided));
-    if (length < 1000)
-      report_error($sformatf("longest window with both lanes busy is %0d cycles, less than 1000", length));
+    for (longint c = window_from; c < window_to; c++) begin
+      if (slot_at.exists(c))
+        empty++;
+      else if (both_lanes_at.exists(c) && both_lanes_at[c])
+        busy++;
+      else
+        idle++;
+      if (decisions_at.exists(c + 6))
+        decided += longint'(decisions_at[c + 6]);
+    end
+    length = window_to - window_from;
+    note($sformatf("throughput window: cycles %0d to %0d, %0d with both lanes busy, %0d empty slots, %0d decisions (%0.3f a cycle with the slots)",
+                   window_from, window_to - 1, busy, empty, decided, real'(decided) / real'(length)));
+    note($sformatf("in the window: %0d mirror beats, %0d learn events and %0d link events", mirrored, learned, links));
+    if (idle != 0)
+      report_error($sformatf("%0d cycles of the window without descriptors on both lanes outside the empty slots", idle));
+    if (decided != 2 * busy)
+      report_error($sformatf("%0d decisions for %0d cycles with both lanes busy", decided, busy));
+    if (mirrored == 0 || learned == 0)
+      report_error("no walk or no learn traffic in the throughput window");
+    if (16 * empty > length + 16)
+      report_error($sformatf("%0d empty slots in %0d cycles, more than one in 16", empty, length));
+    if (length - empty < 1000)
+      report_error($sformatf("throughput window of %0d cycles besides the empty slots, less than 1000", length - empty));
     else
-      $display("FIGURE decisions_per_cycle %0.3f", real'(decided) / real'(length));
+      $display("FIGURE decisions_per_cycle %0.3f", real'(decided) / real'(length - empty));
   endtask
 
   task automatic test_tables();
@@ -2340,8 +2577,8 @@ module duffel_mlag_tb;
     for (int m = 0; m < 8; m++)
       row[6*m +: 6] = 6'(m + 10);
     cpu_do(OP_ROW, 12'd5, 128'(row), result);
-    learn_pending.push_back(link_event_bits(8'd5, 8'hF7, 4'd3));
-    learn_drain();
+    send_link(8'd5, 8'hF7, 4'd3);
+    link_drain();
     settle_tables();
     members = row[47:0];
     members[6*5 +: 6] = 6'd55;
@@ -2352,19 +2589,19 @@ module duffel_mlag_tb;
       report_error($sformatf("model of row 5 after the member-list write is %h", row));
     cpu_do(OP_ROW_READ, 12'd5, '0, result);
     sent = cycle;
-    learn_pending.push_back(link_event_bits(8'd5, 8'hFF, 4'd3));
-    learn_drain();
+    send_link(8'd5, 8'hFF, 4'd3);
+    link_drain();
     settle_tables();
     error_event(ERROR_STALE, sent, cycle, 1'b0);
     note("row 5: a stale link event clears member 7 and sets nothing");
-    learn_pending.push_back(link_event_bits(8'd5, 8'h7F, 4'd3));
-    learn_drain();
+    send_link(8'd5, 8'h7F, 4'd3);
+    link_drain();
     settle_tables();
     row = latest_row(5, known);
     if (row[55:48] != 8'h57)
       report_error($sformatf("model of row 5 after the stale link event is %h", row));
-    learn_pending.push_back(link_event_bits(8'd5, 8'h00, 4'd4));
-    learn_drain();
+    send_link(8'd5, 8'h00, 4'd4);
+    link_drain();
     settle_tables();
     peer_inject.push_back(link_event_bits(8'd5, 8'h21, 4'd0));
     wait_cycles(200);
@@ -2377,7 +2614,7 @@ module duffel_mlag_tb;
     cpu_do(OP_ROW_READ, 12'd5, '0, result);
     if (result[56] != 1'b1 || result[55:48] != 8'h00)
       report_error($sformatf("member-list write changed the up mask or peer-live bit: row %h", result));
-    expect_counters(0, 0, 0, 0, 2, 2);
+    expect_counters(0, 0, 2, 2);
     read_register(REGISTER_COUNTERS, result);
     read_register(REGISTER_ERRORS, result);
     clear_errors(8'hFF);
@@ -2397,15 +2634,15 @@ module duffel_mlag_tb;
       @(posedge clk);
     wait_cycles(10);
     sent = cycle;
-    learn_pending.push_back(link_event_bits(8'd7, 8'h02, 4'd1));
+    send_link(8'd7, 8'h02, 4'd1);
     cpu_wait(tag, result);
-    learn_drain();
+    link_drain();
     settle_tables();
     error_event(ERROR_STALE, sent, cycle, 1'b0);
     read_row_after_learn(7, result);
     if (result[55:48] != 8'h00 || result[61:58] != 4'd2)
       report_error($sformatf("row 7 after the stale link event is %h, expected no member up at version 2", result));
-    expect_counters(0, 0, 0, 0, 3, 3);
+    expect_counters(0, 0, 3, 3);
     read_register(REGISTER_COUNTERS, result);
     read_register(REGISTER_ERRORS, result);
     clear_errors(8'hFF);
@@ -2437,7 +2674,7 @@ module duffel_mlag_tb;
     order_link_first[47:0] = members;
     order_members_first = order_link_first;
     order_members_first[55:48] = 8'hFE;
-    learn_pending.push_back(link_event_bits(8'd40, 8'h0F, 4'd9));
+    send_link(8'd40, 8'h0F, 4'd9);
     void'(cpu_send(OP_MEMBERS, 12'd40, {79'd0, 1'b0, members}));
     sent = cycle;
     cpu_drain();
@@ -2543,8 +2780,8 @@ module duffel_mlag_tb;
       else
         note("row 6 updates with descriptors of rows 1 and 2 only in cycles q+5 to q+9 after each request, on both lanes");
       cpu_do(OP_MEMBERS, 12'd6, {64'd0, random64()}, result);
-      learn_pending.push_back(link_event_bits(8'd6, 8'(random32()), row_version(6)));
-      learn_drain();
+      send_link(8'd6, 8'(random32()), row_version(6));
+      link_drain();
       read_row_after_learn(6, result);
       entries = tables.receive_count;
       peer_inject.push_back(link_event_bits(8'd6, 8'(pass + 1), 4'd0));
@@ -2566,7 +2803,9 @@ module duffel_mlag_tb;
     desc_rows = rows;
     wait_cycles(20);
 
-    note("idle: no slot requests without pending updates");
+    note("idle: no slot requests without pending updates or rows to mirror");
+    wait_mirror(every_row, 12000, "walk before the idle check");
+    wait_cycles(40);
     requests = slot_requests;
     wait_cycles(300);
     if (slot_requests != requests)
@@ -2592,12 +2831,18 @@ module duffel_mlag_tb;
     if (restart_after_reset < 0 || restart_after_reset > reset_end + 4 + longint'(restart_grace))
       report_error("no restart sent right after reset");
     load_tables(rows, '{0}, random_hash(3'd4), '0);
+    wait_mirror(every_row, 12000, "first walk");
+
+    // Mirror reads take slots that updates had before, so the receive side
+    // backs up now and then at this load. The peer waits longer before it
+    // replays, so that a replay shows a lost or misordered beat only.
+    peer_timeout = 200;
 
     note("both directions at once");
     learn_percent = 50;
-    learn_link_percent = 2;
+    link_percent = 1;
     peer_event_percent = 40;
-    peer_link_percent = 3;
+    peer_link_percent = 1;
     cpu_percent = 1;
     cpu_reads_only = 1;
     wait_cycles(1500);
@@ -2607,11 +2852,12 @@ module duffel_mlag_tb;
     wait_cycles(1000);
     tx_ready_percent = 100;
 
-    note("the peer sends a beat in every cycle");
+    note("the peer sends a beat in every cycle, once the first walk is over");
+    wait_mirror(every_row, 12000, "walk before the busy peer");
     peer_event_percent = 100;
     peer_link_percent = 0;
     learn_percent = 60;
-    learn_link_percent = 0;
+    link_percent = 0;
     cpu_percent = 3;
     measure_fairness = 1'b1;
     south_beats = peer_beats_sent;
@@ -2630,7 +2876,8 @@ module duffel_mlag_tb;
     if (peer_naks_sent != 0 || north_naks != 0 || north_replays != 0 || peer_replays != 0)
       report_error($sformatf("lossless session saw %0d and %0d negative acknowledges and %0d and %0d replays",
                              peer_naks_sent, north_naks, north_replays, peer_replays));
-    expect_counters(0, 0, 0, 0, 0, 0);
+    peer_timeout = 48;
+    expect_counters(0, 0, 0, 0);
     read_register(REGISTER_COUNTERS, result);
     read_register(REGISTER_ERRORS, result);
     check_sync_register();
@@ -2652,7 +2899,7 @@ module duffel_mlag_tb;
     duplicate_percent = 5;
     delay_percent = 5;
     learn_percent = 40;
-    learn_link_percent = 3;
+    link_percent = 1;
     peer_event_percent = 30;
     peer_link_percent = 3;
     cpu_percent = 1;
@@ -2674,7 +2921,7 @@ module duffel_mlag_tb;
       report_error("the lossy link caused no replay or no negative acknowledge");
     if (losses_seen != 0)
       report_error("the session ended on the lossy link");
-    expect_counters(0, 0, 0, 0, 0, 0);
+    expect_counters(0, 0, 0, 0);
     read_register(REGISTER_COUNTERS, result);
     read_register(REGISTER_ERRORS, result);
     check_sync_register();
@@ -2688,6 +2935,7 @@ module duffel_mlag_tb;
     north_entry_t beats [$];
     int           answer_position;
     int           ack_position;
+    int           sync_position;
     int           sent;
     bit [15:0]    echo;
     bit [127:0]   stale_answer;
@@ -2701,7 +2949,7 @@ module duffel_mlag_tb;
     wait_session();
     load_tables(rows, '{0}, random_hash(3'd6), '0);
     learn_percent = 40;
-    learn_link_percent = 3;
+    link_percent = 1;
     peer_event_percent = 30;
     peer_link_percent = 3;
     wait_cycles(600);
@@ -2733,14 +2981,18 @@ module duffel_mlag_tb;
     release_north();
     wait_cycles(60);
     beats_after_fill(beats);
+    // The restart marks every row, so a mirror beat may carry the acknowledgement instead
     answer_position = first_of_type(beats, MESSAGE_ANSWER);
     ack_position = first_of_type(beats, MESSAGE_ACK);
+    sync_position = first_of_type(beats, MESSAGE_SYNC);
+    if (ack_position < 0 || (sync_position >= 0 && sync_position < ack_position))
+      ack_position = sync_position;
     if (answer_position < 0)
       report_error("no restart answer left after the north stream was released");
     else if (ack_position < 0)
-      report_error("no acknowledge followed the answer, so the order of the two was not tried");
+      report_error("no acknowledgement followed the answer, so the order of the two was not tried");
     else if (ack_position < answer_position)
-      report_error("an acknowledge left ahead of the owed restart answer");
+      report_error("an acknowledgement left ahead of the owed restart answer");
     wait_session();
 
     // An older restart on the link, then the peer's own, both before the first answer can leave
@@ -2786,7 +3038,7 @@ module duffel_mlag_tb;
       report_error("an acknowledge left after the negative acknowledge that carried the same rx_next");
     peer_timeout = 48;
     learn_percent = 40;
-    learn_link_percent = 3;
+    link_percent = 1;
     peer_event_percent = 30;
     peer_link_percent = 3;
     wait_cycles(300);
@@ -2813,9 +3065,7 @@ module duffel_mlag_tb;
     note($sformatf("first restart after the reset in cycle %0d, %0d cycles after the reset ended", restart_after_reset,
                    restart_after_reset - reset_end));
     set_timers(4096, 16);
-    stale.delete();
-    unknown_rows(rows, stale);
-    write_rows(stale);
+    rewrite_unknown(rows);
     load_tables('{}, '{0}, random_hash(3'd6), '0);
     wait_cycles(600);
 
@@ -2824,9 +3074,7 @@ module duffel_mlag_tb;
     peer_restart();
     wait_cycles(20);
     wait_session();
-    stale.delete();
-    unknown_rows(rows, stale);
-    write_rows(stale);
+    rewrite_unknown(rows);
     load_tables('{}, '{0}, random_hash(3'd6), '0);
     wait_cycles(600);
     drain_traffic();
@@ -2840,9 +3088,7 @@ module duffel_mlag_tb;
     int           restarts;
     int           stalled;
     int           learn_before;
-    int           link_before;
     int           learn_unmirrored;
-    int           link_unmirrored;
     longint       silent_from;
     north_entry_t beats [$];
     int           answer_position;
@@ -2869,7 +3115,7 @@ module duffel_mlag_tb;
     peer_silent = 1'b1;
     silent_from = cycle;
     learn_percent = 100;
-    learn_link_percent = 0;
+    link_percent = 0;
     stalled = 0;
     for (int waited = 0; stalled < 40 && losses_seen == 0; waited++) begin
       stalled = (learn_ready !== 1'b1) ? stalled + 1 : 0;
@@ -2887,8 +3133,7 @@ module duffel_mlag_tb;
     // three taken earlier still wait in the input buffers
     learn_percent = 0;
     learn_before = learn_transfers;
-    link_before = link_transfers;
-    learn_pending.push_back(link_event_bits(8'd8, 8'h00, row_version(8)));
+    send_link(8'd8, 8'h00, row_version(8));
     for (int waited = 0; losses_seen == 0; waited++) begin
       if (waited > 2500) begin
         report_error("session did not end on the peer-loss count");
@@ -2905,6 +3150,7 @@ module duffel_mlag_tb;
 
     note("session down: learn events unmirrored, link events applied locally");
     learn_drain();
+    link_drain();
     settle_tables();
 
     // A replay timeout below 16 is taken as 16, and takes effect when the running one expires
@@ -2912,26 +3158,27 @@ module duffel_mlag_tb;
     wait_cycles(650);
     restarts = north_restarts;
     learn_percent = 60;
-    learn_link_percent = 5;
+    link_percent = 3;
     wait_cycles(320);
     learn_percent = 0;
+    link_percent = 0;
     note($sformatf("%0d restarts in 320 cycles of waiting with a replay timeout of 5", north_restarts - restarts));
     if (north_restarts - restarts < 18 || north_restarts - restarts > 21)
       report_error("restarts while waiting do not repeat every 16 cycles");
     learn_drain();
+    link_drain();
     settle_tables();
     learn_unmirrored = learn_transfers - learn_before;
-    link_unmirrored = link_transfers - link_before;
 
     note("peer returns");
     peer_restart();
     wait_session();
     wait_cycles(20);
     learn_percent = 40;
-    learn_link_percent = 3;
+    link_percent = 1;
     wait_cycles(400);
     drain_traffic();
-    expect_counters(learn_unmirrored, learn_unmirrored + 3, link_unmirrored, link_unmirrored, 0, 0);
+    expect_counters(learn_unmirrored, learn_unmirrored + 3, 0, 0);
     read_register(REGISTER_COUNTERS, result);
     read_register(REGISTER_ERRORS, result);
     check_sync_register();
@@ -2962,6 +3209,7 @@ module duffel_mlag_tb;
     answer_from = cycle;
     peer_silent = 1'b0;
     wait_session();
+    restore_timers();
     beats_after_fill(beats);
     restart_position = first_of_type(beats, MESSAGE_RESTART);
     if (restart_position < 0 || losses_seen != losses + 1)
@@ -2975,6 +3223,7 @@ module duffel_mlag_tb;
     // once, because a repeat would renew the answer owed after the session end.
     note("restart answer owed across a session end, north stream held");
     drain_traffic();
+    set_timers(16, 1);
     losses = losses_seen;
     block_north();
     echo = peer_next_seq;
@@ -2995,6 +3244,7 @@ module duffel_mlag_tb;
     for (int waited = 0; losses_seen == losses && waited < 200; waited++)
       @(posedge clk);
     wait_session();
+    restore_timers();
     beats_after_fill(beats);
     answer_position = first_of_type(beats, MESSAGE_ANSWER);
     restart_position = first_of_type(beats, MESSAGE_RESTART);
@@ -3042,10 +3292,13 @@ module duffel_mlag_tb;
     beats_after_fill(beats);
     if (north_restarts != restarts)
       report_error($sformatf("%0d restarts sent after the peer's answer", north_restarts - restarts));
+    // The new session marks every row, so next_seq may already be ahead
     sync_check = 1'b1;
+    sync_ahead = 1'b1;
     sync_expected = {1'b1, 16'h1234, restart_seq, restart_seq};
     read_register(REGISTER_SYNC, result);
     sync_check = 1'b0;
+    sync_ahead = 1'b0;
     loss_allowed = 1'b1;
     peer_restart();
     wait_session();
@@ -3055,19 +3308,36 @@ module duffel_mlag_tb;
     check_sync_register();
   endtask
 
+  function automatic int count_row(int values [$], int row);
+    int count;
+    count = 0;
+    foreach (values[n])
+      if (values[n] == row)
+        count++;
+    return count;
+  endfunction
+
   task automatic test_mirror();
     int        rows [$];
     bit [63:0] result;
     bit [63:0] row;
+    bit [63:0] known;
     bit [47:0] members;
+    bit [7:0]  mask;
     int        stalled;
     int        links;
+    int        mirrored;
+    int        learned;
+    int        stale_beats;
     longint    sent;
-    note("mirror: the peer's copy of the local link state after a session loss, member-list writes and a dead peer");
+    longint    last_sent;
+    north_entry_t beats [$];
+    note("mirror: the peer's copy of the local link state after restarts, resets, session loss and writes of every kind");
     range(rows, 0, 15);
     desc_rows = rows;
     range(link_rows, 8, 15);
     range(config_rows, 0, 7);
+    range(peer_rows, 0, 15);
     desc_vlans.push_back(0);
     wait_session();
     load_tables(rows, '{0}, random_hash(3'd2), '0);
@@ -3075,15 +3345,72 @@ module duffel_mlag_tb;
       send_link(link_rows[n], 8'(random32()) | 8'h01, row_version(link_rows[n]));
     link_drain();
     settle_tables();
-    wait_mirror(link_rows, 6000, "link events while the session is up");
+    wait_mirror(every_row, 12000, "first walk");
 
-    // S2: the session ends, link state changes while it is down, and the peer
-    // comes back with its numbers and its old copy
-    note("S2: session lost on the peer-loss timeout, link events and a member-list write while it is down");
+    // R15: the peer restarts while the block stays up, so only the restart can
+    // tell the block to send every row again. With nothing else going on, the
+    // walk takes the rows in order from one past its last pick.
+    note("R15: the peer restarts and loses its copy while the block stays up");
+    mirror_rows.delete();
+    mirror_cycles.delete();
+    mirror_logging = 1'b1;
+    peer_restart();
+    wait_mirror(every_row, 12000, "R15 after a restart of the peer");
+    mirror_logging = 1'b0;
+    if (mirror_rows.size() < 256) begin
+      report_error($sformatf("R15: %0d mirror beats after the restart, expected 256", mirror_rows.size()));
+    end else begin
+      for (int n = 1; n < 256; n++)
+        if (mirror_rows[n] != (mirror_rows[n-1] + 1) % 256) begin
+          report_error($sformatf("walk order: row %0d followed row %0d", mirror_rows[n], mirror_rows[n-1]));
+          break;
+        end
+      note($sformatf("walk of 256 rows from row %0d: %0d cycles from the first mirror beat to the last", mirror_rows[0],
+                     mirror_cycles[255] - mirror_cycles[0]));
+      if (mirror_cycles[255] - mirror_cycles[0] < 255 * 16)
+        report_error("the walk used read slots less than 16 cycles apart");
+    end
+
+    // R15 and S2: the block is reset while peer-live updates are queued. The
+    // peer sends every row again when it sees the block's restart, and the
+    // block sends every row once the new session is up.
+    note("R15: block reset while peer link beats for rows 0 to 7 wait in the update queue");
+    peer_mirror = 1'b1;
+    for (int n = 0; n < 16; n++)
+      peer_inject.push_back(link_event_bits(8'(n), (n % 3 == 0) ? 8'h00 : 8'(random32()) | 8'h02, 4'd0));
+    for (int waited = 0; peer_inject.size() > 0 || peer_base != peer_next_seq; waited++) begin
+      if (waited > 2000)
+        break;
+      @(posedge clk);
+    end
+    settle_tables();
+    if (peer_live_misses("R15 before the reset") != 0)
+      report_error("R15: peer-live bits differ before the reset");
+    links = tables.receive_count;
+    for (int n = 0; n < 8; n++)
+      peer_inject.push_back(link_event_bits(8'(n), (peer_state[n] == 8'd0) ? 8'h24 : 8'h00, 4'd0));
+    for (int waited = 0; tables.receive_count < links + 3 && waited < 400; waited++)
+      @(posedge clk);
+    reset_block(3);
+    wait_cycles(40);
+    rewrite_unknown(rows);
+    wait_session();
+    wait_mirror(every_row, 12000, "R15 and S2 after a reset of the block");
+    settle_tables();
+    if (peer_live_misses("R15 after the reset") == 0)
+      note("R15: every peer-live bit of rows 0 to 15 matches the peer's own state after the reset");
+    peer_mirror = 1'b0;
+
+    // S2: the session ends in the middle of a walk, link state changes while it
+    // is down, and the peer comes back with its numbers and its old copy
+    note("S2: a walk, then the session lost on the peer-loss timeout");
     set_timers(600, 1);
     loss_allowed = 1'b1;
+    peer_end_session();
+    wait_session();
+    learn_percent = 30;
+    wait_cycles(400);
     peer_silent = 1'b1;
-    learn_pending.push_back(learn_event_bits(48'(random64()), 12'd5, 6'd1, 12'd0));
     for (int waited = 0; losses_seen == 0; waited++) begin
       if (waited > 2000) begin
         report_error("session did not end on the peer-loss count");
@@ -3091,12 +3418,15 @@ module duffel_mlag_tb;
       end
       @(posedge clk);
     end
+    learn_percent = 0;
+    note("S2: link events, a member-list write and a row write while the session is down");
     foreach (link_rows[n])
       send_link(link_rows[n], (n % 3 == 0) ? 8'h00 : 8'(random32()) | 8'h10, row_version(link_rows[n]));
     link_drain();
     settle_tables();
     members = 48'(random64());
     cpu_do(OP_MEMBERS, 12'd12, {79'd0, 1'b1, members}, result);
+    cpu_do(OP_ROW, 12'd3, 128'(random_row()), result);
     settle_tables();
     note("S2: the peer ends its own session and returns with its copy kept");
     peer_end_session();
@@ -3104,8 +3434,11 @@ module duffel_mlag_tb;
     wait_session();
     set_timers(4096, 16);
     loss_allowed = 1'b0;
+    learn_percent = 60;
+    wait_cycles(200);
+    learn_percent = 0;
     drain_traffic();
-    wait_mirror(link_rows, 6000, "S2 after a session loss");
+    wait_mirror(every_row, 12000, "S2 after a session loss");
 
     // R18: the row's last up member is moved by a member-list write
     note("R18: a member-list write that clears the last up bit of row 9");
@@ -3113,18 +3446,114 @@ module duffel_mlag_tb;
     for (int m = 0; m < 8; m++)
       row[6*m +: 6] = 6'(m + 30);
     cpu_do(OP_ROW, 12'd9, 128'(row), result);
-    send_link(9, 8'h01, 4'd6);
-    link_drain();
     settle_tables();
     wait_mirror('{9}, 6000, "R18 before the member-list write");
     members = row[47:0];
     members[5:0] = 6'd61;
     cpu_do(OP_MEMBERS, 12'd9, {79'd0, 1'b1, members}, result);
     settle_tables();
-    row = latest_row(9, result);
+    row = latest_row(9, known);
     if (row[55:48] != 8'h00)
       report_error($sformatf("model of row 9 after the member-list write is %h", row));
     wait_mirror('{9}, 6000, "R18 after the member-list write");
+
+    // Writes that leave the up mask as it is, and peer-live writes, set no bit,
+    // and a whole-row write always does
+    note("row 9: a link event and a member-list write that change no up bit, and a peer link beat");
+    wait_mirror(every_row, 12000, "walk before the quiet writes");
+    last_sent = mirror_sent_cycle[9];
+    send_link(9, 8'h00, row_version(9));
+    link_drain();
+    members[11:6] = 6'd62;
+    cpu_do(OP_MEMBERS, 12'd9, {79'd0, 1'b1, members}, result);
+    peer_inject.push_back(link_event_bits(8'd9, 8'h11, 4'd0));
+    wait_cycles(300);
+    settle_tables();
+    wait_cycles(200);
+    if (mirror_sent_cycle[9] != last_sent)
+      report_error($sformatf("mirror beat of row 9 in cycle %0d after writes that left its up mask unchanged", mirror_sent_cycle[9]));
+    note("row 9: a whole-row write of the same contents");
+    row = latest_row(9, known);
+    cpu_do(OP_ROW, 12'd9, 128'(row), result);
+    for (int waited = 0; mirror_sent_cycle[9] == last_sent && waited < 600; waited++)
+      @(posedge clk);
+    if (mirror_sent_cycle[9] == last_sent)
+      report_error("no mirror beat of row 9 after a whole-row write");
+
+    // R17: the window is full when rows are marked, with learn traffic waiting
+    note("R17: window full with acknowledgements held, link events on rows 8 to 15 and learn events at every cycle");
+    wait_mirror(every_row, 12000, "walk before the full window");
+    peer_hold_acks = 1'b1;
+    learn_percent = 100;
+    stalled = 0;
+    for (int waited = 0; stalled < 40; waited++) begin
+      stalled = (learn_ready !== 1'b1) ? stalled + 1 : 0;
+      if (waited > 2000) begin
+        report_error("learn input did not stall with the acknowledgements held");
+        break;
+      end
+      @(posedge clk);
+    end
+    link_wait_longest = 0;
+    link_percent = 3;
+    wait_cycles(1000);
+    link_percent = 0;
+    link_drain();
+    sent = cycle;
+    settle_tables();
+    note($sformatf("R17: link events waited at most %0d cycles for link_ready, and all committed %0d cycles after the last, with the window full",
+                   link_wait_longest, cycle - sent));
+    if (link_wait_longest > 300)
+      report_error("R17: local link updates stalled while the window was full");
+    note("R17: the peer frees one entry every 20 cycles, and marked rows and learn events compete for it");
+    mirrored = mirror_new;
+    learned = mapped_index;
+    peer_hold_acks = 1'b0;
+    peer_ack_trickle = 20;
+    wait_cycles(1500);
+    note($sformatf("R17: %0d mirror beats and %0d learn beats took the freed entries", mirror_new - mirrored, mapped_index - learned));
+    if (mirror_new - mirrored == 0)
+      report_error("R17: no marked row took a freed window entry");
+    peer_ack_trickle = 0;
+    learn_percent = 0;
+    drain_traffic();
+    wait_mirror(every_row, 12000, "R17 after the window drained");
+
+    // A burst of link events on one row: mirror reads fall between the read and
+    // write slots of the next update, and rows read while the north stream is
+    // held are written again before they leave, so newer beats follow
+    note("row 11: six link events back to back with the north stream held");
+    wait_mirror(every_row, 12000, "walk before the burst");
+    block_north();
+    mirror_rows.delete();
+    mirror_masks.delete();
+    mirror_cycles.delete();
+    mirror_logging = 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      mask = 8'(n + 1) << 1 | 8'h01;
+      send_link(11, mask, row_version(11));
+    end
+    link_drain();
+    settle_tables();
+    release_north();
+    wait_cycles(60);
+    beats_after_fill(beats);
+    wait_mirror('{11}, 6000, "row 11 after the burst");
+    mirror_logging = 1'b0;
+    row = latest_row(11, known);
+    stale_beats = 0;
+    last_sent = -1;
+    foreach (mirror_rows[n])
+      if (mirror_rows[n] == 11) begin
+        if (mirror_masks[n] != row[55:48])
+          stale_beats++;
+        last_sent = n;
+      end
+    note($sformatf("row 11: %0d mirror beats, %0d of them older than the last link event", count_row(mirror_rows, 11), stale_beats));
+    if (last_sent < 0 || mirror_masks[last_sent] != row[55:48])
+      report_error("row 11: the last mirror beat does not carry the last link event");
+    if (stale_beats == 0)
+      report_error("row 11: no mirror beat read before a later write, so the newer beat that follows it was not tried");
 
     // S4: a dead peer holds the whole window, then row 10 loses all members but one
     note("S4: peer dead with the replay window full, then a link-down event on row 10");
@@ -3151,16 +3580,16 @@ module duffel_mlag_tb;
     sent = cycle;
     links = link_transfers;
     send_link(10, 8'h01, 4'd2);
-    for (int waited = 0; link_transfers == links || link_committed() != tables.learn_count || waited < 10; waited++) begin
-      if (waited > 1500)
+    for (int waited = 0; link_transfers == links || tables.link_committed() != tables.link_count || waited < 10; waited++) begin
+      if (waited > 1100)
         break;
       @(posedge clk);
     end
-    if (link_committed() != tables.learn_count || learn_pending.size() > 0)
+    if (tables.link_committed() != tables.link_count || link_transfers == links)
       report_error($sformatf("S4: the link-down event of cycle %0d is not in the decisions after %0d cycles, with the peer dead and the window full",
                              sent, cycle - sent));
     else
-      note($sformatf("S4: the link-down event of cycle %0d is in the decisions after %0d cycles", sent, cycle - sent));
+      note($sformatf("S4: the link-down event of cycle %0d is in the decisions of both lanes after %0d cycles", sent, cycle - sent));
     watch_row = 10;
     watch_members = 8'h01;
     watch_from = cycle;
@@ -3178,7 +3607,14 @@ module duffel_mlag_tb;
     desc_flood_percent = 10;
     desc_peer_percent = 30;
     drain_traffic();
-    wait_mirror(link_rows, 6000, "S4 after the peer returns");
+    wait_mirror(every_row, 12000, "S4 after the peer returns");
+    note($sformatf("%0d learn beats waited behind an unfilled or unsent mirror entry", unfilled_waits));
+    if (unfilled_waits == 0)
+      report_error("no learn beat ever waited behind a mirror entry, so the unfilled entry was not tried");
+    mirror_exact = 1'b1;
+    expect_counters(0, 1000, 0, 0);
+    read_register(REGISTER_COUNTERS, result);
+    mirror_exact = 1'b0;
     read_register(REGISTER_ERRORS, result);
     check_sync_register();
   endtask
@@ -3307,7 +3743,8 @@ module duffel_mlag_tb;
     read_register(REGISTER_ERRORS, result);
     clear_errors(8'h08);
 
-    note("learn events of unknown kinds");
+    note("link event and events of unknown kinds on the learn input");
+    learn_pending.push_back(link_event_bits(8'd3, 8'h00, row_version(3)));
     learn_pending.push_back({2'd2, 78'(random128())});
     learn_pending.push_back({2'd3, 78'(random128())});
     learn_drain();
@@ -3352,7 +3789,7 @@ module duffel_mlag_tb;
     lengths = '{1, 2, 5, 9, 3};
     foreach (lengths[n]) begin
       learn_percent = 40;
-      learn_link_percent = 3;
+      link_percent = 1;
       peer_event_percent = 30;
       peer_link_percent = 3;
       cpu_percent = 3;
@@ -3361,7 +3798,7 @@ module duffel_mlag_tb;
 
       // Queue an access for every port in the first cycle after the reset
       link_row = pick(link_rows);
-      learn_pending.push_back(link_event_bits(8'(link_row), 8'(random32()), row_version(link_row)));
+      send_link(8'(link_row), 8'(random32()), row_version(link_row));
       void'(cpu_send(OP_REGISTER, 12'(REGISTER_HASH), '0));
       reset_pending = lengths[n];
       @(posedge clk);
@@ -3373,12 +3810,10 @@ module duffel_mlag_tb;
       wait_cycles(restart_grace + 6);
       if (restart_after_reset < 0 || restart_after_reset > reset_end + 4 + longint'(restart_grace))
         report_error($sformatf("restart after the reset of cycles %0d to %0d came late or not at all", reset_start, reset_end));
-      note($sformatf("after the reset: learn_ready in cycle %0d, rx_ready in %0d, first north beat in %0d (reset ended in %0d)",
-                     ready_rise[0], ready_rise[1], restart_after_reset, reset_end));
+      note($sformatf("after the reset: learn_ready in cycle %0d, rx_ready in %0d, link_ready in %0d, first north beat in %0d (reset ended in %0d)",
+                     ready_rise[0], ready_rise[1], ready_rise[3], restart_after_reset, reset_end));
       wait_session();
-      stale.delete();
-      unknown_rows(rows, stale);
-      write_rows(stale);
+      rewrite_unknown(rows);
       load_tables('{}, words, random_hash(3'd1), '0);
     end
     present_in_reset = 1'b0;
@@ -3391,7 +3826,7 @@ module duffel_mlag_tb;
     int        rows [$];
     bit [63:0] result;
     int        rx_stalls;
-    int        learn_stalls;
+    int        link_stalls;
     int        stalled;
     int        links_before;
     int        taken;
@@ -3411,19 +3846,17 @@ module duffel_mlag_tb;
       void'(cpu_send(OP_MEMBERS, 12'(pick(config_rows)), {64'd0, random64()}));
     for (int n = 0; n < 12; n++)
       learn_pending.push_back(random_learn_event());
-    learn_link_percent = 100;
     for (int n = 0; n < 12; n++)
-      learn_pending.push_back(random_learn_event());
-    learn_link_percent = 0;
+      link_pending.push_back(random_link_event());
     rx_stalls = 0;
-    learn_stalls = 0;
+    link_stalls = 0;
     naks = north_naks;
     injected = 1'b0;
-    for (int waited = 0; (cpu_beats.size() > 0 || learn_pending.size() > 0) && waited < 6000; waited++) begin
+    for (int waited = 0; (cpu_beats.size() > 0 || link_pending.size() > 0) && waited < 6000; waited++) begin
       if (rx_ready !== 1'b1 && cpu_beats.size() > 0)
         rx_stalls++;
-      if (learn_ready !== 1'b1 && learn_pending.size() > 0)
-        learn_stalls++;
+      if (link_ready !== 1'b1 && link_pending.size() > 0)
+        link_stalls++;
 
       // Send peer link beats once the queue is full, each row down and then up
       if (rx_stalls == 10 && !injected) begin
@@ -3436,10 +3869,11 @@ module duffel_mlag_tb;
       end
       @(posedge clk);
     end
-    note($sformatf("rx_ready low for %0d cycles and learn_ready for %0d while the queue was full", rx_stalls, learn_stalls));
-    if (rx_stalls == 0 || learn_stalls == 0)
-      report_error("a full update queue did not hold off the receive and learn inputs");
+    note($sformatf("rx_ready low for %0d cycles and link_ready for %0d while the queue was full", rx_stalls, link_stalls));
+    if (rx_stalls == 0 || link_stalls == 0)
+      report_error("a full update queue did not hold off the receive and link inputs");
     cpu_drain();
+    learn_drain();
     for (int waited = 0; (peer_inject.size() > 0 || peer_base != peer_next_seq) && waited < 2000; waited++)
       @(posedge clk);
     settle_tables();
@@ -3455,28 +3889,29 @@ module duffel_mlag_tb;
         report_error($sformatf("row %0d has peer-live clear after its last peer link beat set it", row));
     end
 
-    // The entry in hand counts against the queue depth until it commits
-    note("every slot filled while both inputs offer entries");
+    // The entry in hand counts against the queue depth until it commits. Each
+    // link event goes to its own row, so a lost one shows in the row reads.
+    note("R16: every slot filled while link events on rows 8 to 15 meet configuration messages at a full queue");
     violate_every_slot = 3;
     links_before = link_transfers;
     for (int n = 0; n < 12; n++)
       void'(cpu_send(OP_MEMBERS, 12'(pick(config_rows)), {64'd0, random64()}));
-    learn_link_percent = 100;
-    for (int n = 0; n < 8; n++)
-      learn_pending.push_back(random_learn_event());
-    learn_link_percent = 0;
+    for (int row = 8; row < 16; row++)
+      send_link(row, 8'(random32()) | 8'h01, row_version(row));
     wait_cycles(400);
     taken = expected_responses.size() + link_transfers - links_before;
     note($sformatf("with no slot honoured the block took %0d configuration messages and %0d link events",
                    expected_responses.size(), link_transfers - links_before));
     if (taken < 8 || taken > 13)
       report_error($sformatf("%0d updates taken while none could commit, expected the queue depth of 6 plus what the input buffers hold", taken));
-    if (rx_ready === 1'b1 || learn_ready === 1'b1)
-      report_error("inputs still ready with the update queue full");
+    if (rx_ready === 1'b1 || link_ready === 1'b1)
+      report_error("receive or link input still ready with the update queue full");
     violate_every_slot = 0;
     cpu_drain();
-    learn_drain();
+    link_drain();
     settle_tables();
+    for (int row = 8; row < 16; row++)
+      read_row_after_learn(row, result);
 
     note("north stream blocked: responses back up");
     tx_ready_low_until = cycle + 400;
@@ -3517,10 +3952,17 @@ module duffel_mlag_tb;
     cpu_reads_only = 1;
     wait_cycles(1200);
     drain_traffic();
-    expect_counters(0, 0, 0, 0, 0, 0);
+    expect_counters(0, 0, 0, 0);
     read_register(REGISTER_COUNTERS, result);
     read_register(REGISTER_ERRORS, result);
     check_sync_register();
+  endtask
+
+  // Wait until every key has been decided once more, slots of the walk taking some cycles
+  task automatic wait_keys(int keys);
+    for (int waited = 0; member_pick.size() < keys && waited < keys; waited++)
+      @(posedge clk);
+    wait_cycles(10);
   endtask
 
   task automatic test_hash();
@@ -3556,14 +3998,14 @@ module duffel_mlag_tb;
     note($sformatf("%0d keys under seed_a %h", keys, first_seeds[31:0]));
     key_next = 0;
     record_picks = 1'b1;
-    wait_cycles(keys / 2 + 10);
+    wait_keys(keys);
     picks = member_pick;
     member_pick.delete();
 
     note($sformatf("seed write to %h while the same keys keep coming", second_seeds[31:0]));
     cpu_do(OP_HASH, 12'd0, 128'(second_seeds), result);
     key_next = 0;
-    wait_cycles(keys / 2 + 10);
+    wait_keys(keys);
     record_picks = 1'b0;
     key_next = -1;
 
@@ -3617,13 +4059,14 @@ module duffel_mlag_tb;
       random_state = 64'd1;
     tables = new();
     pass_history.push_back('0);
+    range(every_row, 0, 255);
 
     // Put two non-start beats ahead of everything on the south stream
-    if (test_name == "framing") begin
+    if (test_name == "config") begin
       south_queue.push_back(config_second_beat(random128()));
       south_queue.push_back(config_second_beat(random128()));
     end
-    for (int n = 0; n < 3; n++)
+    for (int n = 0; n < 4; n++)
       ready_rise[n] = -1;
     @(posedge clk);
     note($sformatf("test %s, clock period %0.3f ns", test_name, period_ns));
@@ -3637,8 +4080,10 @@ module duffel_mlag_tb;
       "loss":         test_loss();
       "restart":      test_restart();
       "peer_loss":    test_peer_loss();
-      "config":       test_config();
-      "framing":      test_framing();
+      "config": begin
+        test_framing();
+        test_config();
+      end
       "reset":        test_reset();
       "backpressure": test_backpressure();
       "hash":         test_hash();

@@ -98,10 +98,10 @@ package mlag_reference_model;
   } update_kind_t;
 
   // One queue entry that writes at a slot. Entries of the receive side and
-  // of the learn input are numbered separately, in the order of their source.
+  // of the link input are numbered separately, in the order of their source.
   typedef struct {
     update_kind_t kind;
-    bit           from_learn;
+    bit           from_link;
     int           order;
     longint       stamp;
     int           address;
@@ -418,15 +418,15 @@ package mlag_reference_model;
 
     table_update_t updates [$];
     int receive_count;
-    int learn_count;
+    int link_count;
     int receive_index [$];
-    int learn_index [$];
+    int link_index [$];
     int row_history [256][$];
     int word_history [256][$];
     int failover_history [$];
     int hash_history [$];
 
-    // Learn-entry counts j that each epoch E allows (receive count E - j)
+    // Link-entry counts j that each epoch E allows (receive count E - j)
     int feasible [int][$];
     int top_epoch;
 
@@ -448,9 +448,9 @@ package mlag_reference_model;
     function void clear_history();
       updates.delete();
       receive_index.delete();
-      learn_index.delete();
+      link_index.delete();
       receive_count = 0;
-      learn_count = 0;
+      link_count = 0;
       for (int n = 0; n < 256; n++) begin
         row_history[n].delete();
         word_history[n].delete();
@@ -465,17 +465,17 @@ package mlag_reference_model;
     // Add an update in stamp order and return its order within its source
     function int add(table_update_t update);
       int index;
-      if (update.from_learn) begin
-        update.order = learn_count;
-        learn_count++;
+      if (update.from_link) begin
+        update.order = link_count;
+        link_count++;
       end else begin
         update.order = receive_count;
         receive_count++;
       end
       updates.push_back(update);
       index = updates.size() - 1;
-      if (update.from_learn)
-        learn_index.push_back(index);
+      if (update.from_link)
+        link_index.push_back(index);
       else
         receive_index.push_back(index);
       case (update.kind)
@@ -494,13 +494,13 @@ package mlag_reference_model;
       return update.order;
     endfunction
 
-    function bit included(int index, int receive_done, int learn_done);
-      if (updates[index].from_learn)
-        return updates[index].order < learn_done;
+    function bit included(int index, int receive_done, int link_done);
+      if (updates[index].from_link)
+        return updates[index].order < link_done;
       return updates[index].order < receive_done;
     endfunction
 
-    // Fold the row of both copies over the first i receive and j learn entries.
+    // Fold the row of both copies over the first i receive and j link entries.
     // Stale counts the stale link events among them, -1 when unknown.
     function void row_at(int row, int i, int j, output bit [63:0] value [2], output bit [63:0] known [2],
                          output int stale);
@@ -582,6 +582,33 @@ package mlag_reference_model;
       end
     endfunction
 
+    // Check that a read of the row at some point could have given this up mask
+    // and version, over every prefix of the row's updates from each source
+    function bit row_could_hold(int row, bit [7:0] up, bit [3:0] version);
+      int        receive_orders [$];
+      int        link_orders [$];
+      bit [63:0] value [2];
+      bit [63:0] known [2];
+      int        stale;
+      int        i;
+      int        j;
+      foreach (row_history[row][n]) begin
+        if (updates[row_history[row][n]].from_link)
+          link_orders.push_back(updates[row_history[row][n]].order);
+        else
+          receive_orders.push_back(updates[row_history[row][n]].order);
+      end
+      for (int a = 0; a <= receive_orders.size(); a++)
+        for (int b = 0; b <= link_orders.size(); b++) begin
+          i = (a < receive_orders.size()) ? receive_orders[a] : receive_count;
+          j = (b < link_orders.size()) ? link_orders[b] : link_count;
+          row_at(row, i, j, value, known, stale);
+          if (((value[0][55:48] ^ up) & known[0][55:48]) == '0 && ((value[0][61:58] ^ version) & known[0][61:58]) == '0)
+            return 1'b1;
+        end
+      return 1'b0;
+    endfunction
+
     function bit [63:0] failover_at(int i);
       bit [63:0] value;
       value = '0;
@@ -611,7 +638,7 @@ package mlag_reference_model;
         foreach (current[n]) begin
           for (int step = 0; step < 2; step++) begin
             j = current[n] + step;
-            if (j <= learn_count && top_epoch + 1 - j >= 0 && top_epoch + 1 - j <= receive_count) begin
+            if (j <= link_count && top_epoch + 1 - j >= 0 && top_epoch + 1 - j <= receive_count) begin
               if (next.size() == 0 || next[next.size()-1] != j)
                 next.push_back(j);
             end
@@ -625,7 +652,7 @@ package mlag_reference_model;
       return 1'b1;
     endfunction
 
-    // Keep only the given learn counts at epoch E, then tighten the others
+    // Keep only the given link counts at epoch E, then tighten the others
     function void narrow(int epoch, int keep [$]);
       int kept [$];
       int current [$];
@@ -665,7 +692,7 @@ package mlag_reference_model;
     endfunction
 
     // Count the entries surely committed by the newest epoch seen
-    function int learn_committed();
+    function int link_committed();
       return feasible[top_epoch][0];
     endfunction
 
@@ -676,7 +703,7 @@ package mlag_reference_model;
     // Fold what surely committed before a reset, mark what may have committed
     // as unknown, and start a new history
     function void restart();
-      int            learn_done;
+      int            link_done;
       int            receive_done;
       bit [63:0]     value_pair [2];
       bit [63:0]     known_pair [2];
@@ -684,18 +711,18 @@ package mlag_reference_model;
       bit [127:0]    word_known_pair [2];
       int            stale;
       table_update_t update;
-      learn_done = learn_committed();
+      link_done = link_committed();
       receive_done = receive_committed();
       for (int row = 0; row < 256; row++) begin
         if (row_history[row].size() == 0)
           continue;
-        row_at(row, receive_done, learn_done, value_pair, known_pair, stale);
+        row_at(row, receive_done, link_done, value_pair, known_pair, stale);
         for (int lane = 0; lane < 2; lane++) begin
           row_value[lane][row] = value_pair[lane];
           row_known[lane][row] = known_pair[lane];
         end
         foreach (row_history[row][n])
-          if (!included(row_history[row][n], receive_done, learn_done)) begin
+          if (!included(row_history[row][n], receive_done, link_done)) begin
             row_known[0][row] = '0;
             row_known[1][row] = '0;
           end
