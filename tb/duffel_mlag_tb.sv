@@ -1174,15 +1174,50 @@ module duffel_mlag_tb;
     end
   endfunction
 
+  // Entries that the decisions showed committed, sampled every 64 cycles. A
+  // mirror beat is read after every update seen committed 2,000 cycles before
+  // it leaves, since no test holds the north stream that long.
+  typedef struct {
+    longint cycle;
+    int     receive_done;
+    int     link_done;
+  } commit_sample_t;
+
+  commit_sample_t commit_samples [$];
+
+  function automatic void sample_commits(longint c);
+    commit_sample_t sample;
+    if (c % 64 != 0)
+      return;
+    sample.cycle = c;
+    sample.receive_done = tables.receive_committed();
+    sample.link_done = tables.link_committed();
+    commit_samples.push_back(sample);
+    while (commit_samples.size() > 2 && commit_samples[1].cycle <= c - 2000)
+      void'(commit_samples.pop_front());
+  endfunction
+
+  function automatic void mirror_floor(longint c, output int receive_floor, output int link_floor);
+    receive_floor = 0;
+    link_floor = 0;
+    if (commit_samples.size() > 0 && commit_samples[0].cycle <= c - 2000) begin
+      receive_floor = commit_samples[0].receive_done;
+      link_floor = commit_samples[0].link_done;
+    end
+  endfunction
+
   // A mirror beat carries a state that its row held at some point after the
-  // updates queued before it, with every other event bit 0
+  // updates committed well before it, with every other event bit 0
   function automatic void observe_mirror(bit [15:0] seq, bit [79:0] bits, longint c);
     int row;
+    int receive_floor;
+    int link_floor;
     row = int'(bits[7:0]);
     mirror_new++;
     if (bits[77:20] != '0)
       report_error($sformatf("mirror beat %0d sets event bits outside the logical port, mask and version: %h", seq, bits));
-    if (!mirror_loose.exists(row) && !tables.row_could_hold(row, bits[15:8], bits[19:16]))
+    mirror_floor(c, receive_floor, link_floor);
+    if (!mirror_loose.exists(row) && !tables.row_could_hold(row, bits[15:8], bits[19:16], receive_floor, link_floor))
       report_error($sformatf("mirror beat %0d of row %0d carries up mask %h at version %0d, which the row never held",
                              seq, row, bits[15:8], bits[19:16]));
     mirror_sent_cycle[row] = c;
@@ -1925,6 +1960,7 @@ module duffel_mlag_tb;
     mirror_log.delete();
     mapped_index = -1;
     mirror_new = 0;
+    commit_samples.delete();
     mirror_mark_cycle = c;
     last_new_mirror = 1'b0;
     losses_at_reset = losses_seen;
@@ -1977,6 +2013,7 @@ module duffel_mlag_tb;
       start_generation(c);
     if (!block_up)
       last_not_up = c;
+    sample_commits(c);
 
     // Outputs of this cycle
     if (reset_held(c) && (desc_slot_req === 1'b1 || dec0_valid === 1'b1 || dec1_valid === 1'b1))
@@ -2035,7 +2072,7 @@ module duffel_mlag_tb;
 
   task automatic cpu_drain();
     for (int waited = 0; cpu_beats.size() > 0 || expected_responses.size() > 0; waited++) begin
-      if (waited > 8000) begin
+      if (waited > 20000) begin
         report_error($sformatf("%0d configuration beats and %0d responses still outstanding", cpu_beats.size(), expected_responses.size()));
         return;
       end
@@ -2659,8 +2696,10 @@ module duffel_mlag_tb;
     if (result[47:0] != members)
       report_error($sformatf("row read behind the member-list write returned members %h, expected %h", result[47:0], members));
 
-    // Send a link event and a member-list write to one row at once, which may commit in either order
+    // Send a link event and a member-list write to one row at once, which may
+    // commit in either order, so a mirror beat may show either middle state
     note("row 40: link event and member-list write at once");
+    mirror_loose[40] = 1'b1;
     row = {2'b00, 4'd9, 1'b0, 1'b0, 8'hFF, 48'h0};
     for (int m = 0; m < 8; m++)
       row[6*m +: 6] = 6'(m + 20);
@@ -2802,6 +2841,22 @@ module duffel_mlag_tb;
     desc_offsets = 0;
     desc_rows = rows;
     wait_cycles(20);
+
+    // A cancelled mirror read must leave its bit set and its entry unfilled,
+    // because the lanes read another row in that slot
+    note("rows 0 to 7 written and mirrored with half the slots conflicted on both lanes");
+    wait_mirror(every_row, 12000, "walk before the conflicted mirror reads");
+    write_rows(rows);
+    for (int n = 0; n < 24; n++) begin
+      requests = slot_requests;
+      for (int waited = 0; slot_requests == requests && waited < 400; waited++)
+        @(posedge clk);
+      if (chance(50))
+        violate_lanes = 3;
+    end
+    cpu_drain();
+    settle_tables();
+    wait_mirror(rows, 6000, "rows 0 to 7 after the conflicted slots");
 
     note("idle: no slot requests without pending updates or rows to mirror");
     wait_mirror(every_row, 12000, "walk before the idle check");
@@ -3340,7 +3395,9 @@ module duffel_mlag_tb;
     range(peer_rows, 0, 15);
     desc_vlans.push_back(0);
     wait_session();
-    load_tables(rows, '{0}, random_hash(3'd2), '0);
+
+    // Write every row, so that every mirror beat can be checked
+    load_tables(every_row, '{0}, random_hash(3'd2), '0);
     foreach (link_rows[n])
       send_link(link_rows[n], 8'(random32()) | 8'h01, row_version(link_rows[n]));
     link_drain();

@@ -583,8 +583,9 @@ package mlag_reference_model;
     endfunction
 
     // Check that a read of the row at some point could have given this up mask
-    // and version, over every prefix of the row's updates from each source
-    function bit row_could_hold(int row, bit [7:0] up, bit [3:0] version);
+    // and version, over every prefix of the row's updates from each source that
+    // holds at least the first i receive and j link entries
+    function bit row_could_hold(int row, bit [7:0] up, bit [3:0] version, int receive_floor, int link_floor);
       int        receive_orders [$];
       int        link_orders [$];
       bit [63:0] value [2];
@@ -600,6 +601,10 @@ package mlag_reference_model;
       end
       for (int a = 0; a <= receive_orders.size(); a++)
         for (int b = 0; b <= link_orders.size(); b++) begin
+          if (a < receive_orders.size() && receive_orders[a] < receive_floor)
+            continue;
+          if (b < link_orders.size() && link_orders[b] < link_floor)
+            continue;
           i = (a < receive_orders.size()) ? receive_orders[a] : receive_count;
           j = (b < link_orders.size()) ? link_orders[b] : link_count;
           row_at(row, i, j, value, known, stale);
