@@ -259,7 +259,7 @@ Table updates
 
 Every change of a table, the failover mask or the hash register goes through
 the update sequencer. It has one queue of ``UPDATE_QUEUE_DEPTH`` entries
-(6 in this build), filled from the receive side (configuration messages and
+(4 in this build), filled from the receive side (configuration messages and
 peer link beats) and from the link input (local link events). At most one
 entry enters a cycle. When both sources offer an entry in the same cycle, the
 order between them is free, and each source keeps its own order. The
