@@ -389,14 +389,16 @@ queue.
 
 While the session is up, no mirror read is outstanding and the replay window
 has a free entry (``next_seq - base`` below 256), the walk picks the next row
-with its bit set, in round-robin order from the row after the last pick. In
+with its bit set, in round-robin order from the row after the last pick. The
+first walk after reset starts at row 0. In
 the same cycle it reserves window entry ``next_seq`` and advances
 ``next_seq``. A learn event waits in that cycle, so the pick never finds the
 window full at its read.
 
 The row is then read in a mirror read slot of its own. Mirror reads and the
-accesses of the queue's head use the same slot requests. When both wait, they
-take turns. A mirror read can fall between the read slot and the write slot of
+accesses of the queue's head use the same slot requests. When both wait, the
+one that did not have the last granted slot goes first, and a cancelled slot
+does not pass the turn. A mirror read can fall between the read slot and the write slot of
 a read-modify-write, and then returns the row as it was before that write.
 At the mirror read the row's bit is cleared, and the reserved entry is filled
 with a sync beat whose event is of kind 1:
