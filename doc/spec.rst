@@ -174,12 +174,14 @@ die         228.960 x 285.120      65,281
 core        224.640 x 280.800      63,079
 ==========  =====================  ===========
 
-The core holds 7,491 um2 of standard cells in the scan netlist and
-25,281 um2 of macros, 51.95% of its area (run r3, floorplan step). The flow still derives the outline
-from the netlist, and the floorplan check in CI holds it to these figures,
-so an RTL change that moves the cell area shows there first. From the freeze
-on, an RTL change needs a reason from a report, a review finding or a
-failing test.
+The core held 7,491 um2 of standard cells in the scan netlist and
+25,281 um2 of macros, 51.95% of its area (run r3, floorplan step). From the
+freeze on, the flow takes the core at this size (``OUTLINE_CORE``), and the
+floorplan check in CI holds it there. An RTL change needs a reason from a
+report, a review finding or a failing test. The link input of review cases S2
+and S4 is such a change. It added about 3,000 cells, and the queue depth was
+set to 4 to keep near 49,000 (``runs/depth.rst``), which fills the frozen
+core to 52.01%.
 
 ================  ================  ==========================================================
 Region            y (um, approx.)   Contents
@@ -322,12 +324,14 @@ orphan-map update capture and merge, 16 channels    4,300
 learn mirror and transmit arbiter                   4,000
 receive decoder and registers                       4,000
 synthesis buffers and the rest                      4,500
-total                                               51,000
+link input and link-state mirroring                 2,800
+total                                               53,800
 ==================================================  ==================
 
-Each queue entry adds about 500 cells. The requirement's 49,000 cells is an
-estimate, and the queue depth ``UPDATE_QUEUE_DEPTH`` may be set from 4 to 16
-after trial synthesis to come nearest it. A shallower queue holds off learn
+The estimate gave each queue entry about 500 cells, and synthesis measured
+about 1,100. The requirement's 49,000 cells is an estimate, and the queue
+depth ``UPDATE_QUEUE_DEPTH`` is set from 4 to 16 after trial synthesis to come
+nearest it (4 in this build, 49,810 cells). A shallower queue holds off learn
 and receive traffic sooner during update bursts, and leaves decision
 throughput unchanged. The cell ceiling that sign-off holds the synthesized
 netlist to is 1.5 times the locked setting of 98,000.
