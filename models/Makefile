@@ -3,7 +3,7 @@
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 600
 SYNC_BUILD ?= ../build/models/sync_link
 
@@ -11,14 +11,26 @@ SYNC_BUILD ?= ../build/models/sync_link
 SYNC_RULES = QUIET_AFTER_RESET ANSWER_BASE_AT_SEND ACK_ONLY_WHEN_UP ANSWER_BEFORE_ACK \
   RESTART_ONLY_WHILE_WAITING
 
+# Rule switches of link-state mirroring, each of which must make the mirror
+# run fail
+MIRROR_RULES = SESSION_UP_MARKS RESTART_MARKS MEMBER_WRITE_MARKS RESERVE_AT_PICK SEND_WAITS_FOR_FILL
+
+# Mirror run: one walking side, one message each way on the link, resets at
+# half the number space, and no sync beats from side 1
+MIRROR_SETTINGS = -e 's/^  MIRROR: false;/  MIRROR: true;/' \
+  -e 's/^  NEAR_RESET: true;/  NEAR_RESET: false;/' \
+  -e 's/^  PEER_LEARN_EVENTS: 1;/  PEER_LEARN_EVENTS: 0;/' \
+  -e 's/^  CHANNEL_SIZE: 2;/  CHANNEL_SIZE: 1;/'
+
 SYNC_VERIFIERS = $(addprefix $(SYNC_BUILD)/,sync_link sync_framing sync_no_skip sync_beat_loss \
-  $(addprefix sync_without_,$(SYNC_RULES)))
+  $(addprefix sync_without_,$(SYNC_RULES)) sync_mirror sync_mirror_echo \
+  $(addprefix sync_mirror_without_,$(MIRROR_RULES)))
 
-.PHONY: all broken sync-link sync-link-broken sync-link-rules
+.PHONY: all broken sync-link sync-link-broken sync-link-rules sync-mirror sync-mirror-broken
 
-all: sync-link sequencer
+all: sync-link sync-mirror sequencer
 
-broken: sync-link-broken sequencer-broken
+broken: sync-link-broken sync-mirror-broken sequencer-broken
 
 include sequencer.mk
 
@@ -42,6 +54,18 @@ define expect_failure
 @if [ "$$(cat $(SYNC_BUILD)/$(1).status)" = 0 ]; then \
   echo "$(1): the model passed a broken rule"; exit 1; \
 elif grep -qE 'Assertion failed|invariant ".*" failed' $(SYNC_BUILD)/$(1).log; then \
+  echo "$(1): failed as expected"; \
+else \
+  tail -n 40 $(SYNC_BUILD)/$(1).log; echo "$(1): failed for another reason"; exit 1; \
+fi
+endef
+
+# Expected failure on one named property
+define expect_failure_on
+@$(call run_sync_verifier,$(SYNC_BUILD)/$(1))
+@if [ "$$(cat $(SYNC_BUILD)/$(1).status)" = 0 ]; then \
+  echo "$(1): the model passed a broken rule"; exit 1; \
+elif grep -qF '$(2)' $(SYNC_BUILD)/$(1).log; then \
   echo "$(1): failed as expected"; \
 else \
   tail -n 40 $(SYNC_BUILD)/$(1).log; echo "$(1): failed for another reason"; exit 1; \
@@ -81,6 +105,29 @@ sync-link-rules: $(addprefix $(SYNC_BUILD)/sync_without_,$(SYNC_RULES)) $(SYNC_B
 	@echo "sync-link-rules: link that drops single beats"
 	$(call expect_failure,sync_beat_loss)
 
+sync-mirror: $(SYNC_BUILD)/sync_mirror
+	@echo "sync-mirror: link-state mirroring over the session protocol"
+	$(call expect_pass,sync_mirror)
+	@echo "sync-mirror: PASS"
+
+# Each mirroring rule is needed. A peer-live write that sets a bit shows
+# only when both sides walk.
+sync-mirror-broken: $(addprefix $(SYNC_BUILD)/sync_mirror_without_,$(MIRROR_RULES)) \
+  $(SYNC_BUILD)/sync_mirror_echo
+	@echo "sync-mirror-broken: no rows marked when the session comes up"
+	$(call expect_failure_on,sync_mirror_without_SESSION_UP_MARKS,invariant "mirrored rows converge" failed)
+	@echo "sync-mirror-broken: no rows marked when a restart arrives"
+	$(call expect_failure_on,sync_mirror_without_RESTART_MARKS,invariant "mirrored rows converge" failed)
+	@echo "sync-mirror-broken: member-list write that clears up bits marks nothing"
+	$(call expect_failure_on,sync_mirror_without_MEMBER_WRITE_MARKS,invariant "mirrored rows converge" failed)
+	@echo "sync-mirror-broken: window entry taken at the read instead of the pick"
+	$(call expect_failure_on,sync_mirror_without_RESERVE_AT_PICK,invariant "mirrored rows converge" failed)
+	@echo "sync-mirror-broken: north stream sends an unfilled entry"
+	$(call expect_failure_on,sync_mirror_without_SEND_WAITS_FOR_FILL,unfilled entry sent)
+	@echo "sync-mirror-broken: peer-live write marks its row, both sides walking"
+	$(call expect_failure_on,sync_mirror_echo,row picked with nothing new to send)
+	@echo "sync-mirror-broken: PASS"
+
 # Model copies
 $(SYNC_BUILD)/sync_link.m: sync_link.m
 	@mkdir -p $(@D)
@@ -108,6 +155,25 @@ $(SYNC_BUILD)/sync_without_%.m: sync_link.m
 	@mkdir -p $(@D)
 	sed -e 's/^  $*: true;/  $*: false;/' $< > $@.tmp
 	@grep -q "^  $*: false;" $@.tmp
+	@mv $@.tmp $@
+
+$(SYNC_BUILD)/sync_mirror.m: sync_link.m
+	@mkdir -p $(@D)
+	sed $(MIRROR_SETTINGS) $< > $@.tmp
+	@test "$$(diff $< $@.tmp | grep -c '^>')" = 4
+	@mv $@.tmp $@
+
+$(SYNC_BUILD)/sync_mirror_echo.m: sync_link.m
+	@mkdir -p $(@D)
+	sed $(MIRROR_SETTINGS) -e 's/^  WALKERS: 1;/  WALKERS: 2;/' \
+	  -e 's/^  PEER_WRITE_UNMARKED: true;/  PEER_WRITE_UNMARKED: false;/' $< > $@.tmp
+	@test "$$(diff $< $@.tmp | grep -c '^>')" = 6
+	@mv $@.tmp $@
+
+$(SYNC_BUILD)/sync_mirror_without_%.m: sync_link.m
+	@mkdir -p $(@D)
+	sed $(MIRROR_SETTINGS) -e 's/^  $*: true;/  $*: false;/' $< > $@.tmp
+	@test "$$(diff $< $@.tmp | grep -c '^>')" = 5
 	@mv $@.tmp $@
 
 # Verifiers

@@ -7,6 +7,11 @@ const
   CHANNEL_SIZE: 2;
   OLDEST: 3;
   PEER_LEARN_EVENTS: 1;
+  LEARN_EVENTS: true;
+
+  -- Let a reset restart the numbers at the old base as well as half the
+  -- number space away
+  NEAR_RESET: true;
 
   -- Handshake rules, each of which the model needs
   QUIET_AFTER_RESET: true;
@@ -14,6 +19,24 @@ const
   ACK_ONLY_WHEN_UP: true;
   ANSWER_BEFORE_ACK: true;
   RESTART_ONLY_WHILE_WAITING: true;
+
+  -- Mirror the local member-up masks of ROWS rows. Side 0 walks its rows,
+  -- side 1 keeps their peer-live view. With WALKERS at 2 both sides walk.
+  MIRROR: false;
+  ROWS: 2;
+  WALKERS: 1;
+  PEER_QUEUE: 1;
+
+  -- Mirroring rules, each of which the model needs
+  SESSION_UP_MARKS: true;
+  RESTART_MARKS: true;
+  MEMBER_WRITE_MARKS: true;
+  PEER_WRITE_UNMARKED: true;
+  RESERVE_AT_PICK: true;
+  SEND_WAITS_FOR_FILL: true;
+
+  -- Clear the pending bit at the read, or else at the pick
+  CLEAR_AT_READ: true;
 
   -- Check the receive decoder's framing instead of the sync protocol
   FRAMING: false;
@@ -28,17 +51,45 @@ type
   position_t: 0..CHANNEL_SIZE - 1;
   kind_t: enum { SYNC, ACK, NAK, RESTART, ANSWER };
   session_t: enum { WAIT, UP };
+  row_t: scalarset(ROWS);
+  window_t: 0..WINDOW - 1;
+  write_t: enum { LINK_UPDATE, MEMBER_WRITE, ROW_WRITE };
+
+  -- A mask stands for the local member-up mask of a row, true when not 0
+  update_t: record
+    row: row_t;
+    mask: boolean;
+  end;
+
+  -- A replay entry: a learn beat, or a row of the walk that its read fills
+  entry_t: record
+    link: boolean;
+    filled: boolean;
+    row: row_t;
+    mask: boolean;
+  end;
+
+  -- Port tables keep their contents through a reset
+  table_t: record
+    mask: array [row_t] of boolean;
+    peer_live: array [row_t] of boolean;
+  end;
 
   -- seq: SYNC number, RESTART first number, ANSWER base
   -- ack: SYNC and ACK acknowledgement, NAK expected number, ANSWER echo
   -- age: age of the SYNC beat, or of the beat that seq names
   -- old: sent, or answered, before the last reset of that side
+  -- link, filled, row, mask: event of a SYNC beat while mirroring
   message_t: record
     kind: kind_t;
     seq: seq_t;
     ack: seq_t;
     age: age_t;
     old: array [side_t] of boolean;
+    link: boolean;
+    filled: boolean;
+    row: row_t;
+    mask: boolean;
   end;
 
   channel_t: record
@@ -60,6 +111,19 @@ type
     answer_due: boolean;
     answer_echo: seq_t;
     answer_base: seq_t;
+
+    -- Link-state mirroring
+    pending: array [row_t] of boolean;
+    reading: boolean;
+    read_row: row_t;
+    read_seq: seq_t;
+    entry: array [window_t] of entry_t;
+    queue_count: 0..PEER_QUEUE;
+    queue: array [0..PEER_QUEUE - 1] of update_t;
+
+    -- Ghost: a change, a session start or a restart has marked the row
+    -- since its last read
+    marked: array [row_t] of boolean;
 
     -- Ghost state. A beat is named by its age, the number of beats that
     -- its sender has numbered since, counted across resets. Ages stop at
@@ -83,6 +147,7 @@ type
 var
   block: array [side_t] of block_t;
   link: array [side_t] of channel_t;
+  table: array [side_t] of table_t;
 
   -- Side 1 numbers only PEER_LEARN_EVENTS beats in the whole run
   peer_learned: 0..PEER_LEARN_EVENTS;
@@ -203,6 +268,7 @@ procedure shift(x: side_t; k: seq_t);
 var
   y: side_t;
   saved: array [0..WINDOW - 1] of boolean;
+  saved_entry: array [window_t] of entry_t;
 begin
   y := peer(x);
   block[x].next_seq := back(block[x].next_seq, k);
@@ -232,6 +298,16 @@ begin
       block[x].received[i] := saved[(i + k) % WINDOW];
     endif;
   endfor;
+
+  if MIRROR then
+    saved_entry := block[x].entry;
+    for i: window_t do
+      block[x].entry[i] := saved_entry[(i + k) % WINDOW];
+    endfor;
+    if block[x].reading & !isundefined(block[x].read_seq) then
+      block[x].read_seq := back(block[x].read_seq, k);
+    endif;
+  endif;
 
   for p: position_t do
     if p < link[x].count & !isundefined(link[x].slot[p].seq) then
@@ -283,6 +359,86 @@ begin
   block[s].nak_sent := false;
   block[s].restart_due := true;
   block[s].answer_due := false;
+  if MIRROR then
+    block[s].reading := false;
+    block[s].queue_count := 0;
+    for r: row_t do
+      block[s].pending[r] := false;
+      block[s].marked[r] := false;
+    endfor;
+  endif;
+end;
+
+-- Link-state mirroring
+
+function walks(s: side_t): boolean;
+begin
+  return MIRROR & s < WALKERS;
+end;
+
+function window_free(s: side_t): boolean;
+begin
+  return distance(block[s].base, block[s].next_seq) < WINDOW;
+end;
+
+-- Mark every row. The ghost records the mark whether or not the rule is on.
+procedure mark_all(s: side_t; rule_on: boolean);
+begin
+  if walks(s) then
+    for r: row_t do
+      block[s].marked[r] := true;
+      if rule_on then
+        block[s].pending[r] := true;
+      endif;
+    endfor;
+  endif;
+end;
+
+-- Take the next sequence number for a new entry
+procedure number_entry(s: side_t; e: entry_t);
+begin
+  if MIRROR then
+    block[s].entry[block[s].next_seq % WINDOW] := e;
+  endif;
+  block[s].received[block[s].next_seq % WINDOW] := false;
+  block[s].next_seq := step(block[s].next_seq, 1);
+  age_beats(s);
+end;
+
+procedure fill_entry(s: side_t; n: seq_t);
+var
+  r: row_t;
+begin
+  r := block[s].read_row;
+  block[s].entry[n % WINDOW].row := r;
+  block[s].entry[n % WINDOW].mask := table[s].mask[r];
+  block[s].entry[n % WINDOW].filled := true;
+end;
+
+-- The peer's receive side stalls on a link beat when its queue is full
+function stalled(r: side_t): boolean;
+var
+  m: message_t;
+begin
+  if !MIRROR | link[peer(r)].count = 0 | block[r].session != UP then
+    return false;
+  endif;
+  m := link[peer(r)].slot[0];
+  if m.kind != SYNC then
+    return false;
+  endif;
+  if m.seq != block[r].rx_next then
+    return false;
+  endif;
+  return m.link & block[r].queue_count = PEER_QUEUE;
+end;
+
+procedure enqueue_peer_update(r: side_t; m: message_t);
+begin
+  assert m.filled "unfilled entry sent";
+  block[r].queue[block[r].queue_count].row := m.row;
+  block[r].queue[block[r].queue_count].mask := m.mask;
+  block[r].queue_count := block[r].queue_count + 1;
 end;
 
 -- Free acknowledged entries, checking that the peer took each one
@@ -296,6 +452,9 @@ begin
       if k < freed then
         assert block[s].received[step(block[s].base, k) % WINDOW] "acknowledged beat was never accepted";
         undefine block[s].received[step(block[s].base, k) % WINDOW];
+        if MIRROR then
+          undefine block[s].entry[step(block[s].base, k) % WINDOW];
+        endif;
       endif;
     endfor;
     if distance(block[s].base, block[s].tx_ptr) < freed then
@@ -325,6 +484,9 @@ end;
 
 procedure answer_restart(r: side_t; m: message_t);
 begin
+  cover "restart received during a walk"
+    !MIRROR | !walks(r) | (block[r].session = UP & (block[r].reading | block[r].base != block[r].next_seq));
+  mark_all(r, RESTART_MARKS);
   set_rx(r, m.seq, m.age);
   block[r].answer_due := true;
   block[r].answer_echo := m.seq;
@@ -351,6 +513,7 @@ begin
       if !block[r].quiet & m.ack = block[r].next_seq then
         set_rx(r, m.seq, m.age);
         block[r].session := UP;
+        mark_all(r, SESSION_UP_MARKS);
         if RESTART_ONLY_WHILE_WAITING then
           block[r].restart_due := false;
         endif;
@@ -368,6 +531,9 @@ begin
         mark_received(peer(r), m.age);
         set_rx(r, step(block[r].rx_next, 1), block[r].expect - 1);
         block[r].ack_due := true;
+        if MIRROR & m.link then
+          enqueue_peer_update(r, m);
+        endif;
       elsif distance(block[r].rx_next, m.seq) < HALF then
         if !block[r].nak_sent then
           block[r].nak_due := true;
@@ -455,6 +621,20 @@ begin
   endfor;
   peer_learned := 0;
 
+  -- Start from empty rows. Any other contents follow from local writes
+  -- while the session is down.
+  undefine table;
+  if MIRROR then
+    for w: side_t do
+      if walks(w) then
+        for r: row_t do
+          table[w].mask[r] := false;
+          table[peer(w)].peer_live[r] := false;
+        endfor;
+      endif;
+    endfor;
+  endif;
+
   stream.count := 0;
   undefine stream.slot;
   source_open := false;
@@ -536,17 +716,29 @@ ruleset s: side_t do
     block[s].ack_due := false;
   end;
 
+  -- The north stream never sends an entry that its read has not filled
   rule "send sync"
     !FRAMING & block[s].tx_ptr != block[s].next_seq & !block[s].answer_due &
-    link[s].count < CHANNEL_SIZE
+    link[s].count < CHANNEL_SIZE &
+    (!MIRROR | !SEND_WAITS_FOR_FILL | block[s].entry[block[s].tx_ptr % WINDOW].filled)
   ==>
   var
     m: message_t;
+    e: entry_t;
   begin
     m := new_message(SYNC);
     m.seq := block[s].tx_ptr;
     m.ack := block[s].rx_next;
     m.age := age_of(s, block[s].tx_ptr);
+    if MIRROR then
+      e := block[s].entry[block[s].tx_ptr % WINDOW];
+      m.link := e.link;
+      m.filled := e.filled;
+      if e.link & e.filled then
+        m.row := e.row;
+        m.mask := e.mask;
+      endif;
+    endif;
     push(s, m);
     block[s].tx_ptr := step(block[s].tx_ptr, 1);
     block[s].ack_due := false;
@@ -555,7 +747,7 @@ ruleset s: side_t do
   -- Receive
 
   rule "receive"
-    !FRAMING & link[peer(s)].count > 0
+    !FRAMING & link[peer(s)].count > 0 & !stalled(s)
   ==>
   var
     m: message_t;
@@ -570,15 +762,106 @@ ruleset s: side_t do
 
   rule "learn event"
     !FRAMING & block[s].session = UP & distance(block[s].base, block[s].next_seq) < WINDOW &
-    (s = 0 | peer_learned < PEER_LEARN_EVENTS)
+    ((s = 0 & LEARN_EVENTS) | (s = 1 & peer_learned < PEER_LEARN_EVENTS))
   ==>
+  var
+    e: entry_t;
   begin
     if s = 1 then
       peer_learned := peer_learned + 1;
     endif;
-    block[s].received[block[s].next_seq % WINDOW] := false;
-    block[s].next_seq := step(block[s].next_seq, 1);
-    age_beats(s);
+    undefine e;
+    e.link := false;
+    e.filled := true;
+    number_entry(s, e);
+  end;
+
+  -- Port-table writes of the row's own side. Only a change of the local
+  -- member-up mask matters here, so a link update and a member-list write
+  -- change it, and a whole-row write may also leave it as it was.
+  ruleset r: row_t; kind: write_t; mask: boolean do
+    rule "local write lands"
+      walks(s) &
+      (kind = ROW_WRITE | mask != table[s].mask[r]) &
+      (kind != MEMBER_WRITE | !mask)
+    ==>
+    begin
+      table[s].mask[r] := mask;
+      block[s].marked[r] := true;
+      if kind != MEMBER_WRITE | MEMBER_WRITE_MARKS then
+        block[s].pending[r] := true;
+      endif;
+    end;
+  endruleset;
+
+  -- The pick may take any set bit, which covers the round-robin order
+  ruleset r: row_t do
+    rule "pick row"
+      walks(s) & block[s].session = UP & block[s].pending[r] &
+      !block[s].reading & window_free(s)
+    ==>
+    var
+      e: entry_t;
+    begin
+      assert block[s].marked[r] "row picked with nothing new to send";
+      if RESERVE_AT_PICK then
+        undefine e;
+        e.link := true;
+        e.filled := false;
+        block[s].read_seq := block[s].next_seq;
+        number_entry(s, e);
+      endif;
+      block[s].reading := true;
+      block[s].read_row := r;
+      if !CLEAR_AT_READ then
+        block[s].pending[r] := false;
+      endif;
+    end;
+  endruleset;
+
+  rule "mirror read"
+    walks(s) & block[s].reading
+  ==>
+  var
+    e: entry_t;
+  begin
+    if RESERVE_AT_PICK then
+      fill_entry(s, block[s].read_seq);
+    elsif block[s].session = UP & window_free(s) then
+      undefine e;
+      e.link := true;
+      e.filled := false;
+      block[s].read_seq := block[s].next_seq;
+      number_entry(s, e);
+      fill_entry(s, block[s].read_seq);
+    endif;
+    if CLEAR_AT_READ then
+      block[s].pending[block[s].read_row] := false;
+    endif;
+    block[s].marked[block[s].read_row] := false;
+    block[s].reading := false;
+    undefine block[s].read_row;
+    undefine block[s].read_seq;
+  end;
+
+  rule "peer-live write lands"
+    MIRROR & block[s].queue_count > 0
+  ==>
+  var
+    u: update_t;
+  begin
+    u := block[s].queue[0];
+    for i: 0..PEER_QUEUE - 1 do
+      if i + 1 < block[s].queue_count then
+        block[s].queue[i] := block[s].queue[i + 1];
+      endif;
+    endfor;
+    block[s].queue_count := block[s].queue_count - 1;
+    undefine block[s].queue[block[s].queue_count];
+    table[s].peer_live[u.row] := u.mask;
+    if walks(s) & !PEER_WRITE_UNMARKED then
+      block[s].pending[u.row] := true;
+    endif;
   end;
 
   rule "replay timeout"
@@ -608,10 +891,17 @@ ruleset s: side_t do
     !FRAMING & block[s].session = UP & block[s].base != block[s].next_seq
   ==>
   begin
+    cover "read dropped when the session ends" !MIRROR | block[s].reading;
     block[s].session := WAIT;
     block[s].base := block[s].next_seq;
     block[s].tx_ptr := block[s].next_seq;
     undefine block[s].received;
+    if MIRROR then
+      undefine block[s].entry;
+      block[s].reading := false;
+      undefine block[s].read_row;
+      undefine block[s].read_seq;
+    endif;
     if ACK_ONLY_WHEN_UP then
       block[s].ack_due := false;
       block[s].nak_due := false;
@@ -625,9 +915,11 @@ ruleset s: side_t do
   -- number space away from it, where none does.
   ruleset far: boolean do
     rule "reset"
-      !FRAMING
+      !FRAMING & (far | NEAR_RESET)
     ==>
     begin
+      cover "walking side reset during a read" !MIRROR | block[s].reading;
+      cover "peer-live update lost in a reset" !MIRROR | block[s].queue_count > 0;
       if far then
         shift(s, HALF);
       endif;
@@ -729,6 +1021,98 @@ begin
   undefine header_message;
 end;
 
+-- Mirroring state checks
+
+-- Both sides up with nothing left to send or apply for the rows of side w
+function quiet(w: side_t): boolean;
+begin
+  if !settled() then
+    return false;
+  endif;
+  for s: side_t do
+    if block[s].session != UP | block[s].queue_count != 0 then
+      return false;
+    endif;
+  endfor;
+  if block[w].reading | block[w].base != block[w].next_seq then
+    return false;
+  endif;
+  for r: row_t do
+    if block[w].pending[r] then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function converged(w: side_t): boolean;
+begin
+  for r: row_t do
+    if table[peer(w)].peer_live[r] != table[w].mask[r] then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- An unfilled entry is the one that the outstanding read fills, so the
+-- north stream never waits for nothing
+function fills_pending(s: side_t): boolean;
+var
+  n: seq_t;
+begin
+  for i: window_t do
+    if i < distance(block[s].base, block[s].next_seq) then
+      n := step(block[s].base, i);
+      if block[s].entry[n % WINDOW].link & !block[s].entry[n % WINDOW].filled then
+        if !block[s].reading then
+          return false;
+        endif;
+        if block[s].read_seq != n then
+          return false;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function waits_for_fill(s: side_t): boolean;
+begin
+  if block[s].session != UP | block[s].tx_ptr = block[s].next_seq then
+    return false;
+  endif;
+  return block[s].entry[block[s].tx_ptr % WINDOW].link & !block[s].entry[block[s].tx_ptr % WINDOW].filled;
+end;
+
+-- A row changed after its read, and its beat is not yet sent
+function stale_entry(s: side_t): boolean;
+var
+  n: seq_t;
+begin
+  for i: window_t do
+    if i < distance(block[s].tx_ptr, block[s].next_seq) then
+      n := step(block[s].tx_ptr, i);
+      if block[s].entry[n % WINDOW].link & block[s].entry[n % WINDOW].filled then
+        if block[s].entry[n % WINDOW].mask != table[s].mask[block[s].entry[n % WINDOW].row] then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function some_pending(s: side_t): boolean;
+begin
+  for r: row_t do
+    if block[s].pending[r] then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- Properties
 
 invariant "window within its size"
@@ -768,7 +1152,7 @@ cover "sync beat numbered behind the window"
   endexists endexists;
 
 cover "piggybacked acknowledgement from side 1"
-  FRAMING | exists p: position_t do
+  FRAMING | PEER_LEARN_EVENTS = 0 | exists p: position_t do
     p < link[1].count & link[1].slot[p].kind = SYNC & block[0].session = UP
   endexists;
 
@@ -783,3 +1167,32 @@ cover "configuration cut by a start beat"
 
 cover "configuration assembled"
   !FRAMING | (decoder = SECOND & stream.count > 0 & stream.slot[0].second);
+
+invariant "mirrored rows converge"
+  forall w: side_t do
+    walks(w) -> (!quiet(w) | converged(w))
+  endforall;
+
+invariant "an unfilled entry waits for its read"
+  forall s: side_t do
+    MIRROR -> fills_pending(s)
+  endforall;
+
+cover "north stream waits for a read"
+  !MIRROR | exists s: side_t do walks(s) & waits_for_fill(s) endexists;
+
+cover "full window with a row pending"
+  !MIRROR | exists s: side_t do
+    walks(s) & block[s].session = UP & some_pending(s) & !window_free(s)
+  endexists;
+
+cover "row written between its read and its send"
+  !MIRROR | exists s: side_t do walks(s) & stale_entry(s) endexists;
+
+cover "receive side stalled on a full queue"
+  !MIRROR | exists s: side_t do stalled(s) endexists;
+
+cover "rows converged with a live row"
+  !MIRROR | exists w: side_t do
+    walks(w) & quiet(w) & exists r: row_t do table[w].mask[r] endexists
+  endexists;
