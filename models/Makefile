@@ -13,7 +13,8 @@ SYNC_RULES = QUIET_AFTER_RESET ANSWER_BASE_AT_SEND ACK_ONLY_WHEN_UP ANSWER_BEFOR
 
 # Rule switches of link-state mirroring, each of which must make the mirror
 # run fail
-MIRROR_RULES = SESSION_UP_MARKS RESTART_MARKS MEMBER_WRITE_MARKS RESERVE_AT_PICK SEND_WAITS_FOR_FILL
+MIRROR_RULES = SESSION_UP_MARKS RESTART_MARKS MEMBER_WRITE_MARKS RESERVE_AT_PICK SEND_WAITS_FOR_FILL \
+  CLEAR_AT_READ
 
 # Mirror run: one walking side, one message each way on the link, resets at
 # half the number space, and no sync beats from side 1
@@ -124,6 +125,8 @@ sync-mirror-broken: $(addprefix $(SYNC_BUILD)/sync_mirror_without_,$(MIRROR_RULE
 	$(call expect_failure_on,sync_mirror_without_RESERVE_AT_PICK,invariant "mirrored rows converge" failed)
 	@echo "sync-mirror-broken: north stream sends an unfilled entry"
 	$(call expect_failure_on,sync_mirror_without_SEND_WAITS_FOR_FILL,unfilled entry sent)
+	@echo "sync-mirror-broken: pending bit cleared at the pick"
+	$(call expect_failure_on,sync_mirror_without_CLEAR_AT_READ,row picked with nothing new to send)
 	@echo "sync-mirror-broken: peer-live write marks its row, both sides walking"
 	$(call expect_failure_on,sync_mirror_echo,row picked with nothing new to send)
 	@echo "sync-mirror-broken: PASS"

@@ -23,6 +23,19 @@ const
   ANY_VALUE: true;
   CHECK_DRAIN: false;
 
+  -- Mirror reads of the row in read-only slots of their own. The tables then
+  -- keep their contents from entry to entry, and the orphan operations are
+  -- left out.
+  MIRROR_READS: false;
+  CHECK_MIRROR: false;
+
+  -- A port-table write sets the pending bit at the edge where it lands, not
+  -- when the sequencer takes its entry
+  SET_AT_WRITE: true;
+
+  -- The mirror read's data go to the window entry and leave row_data alone
+  MIRROR_DATA_APART: true;
+
   -- Cycles after the one in which desc_slot_req is high
   EMPTY_AGE: 4;
   SLOT_AGE: 5;
@@ -108,8 +121,12 @@ type
     word: word_t;
   end;
 
+  owner_t: enum { ENTRY_OWNER, MIRROR_OWNER };
+
   -- age: cycles since desc_slot_req was high, held at SPACING
+  -- owner: whose access the last request was for
   sequencer_t: record
+    owner: owner_t;
     phase: phase_t;
     op: op_t;
     fill: fill_t;
@@ -132,6 +149,14 @@ type
     count: count_t;
     entry: array [index_t] of entry_t;
     tail_ticket: ticket_t;
+  end;
+
+  -- Pending bit of the row, and a read picked but not yet taken. The ghost
+  -- sent holds the up mask that the last read put into a window entry.
+  mirror_t: record
+    pending: boolean;
+    waiting: boolean;
+    sent: bits_t;
   end;
 
   -- Committed state after count writes, and what the entry in hand must
@@ -157,6 +182,7 @@ var
   epoch: epoch_t;
   queue: queue_t;
   ghost: ghost_t;
+  mirror: mirror_t;
 
 -- Table contents
 
@@ -291,9 +317,23 @@ end;
 
 -- Sequencer outputs in the current cycle
 
+function entry_slot(): boolean;
+begin
+  return sequencer.owner = ENTRY_OWNER;
+end;
+
+-- The last request is for an access that still waits or is in flight
+function requested(): boolean;
+begin
+  if entry_slot() then
+    return sequencer.phase != IDLE;
+  endif;
+  return mirror.waiting;
+end;
+
 function slot_cycle(): boolean;
 begin
-  return sequencer.phase != IDLE & sequencer.age = SLOT_AGE;
+  return requested() & sequencer.age = SLOT_AGE;
 end;
 
 -- Cancel the access when a descriptor sits in the slot
@@ -309,13 +349,13 @@ end;
 
 function merge_strobe(): boolean;
 begin
-  return sequencer.phase = READ & sequencer.op = ORPHAN_VLAN &
+  return entry_slot() & sequencer.phase = READ & sequencer.op = ORPHAN_VLAN &
          sequencer.grant = READ_GRANT & sequencer.age = SAMPLE_AGE;
 end;
 
 function load_strobe(): boolean;
 begin
-  return sequencer.phase = WRITE & sequencer.op = ORPHAN_WORD & sequencer.age = SLOT_AGE;
+  return entry_slot() & sequencer.phase = WRITE & sequencer.op = ORPHAN_WORD & sequencer.age = SLOT_AGE;
 end;
 
 function bank_target(s: sequencer_t; b: bank_t): boolean;
@@ -343,7 +383,7 @@ begin
   if write_only(op) then
     return true;
   endif;
-  return read_modify_write(op) & sequencer.phase = READ &
+  return read_modify_write(op) & sequencer.phase = READ & entry_slot() &
          sequencer.grant = READ_GRANT & sequencer.age = SAMPLE_AGE;
 end;
 
@@ -434,6 +474,11 @@ begin
     assert lane[n].table = ghost.expected_row "written row differs from the update";
     assert lane[n].orphan = ghost.expected_orphan "written orphan words differ from the update";
   endfor;
+  if MIRROR_READS & SET_AT_WRITE & sequencer.op != PEER_LIVE then
+    if sequencer.op = ROW | lane[0].table.up != now[0].table.up then
+      mirror.pending := true;
+    endif;
+  endif;
   ghost.row := ghost.expected_row;
   ghost.orphan := ghost.expected_orphan;
   ghost.count := (ghost.count + 1) % EPOCHS;
@@ -539,8 +584,16 @@ begin
   sequencer.chosen := false;
   sequencer.age := SPACING;
   sequencer.grant := NO_GRANT;
+  sequencer.owner := ENTRY_OWNER;
 
   epoch := 0;
+
+  undefine mirror;
+  if MIRROR_READS then
+    mirror.pending := false;
+    mirror.waiting := false;
+    mirror.sent := ghost.row.up;
+  endif;
 
   undefine queue;
   queue.count := 0;
@@ -551,7 +604,8 @@ end;
 
 ruleset op: op_t do
   rule "take the head entry"
-    take_due() & (queue.entry[0].source = LEARN) = (op = LINK)
+    take_due() & (queue.entry[0].source = LEARN) = (op = LINK) &
+    (!MIRROR_READS | !(op = ORPHAN_VLAN | op = ORPHAN_WORD | op = ROW_READ))
   ==>
   begin
     for n: lane_t do
@@ -569,10 +623,17 @@ ruleset op: op_t do
     else
       sequencer.phase := READ;
     endif;
-    if reads_table(op) then
+    if MIRROR_READS then
+      sequencer.fill := FILLED;
+    elsif reads_table(op) then
       sequencer.fill := FILL_LISTS;
     else
       sequencer.fill := FILL_ORPHAN;
+    endif;
+
+    -- Mark the row when the entry is taken, ahead of its write
+    if MIRROR_READS & !SET_AT_WRITE & (op = MEMBERS | op = LINK | op = ROW) then
+      mirror.pending := true;
     endif;
   end;
 endruleset;
@@ -742,12 +803,15 @@ endruleset;
 
 -- An arrival stands for the entry that wins the cycle. A source that loses
 -- a tie or meets a full queue offers again in a later cycle.
-ruleset present0: boolean; present1: boolean; arrival: arrival_t do
+-- The mirror may pick the row in any cycle in which its bit is set and no
+-- read is outstanding, which covers every delay for a full window.
+ruleset present0: boolean; present1: boolean; arrival: arrival_t; pick: boolean do
   rule "clock"
     (arrival = NO_ARRIVAL | queue.count < DEPTH) &
     (!(present0 | present1) |
      (sequencer.age >= FIRST_DESCRIPTOR_AGE & sequencer.age <= LAST_DESCRIPTOR_AGE &
-      (MISBEHAVING_INGRESS | sequencer.phase = IDLE | sequencer.age != EMPTY_AGE))) &
+      (MISBEHAVING_INGRESS | !requested() | sequencer.age != EMPTY_AGE))) &
+    (!pick | (MIRROR_READS & mirror.pending & !mirror.waiting)) &
     !choice_pending()
   ==>
   var
@@ -761,10 +825,14 @@ ruleset present0: boolean; present1: boolean; arrival: arrival_t do
     load: boolean;
     wrote: array [lane_t] of boolean;
     output: row_latch_t;
+    slot_now: boolean;
+    entry_wants: boolean;
+    mirror_wants: boolean;
   begin
     now := lane;
     before := sequencer;
     sampled := row_register;
+    slot_now := slot_cycle();
     present[0] := present0;
     present[1] := present1;
     for n: lane_t do
@@ -845,7 +913,14 @@ ruleset present0: boolean; present1: boolean; arrival: arrival_t do
     for n: lane_t do
       lane[n].stage2 := now[n].stage1;
       lane[n].stage1 := present[n];
-      if go[n] then
+      if go[n] & before.owner = MIRROR_OWNER then
+        lane[n].access := READ_ACCESS;
+        lane[n].port_table := true;
+        for b: bank_t do
+          lane[n].banks[b] := false;
+        endfor;
+        undefine lane[n].write_row;
+      elsif go[n] then
         if before.phase = READ then
           lane[n].access := READ_ACCESS;
         else
@@ -866,11 +941,11 @@ ruleset present0: boolean; present1: boolean; arrival: arrival_t do
     endfor;
 
     -- Record the outcome of the slot
-    if before.phase != IDLE & before.age = SLOT_AGE then
+    if slot_now then
       ghost.slot_clear := !now[0].stage1 & !now[1].stage1;
       if !granted then
         sequencer.grant := NO_GRANT;
-      elsif before.phase = READ then
+      elsif before.owner = MIRROR_OWNER | before.phase = READ then
         sequencer.grant := READ_GRANT;
       else
         sequencer.grant := WRITE_GRANT;
@@ -878,17 +953,18 @@ ruleset present0: boolean; present1: boolean; arrival: arrival_t do
     endif;
 
     -- Count the write in the epoch
-    if before.age = EPOCH_AGE & before.grant = WRITE_GRANT then
+    if before.age = EPOCH_AGE & before.grant = WRITE_GRANT & before.owner = ENTRY_OWNER then
       epoch := (epoch + 1) % EPOCHS;
     endif;
 
     -- Retire a written entry
-    if before.age = WRITE_AGE & before.grant = WRITE_GRANT then
+    if before.age = WRITE_AGE & before.grant = WRITE_GRANT & before.owner = ENTRY_OWNER then
       retire();
     endif;
 
     -- Take the read data and merge it
-    if before.age = SAMPLE_AGE & before.grant = READ_GRANT & before.phase = READ then
+    if before.age = SAMPLE_AGE & before.grant = READ_GRANT & before.owner = ENTRY_OWNER &
+       before.phase = READ then
       if reads_table(before.op) then
         assert sampled.source = SEQUENCER_ROW "row register no longer holds the sequencer read";
       endif;
@@ -908,8 +984,30 @@ ruleset present0: boolean; present1: boolean; arrival: arrival_t do
       endif;
     endif;
 
+    -- Fill the window entry from the mirror read, and clear the bit unless a
+    -- write sets it at this edge
+    if before.age = SAMPLE_AGE & before.grant = READ_GRANT & before.owner = MIRROR_OWNER then
+      assert sampled.source = SEQUENCER_ROW "row register no longer holds the mirror read";
+      assert sampled.row = ghost.row "mirror read returns a row other than the committed one";
+      mirror.sent := sampled.row.up;
+      if !(wrote[0] | wrote[1]) then
+        mirror.pending := false;
+      endif;
+      mirror.waiting := false;
+      if !MIRROR_DATA_APART then
+        sequencer.row_data := sampled.row;
+      endif;
+    endif;
+
+    -- Pick the row for a mirror read
+    if pick then
+      mirror.waiting := true;
+    endif;
+
     -- Forget the row latches unless a sequencer read of the table is in flight
-    if !(sequencer.phase = READ & sequencer.grant = READ_GRANT & reads_table(sequencer.op)) then
+    if !(sequencer.owner = ENTRY_OWNER & sequencer.phase = READ & sequencer.grant = READ_GRANT &
+         reads_table(sequencer.op)) &
+       !(sequencer.owner = MIRROR_OWNER & sequencer.grant = READ_GRANT & mirror.waiting) then
       undefine row_output;
       row_output.source := NO_ROW;
       undefine row_register;
@@ -920,8 +1018,22 @@ ruleset present0: boolean; present1: boolean; arrival: arrival_t do
       undefine ghost.slot_clear;
     endif;
 
-    -- Request the next slot, or age the last one
-    if sequencer.phase != IDLE & before.age >= SPACING - 1 then
+    -- Request the next slot, or age the last one. The entry in hand and the
+    -- mirror read take turns when both wait.
+    entry_wants := sequencer.phase != IDLE;
+    mirror_wants := MIRROR_READS & mirror.waiting;
+    if (entry_wants | mirror_wants) & before.age >= SPACING - 1 then
+      if entry_wants & mirror_wants then
+        if before.owner = ENTRY_OWNER then
+          sequencer.owner := MIRROR_OWNER;
+        else
+          sequencer.owner := ENTRY_OWNER;
+        endif;
+      elsif entry_wants then
+        sequencer.owner := ENTRY_OWNER;
+      else
+        sequencer.owner := MIRROR_OWNER;
+      endif;
       sequencer.age := 0;
       sequencer.grant := NO_GRANT;
     elsif before.age < SPACING then
@@ -932,7 +1044,9 @@ ruleset present0: boolean; present1: boolean; arrival: arrival_t do
     if sequencer.age = SPACING & before.age < SPACING then
       assert !lane[0].stage2 & !lane[1].stage2 "tables forgotten under a read";
       sequencer.grant := NO_GRANT;
-      set_tables(empty_row(), empty_orphan());
+      if !MIRROR_READS then
+        set_tables(empty_row(), empty_orphan());
+      endif;
     endif;
 
     -- Take one new entry
@@ -956,3 +1070,15 @@ invariant "orphan map copies equal"
 
 liveness "queue drains"
   !CHECK_DRAIN | queue.count = 0;
+
+-- Once the bit is clear and no read is outstanding, the last mirrored mask
+-- is the row's
+invariant "mirror holds the row's up mask when idle"
+  !MIRROR_READS | mirror.pending | mirror.waiting | mirror.sent = lane[0].table.up;
+
+liveness "mirror settles"
+  !CHECK_MIRROR | (!mirror.pending & !mirror.waiting);
+
+cover "mirror read between the read and the write of an update"
+  !MIRROR_READS | (sequencer.owner = MIRROR_OWNER & sequencer.phase = WRITE & sequencer.age = SAMPLE_AGE &
+                   sequencer.grant = READ_GRANT & read_modify_write(sequencer.op));

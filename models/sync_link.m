@@ -441,6 +441,26 @@ begin
   block[r].queue_count := block[r].queue_count + 1;
 end;
 
+-- Covers of mirroring events, at the rule that makes each event. Runs
+-- without mirroring reach them at the start state.
+
+procedure cover_restart(r: side_t);
+begin
+  cover "restart received during a walk"
+    !MIRROR | (walks(r) & block[r].session = UP & (block[r].reading | block[r].base != block[r].next_seq));
+end;
+
+procedure cover_reset(s: side_t);
+begin
+  cover "walking side reset during a read" !MIRROR | block[s].reading;
+  cover "peer-live update lost in a reset" !MIRROR | block[s].queue_count > 0;
+end;
+
+procedure cover_peer_loss(s: side_t);
+begin
+  cover "read dropped when the session ends" !MIRROR | block[s].reading;
+end;
+
 -- Free acknowledged entries, checking that the peer took each one
 procedure take_ack(s: side_t; a: seq_t);
 var
@@ -484,8 +504,7 @@ end;
 
 procedure answer_restart(r: side_t; m: message_t);
 begin
-  cover "restart received during a walk"
-    !MIRROR | !walks(r) | (block[r].session = UP & (block[r].reading | block[r].base != block[r].next_seq));
+  cover_restart(r);
   mark_all(r, RESTART_MARKS);
   set_rx(r, m.seq, m.age);
   block[r].answer_due := true;
@@ -618,6 +637,9 @@ begin
     clear_block(s);
     link[s].count := 0;
     undefine link[s].slot;
+    cover_restart(s);
+    cover_reset(s);
+    cover_peer_loss(s);
   endfor;
   peer_learned := 0;
 
@@ -891,7 +913,7 @@ ruleset s: side_t do
     !FRAMING & block[s].session = UP & block[s].base != block[s].next_seq
   ==>
   begin
-    cover "read dropped when the session ends" !MIRROR | block[s].reading;
+    cover_peer_loss(s);
     block[s].session := WAIT;
     block[s].base := block[s].next_seq;
     block[s].tx_ptr := block[s].next_seq;
@@ -918,8 +940,7 @@ ruleset s: side_t do
       !FRAMING & (far | NEAR_RESET)
     ==>
     begin
-      cover "walking side reset during a read" !MIRROR | block[s].reading;
-      cover "peer-live update lost in a reset" !MIRROR | block[s].queue_count > 0;
+      cover_reset(s);
       if far then
         shift(s, HALF);
       endif;
