@@ -8,7 +8,8 @@ before the sequencer's RTL was written. The first runs of the message model
 came before the learn mirror and the receive decoder were written, and its
 last runs and this account after. Each of its findings was then checked
 against the RTL, which already followed them, and written into the interface
-specification.
+specification. Link-state mirroring was added to both models before its RTL
+was written, and its runs are described in their own sections.
 
 Message model
 -------------
@@ -123,15 +124,16 @@ Running the model
 ~~~~~~~~~~~~~~~~~
 
 ``make -C models sync-link`` copies the model to ``build/models/sync_link``,
-builds each verifier with ``rumur --threads 2`` and ``cc -O2 -mcx16``, and
+builds each verifier with ``rumur --threads 4`` and ``cc -O2 -mcx16``, and
 runs the session model and then the framing model (``FRAMING`` set by
 ``sed``). A run passes only with exit status 0 and "No error found" in its
-log. ``make -C models`` runs this target and the sequencer's.
+log. ``make -C models`` runs this target, the mirror run described below and
+the sequencer's runs. The times are on 4 threads.
 
 =============  =============================  ===========  ======
 Run            Configuration                  States       Time
 =============  =============================  ===========  ======
-session        as in the model                5,685,802    158 s
+session        as in the model                5,685,802    119 s
 framing        ``FRAMING`` true               651          0 s
 =============  =============================  ===========  ======
 
@@ -144,24 +146,24 @@ reset and one whose decoder takes the first beat after reset as a header.
 ``make -C models broken`` runs it with the sequencer's broken copy.
 ``make -C models sync-link-rules`` turns off each rule of the findings below
 in turn. Every copy fails, which shows that each rule is needed. The whole
-target took 3 minutes 26 seconds.
+target took 3 minutes 26 seconds on 4 threads.
 
 ======================================  ==========================================  ==========  ======
 Copy                                    Failure                                     States      Time
 ======================================  ==========================================  ==========  ======
-``QUIET_AFTER_RESET`` false             pointers agree once both are up             23,381      0 s
-``ANSWER_BASE_AT_SEND`` false           pointers agree once both are up             35,898      1 s
-``ACK_ONLY_WHEN_UP`` false              pointers agree once both are up             263,627     5 s
-``ANSWER_BEFORE_ACK`` false             pointers agree once both are up             6,425,182   164 s
-``RESTART_ONLY_WHILE_WAITING`` false    pointers agree once both are up             174,956     3 s
-``SKIP_TO_START`` false                 second beat decoded as a header             156         0 s
-``BEAT_LOSS`` true                      configuration assembled from two messages   424         0 s
+``QUIET_AFTER_RESET`` false             pointers agree once both are up             18,210      0 s
+``ANSWER_BASE_AT_SEND`` false           pointers agree once both are up             39,399      0 s
+``ACK_ONLY_WHEN_UP`` false              pointers agree once both are up             170,671     2 s
+``ANSWER_BEFORE_ACK`` false             pointers agree once both are up             7,335,234   145 s
+``RESTART_ONLY_WHILE_WAITING`` false    acknowledged beat was never accepted        184,786     2 s
+``SKIP_TO_START`` false                 second beat decoded as a header             121         0 s
+``BEAT_LOSS`` true                      configuration assembled from two messages   168         0 s
 ======================================  ==========================================  ==========  ======
 
 The counts of a failing run depend on how the two threads share the work,
 so they vary between runs, and so can the property that fails first. Without
-``RESTART_ONLY_WHILE_WAITING`` an earlier run stopped on "acknowledged beat
-was never accepted" instead.
+``RESTART_ONLY_WHILE_WAITING`` a run on 2 threads stopped on "pointers agree
+once both are up" instead.
 
 Findings
 ~~~~~~~~
@@ -334,6 +336,267 @@ Whole messages on the south stream
   error bit 1 and the decoded new message. Send a second beat outside a
   message, and check error bit 2.
 
+Link-state mirroring in the message model
+-----------------------------------------
+
+With the constant ``MIRROR`` set, ``models/sync_link.m`` also holds the
+link-state walk of side 0 and the peer-live view that side 1 keeps of it.
+Side 0 has ``ROWS`` rows, each with a local member-up mask and a pending bit,
+and side 1 has a peer-live bit for each of them. The mask is a single bit,
+true when the up mask is not 0, because the peer keeps nothing of a beat but
+``peer_live = mask != 0``. The rows and the peer-live bits are port-table
+contents, so a reset keeps them.
+
+The walk is split into steps that are rules of their own, so each of them
+can be delayed without bound:
+
+* A local write lands and changes the row's mask. A link update may set the
+  mask either way, a member-list write may only clear it, and a whole-row
+  write may also leave it as it was. Each sets the row's pending bit.
+* The pick. While the session is up, the window has a free entry and no read
+  is outstanding, it takes any row whose bit is set, reserves entry
+  ``next_seq`` unfilled, advances ``next_seq`` and makes the read
+  outstanding.
+* The read writes the row's current mask into the reserved entry and clears
+  the row's bit.
+* The north stream sends entry ``tx_ptr`` only once it is filled.
+* Side 1 takes a link beat in sequence into an update queue of one entry, and
+  a later step applies it as a peer-live write. While the queue is full, the
+  receive side stalls on a link beat, as the interface specification states.
+
+A handshake that brings the session up, and a restart received in any state,
+set every pending bit. A reset clears the pending bits, the outstanding read
+and the update queue. A peer-loss timeout discards the window with its
+reserved entry and drops the outstanding read, which leaves the row's bit
+set. Learn events on side 0 take window entries in between, any number of
+times. A delayed read stands for a cancelled read slot or a slot stream held
+by updates, and a delayed send for a north stream held by ``tx_ready``.
+
+A ghost bit per row records whether a local write, a session start or a
+restart has marked the row since its last read.
+
+What is checked
+~~~~~~~~~~~~~~~
+
+==================================================  ==============================================
+Property                                            Check
+==================================================  ==============================================
+the peer's view converges                           invariant: when both sides are up with no
+                                                    handshake under way, side 0 has no bit set,
+                                                    no read outstanding and an empty window, and
+                                                    both update queues are empty, side 1's
+                                                    peer-live bit of every row equals side 0's
+                                                    mask
+the north stream never waits for nothing            invariant: every unfilled entry in the window
+                                                    is the one that the outstanding read fills
+an unfilled entry is never sent                     at every link beat taken by side 1
+the walk sends a row only when it has news          at every pick, the row's ghost bit is set
+every message is handled or dropped by a rule       ``error`` in every other case, as in the
+                                                    session run
+no deadlock                                         rumur's deadlock check, together with the two
+                                                    invariants above
+the session rules still hold                        every property of the session run
+the model is not vacuous                            ``cover``: the north stream waiting for a
+                                                    read, a full window with a row pending, a row
+                                                    written between its read and its send, a
+                                                    receive side stalled on a full queue, rows
+                                                    converged with a live row, a restart received
+                                                    during a walk, a read dropped when the session
+                                                    ends, side 0 reset during a read, and a
+                                                    queued peer-live update lost in a reset
+==================================================  ==============================================
+
+The convergence invariant is the safety half of "the peer learns every
+row". Its progress half follows from the guards, as for the session: while
+a bit is set and the session is up, either the window has room and the pick
+is enabled, or an entry waits for its acknowledgement, which comes by the
+session's own progress argument above, or else the session ends and the
+next one marks every row. An unfilled entry always has its read
+outstanding, and the read rule has no guard but that.
+
+Sizes and scaling
+~~~~~~~~~~~~~~~~~
+
+The mirror run keeps the session run's sizes except where the table says
+otherwise. It does not finish within five minutes on the session run's link
+of two messages (a run with one row, on one thread, had not finished after
+200 s), so it is cut down as follows.
+
+========================  ==================================  ==============================================
+Item                      Design                              Mirror run
+========================  ==================================  ==============================================
+rows                      256                                 2, symmetric (scalarset)
+member-up mask            8 bits                              1 bit, the peer's ``peer_live``
+walking sides             both                                side 0 (both in one broken copy)
+peer-live updates         ``UPDATE_QUEUE_DEPTH`` entries,     1 entry
+                          shared with other updates
+pick order                round-robin                         any set bit
+link                      peer-link MAC, any depth            1 message each way, any message lost
+numbers after a reset     0                                   half the number space from the old base
+sync beats of side 1      any number                          none (acknowledges only)
+learn events of side 0    any number                          any number
+========================  ==================================  ==============================================
+
+Taking any set bit covers the round-robin order and every other one, so
+the result holds for any pick order. Round-robin only keeps a row that is
+marked again and again from holding back the others. The run relies on the
+session run for the rules of the session itself. The link of two messages
+and the reset that makes stale numbers look current are what those rules
+guard against, and they do not change what a beat carries. Mirroring in
+both directions doubles every piece of mirror state. A run of the correct
+rules with both sides walking, one row and no learn events had not finished
+after 290 s and 7.6 million states on two threads, so it is not part of
+``make model``.
+The directions share nothing but the link and the acknowledgements, so one
+walking side covers the rules of each.
+
+Running the model
+~~~~~~~~~~~~~~~~~
+
+``make -C models sync-mirror`` builds the mirror copy (``MIRROR`` true and
+the four settings of the table above, set by ``sed``) and runs it.
+``make -C models sync-mirror-broken`` builds one copy for each mirroring
+rule with that rule turned off, and passes only if each copy fails on the
+property named below. ``make -C models broken`` runs it too.
+
+=============  ==========================================  ===========  ======
+Run            Configuration                               States       Time
+=============  ==========================================  ===========  ======
+mirror         ``MIRROR`` true, sizes of the table above   5,368,254    151 s
+=============  ==========================================  ===========  ======
+
+======================================  ==========================================  ==========  ======
+Copy                                    Failure                                     States      Time
+======================================  ==========================================  ==========  ======
+``SESSION_UP_MARKS`` false              mirrored rows converge                      8,141       1 s
+``RESTART_MARKS`` false                 mirrored rows converge                      994,335     19 s
+``MEMBER_WRITE_MARKS`` false            mirrored rows converge                      449,738     10 s
+``RESERVE_AT_PICK`` false               mirrored rows converge                      388,780     8 s
+``SEND_WAITS_FOR_FILL`` false           unfilled entry sent                         5,059       0 s
+``CLEAR_AT_READ`` false                 row picked with nothing new to send         3,258       0 s
+``PEER_WRITE_UNMARKED`` false,          row picked with nothing new to send         861,707     19 s
+``WALKERS`` 2
+======================================  ==========================================  ==========  ======
+
+The clear at the pick costs only a redundant beat. A run of that copy with
+the check at the pick removed passed the convergence invariant over
+8,327,422 states in 242 s.
+
+Findings
+~~~~~~~~
+
+The specification passes every check of the mirror run, and each rule of
+it that a broken copy turns off is needed. The findings give the
+counterexample of each rule and the choices that the model had to make.
+
+Every row is marked when a restart arrives
+  Without this rule the peer can keep a stale peer-live bit after its reset.
+
+  #. Side 0 sends rows 0 and 1. Side 1 applies row 0, takes row 1 into its
+     update queue and acknowledges both.
+  #. Side 1 is reset before row 1's peer-live write lands, so the queued
+     update is lost, and the table keeps the old bit.
+  #. Side 1's restart reaches side 0, which answers and stays up. Side 0 has
+     nothing pending and never sends row 1 again.
+
+  Marking on a restart that arrives while waiting is not needed, because
+  the session start that follows marks every row anyway. It costs nothing,
+  and the model keeps it.
+
+  Test: with the session up and a row mirrored and acknowledged, the bench
+  peer sends a restart. The block answers before any sync beat and then
+  walks all 256 rows, the mirrored one included.
+
+Every row is marked when the session comes up
+  A reset clears the pending bits and keeps the table, so a change whose
+  beat had not left before the reset is lost.
+
+  #. A link update of row 0 lands and sets its bit.
+  #. Side 0 is reset before the walk reaches row 0.
+  #. The new session comes up with no bit set, and side 1 keeps the old
+     peer-live bit.
+
+  A peer-loss timeout loses changes in the same way, because the beats
+  discarded with the window cleared their bits at the read.
+
+  Test: hold ``tx_ready`` low, let a link update land, and reset the block
+  before its beat leaves. After the new handshake the block walks all 256
+  rows with the new mask. Repeat with a peer-loss timeout instead of the
+  reset.
+
+A member-list write that changes the up mask marks the row
+  A member-list write that clears the only up bit of a mirrored row, with
+  no bit set, leaves peer-live 1 at the peer for a row that drops its
+  traffic. The model finds this as soon as the rule is turned off.
+
+  Test: mirror a row with one member up, then write its member list so that
+  this member's port changes. A beat of the row with mask 0 follows. A
+  member-list write that changes only a member that is already down sends
+  no beat.
+
+The window entry is reserved at the pick
+  If the pick only checks for a free entry and the read takes it, a learn
+  event can take the last entry in between.
+
+  #. The window has one free entry, and side 0 picks row 0.
+  #. A learn event takes that entry.
+  #. The read finds the window full. The broken copy drops the row, and its
+     bit is already clear, so side 1 never learns row 0's mask.
+
+  Test: fill the window to 255 entries with the peer silent, send a link
+  event, and offer a learn event in every cycle after it. The row takes the
+  last entry, ``learn_ready`` stays low, and the row's beat leaves once it is
+  filled.
+
+The north stream waits for an unfilled entry
+  Sync beats stop at ``tx_ptr`` while its entry is unfilled. Sending the
+  entry before the read puts a beat with no mask on the link. The second
+  invariant shows that the read that fills the entry is always outstanding,
+  so the wait ends at the next honoured slot.
+
+  Test: let a link update land and put descriptors into the granted slots
+  after it, so that the mirror read is cancelled several times, while a
+  peer beat makes an acknowledge due. The acknowledge leaves, no sync beat
+  does, and the row's beat leaves once a slot is honoured.
+
+A peer-live write sets no bit
+  With both sides walking, a peer-live write that marks its row sends the
+  row back, the peer marks it again, and the two sides echo each other's
+  beats forever. The broken copy runs with both sides walking and fails at
+  the pick of a row that nothing new has marked.
+
+  Test: with both directions quiet, the bench peer sends a link beat. The
+  peer-live update commits, and the block sends no link beat for the next
+  10,000 cycles.
+
+The bit is cleared at the read
+  Clearing the bit at the pick is safe for the peer, but a write that lands
+  between the pick and the read then leaves its bit set, though the read
+  already carries its mask, and the row is sent twice.
+
+  Test: let a second link update of a row land between the row's pick and
+  its mirror read, by putting descriptors into the mirror read slots around
+  the update's slots. Exactly one beat of the row leaves, with the second
+  mask.
+
+Choices of the model
+  The model needs these choices, and the specification holds each of them.
+
+  * A read that is outstanding when a restart arrives still fills its entry
+    and clears the row's bit, though the restart set that bit after the
+    pick. The read comes after the restart, so it takes the row as it is
+    then, and the entry is sent again from ``base`` after the answer.
+  * A bit set in the same cycle as the read clears it stays set. The model
+    passes either way, because the read of that cycle takes the current
+    row.
+  * A received link beat is acknowledged when it enters the update queue,
+    not when its peer-live write lands. A reset between the two loses the
+    update, and the restart rule above recovers it.
+
+  Test: send the block a restart while a mirror read is outstanding (its
+  slot cancelled by a descriptor). The answer leaves first, then the window
+  from ``base`` with the filled entry in its place, then a walk of all rows.
+
 Sequencer pipeline model
 ------------------------
 
@@ -438,8 +701,8 @@ Running the model
 ~~~~~~~~~~~~~~~~~
 
 ``make -C models -f sequencer.mk sequencer`` builds the verifiers with
-``rumur --threads 2`` and ``cc -O2 -mcx16`` under ``build/models/sequencer``
-and runs them twice. The drain property runs with one table value and one
+``rumur --threads 4`` and ``cc -O2 -mcx16`` under ``build/models/sequencer``
+and runs the two mirror runs (below) and then these two. The drain property runs with one table value and one
 update value of each kind, because rumur's liveness pass over the full state
 space runs far past five minutes, and no transition of the sequencer depends
 on a table value. The drain run therefore reaches every control state of the
@@ -448,15 +711,16 @@ full run.
 =======  ======================  ===================  ===========  ======
 Run      Values                  Properties           States       Time
 =======  ======================  ===================  ===========  ======
-safety   every value             all except drain     5,613,576    119 s
+safety   every value             all except drain     5,613,576    74 s
 drain    one value of each kind  all                  12,268       2 s
 =======  ======================  ===================  ===========  ======
 
-The whole target takes about 2 minutes 15 seconds with compilation, on 2
-threads. ``make -C models -f sequencer.mk sequencer-broken`` builds a copy in
-which the slot goes ahead over a descriptor, and passes only if that copy
-fails with "descriptor read displaced by a sequencer access", which it does
-within a few seconds.
+The whole target, with the mirror runs, takes SEQ_TOTAL with compilation.
+``make -C models -f sequencer.mk sequencer-broken`` builds a copy in which
+the slot goes ahead over a descriptor, and passes only if that copy fails
+with "descriptor read displaced by a sequencer access" or "conflicted slot
+writes a copy", the two checks of that fault. It fails within a second, and
+which check fires first depends on how the threads share the work.
 
 Findings
 ~~~~~~~~
@@ -600,3 +864,117 @@ Updates drain only while the ingress honours slots
 
   Test: fill eight granted slots in a row, then honour the rest. Every queued
   update lands, in order, once the slots are honoured.
+
+Mirror reads
+~~~~~~~~~~~~
+
+With ``MIRROR_READS`` set, the sequencer model also holds the row's pending
+bit and the mirror's read of it in a read-only slot of its own. The mirror
+may pick the row in any cycle in which its bit is set and no read is
+outstanding, which stands for every delay that a full window can cause. The
+outstanding read and the entry in hand share the request stream. When both
+wait at a request, the request goes to the one that did not have the last
+one, whether that slot was granted or cancelled.
+
+A mirror slot drives a read of the port table in both lanes. At edge q+7 the
+lane 0 copy is read, and in cycle q+8 the sequencer takes the row register
+into the reserved window entry and clears the bit. A ghost keeps the up mask
+of that entry, which is the mask that the peer ends up with. A cancelled
+mirror slot reads nothing, clears nothing and is requested again. A
+port-table write sets the bit at its write edge q+7 when it changes the up
+mask, and a whole-row write always sets it. A peer-live write never does.
+
+In this mode the tables keep their contents from entry to entry, so the row
+that the mirror reads is the row that the earlier entries left. The orphan
+operations and the row read are left out, because they neither change the
+up mask nor share a slot with anything else. List versions are modulo 2,
+which still gives a matching and a stale link event. Descriptors come only
+in the granted cycle q+4, where they cancel the slot. The reads of
+descriptors around a write are the safety run's subject, and a mirror slot
+writes nothing.
+
+==============================================================  ==================================================
+Property                                                        Check
+==============================================================  ==================================================
+the mirrored mask equals the row once the mirror is idle        invariant: with the bit clear and no read
+                                                                outstanding, the mask of the last filled entry
+                                                                equals the lane 0 row's up mask
+the mirrored mask eventually equals the row                     liveness in the mirror drain run: a state with
+                                                                the bit clear and no read outstanding is always
+                                                                reachable
+a mirror read takes the committed row                           at cycle q+8 of every granted mirror slot
+the row register still holds the mirror read at q+8             at the same cycle
+an update is not disturbed by a mirror read between its slots   every check of the safety run
+the case that matters is reached                                ``cover``: a mirror read slot between the read
+                                                                slot and the write slot of an update
+==============================================================  ==================================================
+
+``make -C models -f sequencer.mk sequencer-mirror`` runs the mirror copy and
+the mirror drain copy, which also has one queue entry and the liveness
+property. ``make -C models -f sequencer.mk sequencer`` runs them after the
+two runs above. ``sequencer-mirror-broken`` builds two broken copies, and
+``sequencer-broken`` runs it too.
+
+============  ========================================  ===========  ======
+Run           Configuration                             States       Time
+============  ========================================  ===========  ======
+mirror        ``MIRROR_READS`` true, queue of 2         4,044,672    36 s
+mirror drain  queue of 1, liveness ``mirror settles``   1,374,336    81 s
+============  ========================================  ===========  ======
+
+===================================  ==================================================  ========  ======
+Copy                                 Failure                                             States    Time
+===================================  ==================================================  ========  ======
+``SET_AT_WRITE`` false               mirror holds the up mask of the row when idle       3,244     0 s
+``MIRROR_DATA_APART`` false          written row differs from the update                 14,862    0 s
+===================================  ==================================================  ========  ======
+
+The bit is set when the write lands
+  If a port-table write marks its row when the sequencer takes its entry,
+  a mirror read between its read slot and its write slot clears the bit
+  before the change is in the row.
+
+  #. A link event of the row with a new up mask is taken, and the row is
+     marked.
+  #. Its read slot goes ahead, the mirror picks the row, and the request
+     after the read slot goes to the mirror, since the owners take turns.
+  #. The mirror read takes the old mask and clears the bit.
+  #. The write slot lands the new mask with no bit set, and the peer keeps
+     the old mask.
+
+  With the bit set at the write edge, the write after the mirror read marks
+  the row again, and a second read takes the new mask. The sequencer must
+  set the bit at edge q+7 of a granted write slot, in the same cycle as the
+  write, and never at the take or at the read slot.
+
+  Test: let a link update of row 16 land and be mirrored. Send two more link
+  events of row 16 (0x03, then 0x00) in consecutive cycles, and put a
+  descriptor into the granted cycle of the first mirror slot after the
+  first of them lands, so that the next mirror slot falls between the read
+  slot and the write slot of the second. Expect a beat of row 16 with 0x03
+  and then one with 0x00, and the row reads back with up 0x00.
+
+The mirror read leaves the update's row alone
+  If the mirror read's data are taken into the ``row_data`` register that
+  holds an update's merged row between its two slots, the write slot writes
+  the row as the mirror read it, and the update is lost. The mirror read's
+  data must go to the window entry only.
+
+  Test: the case above also checks that the second update lands. Row 16
+  reads back with up 0x00, and decisions of row 16 from that write's epoch
+  on see no live member.
+
+A write and a mirror read never share an edge
+  Each takes a slot of its own, and slots are at least 16 cycles apart, so
+  a write edge q+7 never falls in the cycle q+8 in which a mirror read
+  clears the bit. The rule that a set wins over a clear in the same cycle
+  holds in the model, but only the session start and a received restart can
+  meet a clear in one cycle, as in the message model.
+
+Turns between the update and the mirror
+  The model gives a request to the owner that did not have the last one,
+  whether that slot was granted or cancelled. The specification says only
+  that the two take turns, and must say whether a cancelled slot counts as
+  a turn. No check depends on it, but the slot order of a bench case does,
+  and only this order was run. The time of the pick is free in the model,
+  so the result holds for any delay of the pick.

@@ -18,7 +18,7 @@ MIRROR_RULES = SESSION_UP_MARKS RESTART_MARKS MEMBER_WRITE_MARKS RESERVE_AT_PICK
 
 # Mirror run: one walking side, one message each way on the link, resets at
 # half the number space, and no sync beats from side 1
-MIRROR_SETTINGS = -e 's/^  MIRROR: false;/  MIRROR: true;/' \
+SYNC_MIRROR_SETTINGS = -e 's/^  MIRROR: false;/  MIRROR: true;/' \
   -e 's/^  NEAR_RESET: true;/  NEAR_RESET: false;/' \
   -e 's/^  PEER_LEARN_EVENTS: 1;/  PEER_LEARN_EVENTS: 0;/' \
   -e 's/^  CHANNEL_SIZE: 2;/  CHANNEL_SIZE: 1;/'
@@ -162,20 +162,20 @@ $(SYNC_BUILD)/sync_without_%.m: sync_link.m
 
 $(SYNC_BUILD)/sync_mirror.m: sync_link.m
 	@mkdir -p $(@D)
-	sed $(MIRROR_SETTINGS) $< > $@.tmp
+	sed $(SYNC_MIRROR_SETTINGS) $< > $@.tmp
 	@test "$$(diff $< $@.tmp | grep -c '^>')" = 4
 	@mv $@.tmp $@
 
 $(SYNC_BUILD)/sync_mirror_echo.m: sync_link.m
 	@mkdir -p $(@D)
-	sed $(MIRROR_SETTINGS) -e 's/^  WALKERS: 1;/  WALKERS: 2;/' \
+	sed $(SYNC_MIRROR_SETTINGS) -e 's/^  WALKERS: 1;/  WALKERS: 2;/' \
 	  -e 's/^  PEER_WRITE_UNMARKED: true;/  PEER_WRITE_UNMARKED: false;/' $< > $@.tmp
 	@test "$$(diff $< $@.tmp | grep -c '^>')" = 6
 	@mv $@.tmp $@
 
 $(SYNC_BUILD)/sync_mirror_without_%.m: sync_link.m
 	@mkdir -p $(@D)
-	sed $(MIRROR_SETTINGS) -e 's/^  $*: true;/  $*: false;/' $< > $@.tmp
+	sed $(SYNC_MIRROR_SETTINGS) -e 's/^  $*: true;/  $*: false;/' $< > $@.tmp
 	@test "$$(diff $< $@.tmp | grep -c '^>')" = 5
 	@mv $@.tmp $@
 

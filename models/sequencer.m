@@ -1073,7 +1073,7 @@ liveness "queue drains"
 
 -- Once the bit is clear and no read is outstanding, the last mirrored mask
 -- is the row's
-invariant "mirror holds the row's up mask when idle"
+invariant "mirror holds the up mask of the row when idle"
   !MIRROR_READS | mirror.pending | mirror.waiting | mirror.sent = lane[0].table.up;
 
 liveness "mirror settles"

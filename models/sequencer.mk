@@ -12,7 +12,7 @@ SEQUENCER_VERIFIERS = $(addprefix $(SEQUENCER_BUILD)/,sequencer sequencer_drain 
 
 # Mirror runs: tables kept from entry to entry, two list versions, and
 # descriptors only in the granted cycle, where they cancel the slot
-MIRROR_SETTINGS = -e 's/^  MIRROR_READS: false;/  MIRROR_READS: true;/' \
+SEQUENCER_MIRROR_SETTINGS = -e 's/^  MIRROR_READS: false;/  MIRROR_READS: true;/' \
   -e 's/^  VERSIONS: 4;/  VERSIONS: 2;/' \
   -e 's/^  FIRST_DESCRIPTOR_AGE: 3;/  FIRST_DESCRIPTOR_AGE: 4;/' \
   -e 's/^  LAST_DESCRIPTOR_AGE: 6;/  LAST_DESCRIPTOR_AGE: 4;/'
@@ -68,18 +68,19 @@ sequencer-mirror: $(SEQUENCER_BUILD)/sequencer_mirror $(SEQUENCER_BUILD)/sequenc
 # A bit set when the entry is taken, and mirror read data in row_data
 sequencer-mirror-broken: $(SEQUENCER_BUILD)/sequencer_mirror_early_mark $(SEQUENCER_BUILD)/sequencer_mirror_shared_row
 	@echo "sequencer-mirror-broken: pending bit set when the entry is taken"
-	$(call sequencer_failure_on,sequencer_mirror_early_mark,invariant "mirror holds the row's up mask when idle" failed)
+	$(call sequencer_failure_on,sequencer_mirror_early_mark,invariant "mirror holds the up mask of the row when idle" failed)
 	@echo "sequencer-mirror-broken: mirror read data taken into row_data"
 	$(call sequencer_failure_on,sequencer_mirror_shared_row,written row differs from the update)
 	@echo "sequencer-mirror-broken: PASS"
 
-# The broken copy lets a slot go ahead over a descriptor and must fail
+# The broken copy lets a slot go ahead over a descriptor and must fail. Which
+# of the two checks of that fault fires first depends on the threads.
 sequencer-broken: $(SEQUENCER_BUILD)/sequencer_broken sequencer-mirror-broken
 	@echo "sequencer-broken: slot access without the cancel on conflict"
 	@$(call run_sequencer_verifier,$(SEQUENCER_BUILD)/sequencer_broken)
 	@if [ "$$(cat $(SEQUENCER_BUILD)/sequencer_broken.status)" = 0 ]; then \
 	  echo "sequencer-broken: the model passed a broken sequencer"; exit 1; \
-	elif grep -q "descriptor read displaced by a sequencer access" $(SEQUENCER_BUILD)/sequencer_broken.log; then \
+	elif grep -qE "descriptor read displaced by a sequencer access|conflicted slot writes a copy" $(SEQUENCER_BUILD)/sequencer_broken.log; then \
 	  echo "sequencer-broken: failed as expected"; \
 	else \
 	  tail -n 40 $(SEQUENCER_BUILD)/sequencer_broken.log; echo "sequencer-broken: failed for another reason"; exit 1; \
@@ -104,25 +105,25 @@ $(SEQUENCER_BUILD)/sequencer_broken.m: sequencer.m
 
 $(SEQUENCER_BUILD)/sequencer_mirror.m: sequencer.m
 	@mkdir -p $(@D)
-	sed $(MIRROR_SETTINGS) $< > $@.tmp
+	sed $(SEQUENCER_MIRROR_SETTINGS) $< > $@.tmp
 	@test "$$(diff $< $@.tmp | grep -c '^>')" = 4
 	@mv $@.tmp $@
 
 $(SEQUENCER_BUILD)/sequencer_mirror_drain.m: sequencer.m
 	@mkdir -p $(@D)
-	sed $(MIRROR_SETTINGS) -e 's/^  DEPTH: 2;/  DEPTH: 1;/' -e 's/^  CHECK_MIRROR: false;/  CHECK_MIRROR: true;/' $< > $@.tmp
+	sed $(SEQUENCER_MIRROR_SETTINGS) -e 's/^  DEPTH: 2;/  DEPTH: 1;/' -e 's/^  CHECK_MIRROR: false;/  CHECK_MIRROR: true;/' $< > $@.tmp
 	@test "$$(diff $< $@.tmp | grep -c '^>')" = 6
 	@mv $@.tmp $@
 
 $(SEQUENCER_BUILD)/sequencer_mirror_early_mark.m: sequencer.m
 	@mkdir -p $(@D)
-	sed $(MIRROR_SETTINGS) -e 's/^  SET_AT_WRITE: true;/  SET_AT_WRITE: false;/' $< > $@.tmp
+	sed $(SEQUENCER_MIRROR_SETTINGS) -e 's/^  SET_AT_WRITE: true;/  SET_AT_WRITE: false;/' $< > $@.tmp
 	@test "$$(diff $< $@.tmp | grep -c '^>')" = 5
 	@mv $@.tmp $@
 
 $(SEQUENCER_BUILD)/sequencer_mirror_shared_row.m: sequencer.m
 	@mkdir -p $(@D)
-	sed $(MIRROR_SETTINGS) -e 's/^  MIRROR_DATA_APART: true;/  MIRROR_DATA_APART: false;/' $< > $@.tmp
+	sed $(SEQUENCER_MIRROR_SETTINGS) -e 's/^  MIRROR_DATA_APART: true;/  MIRROR_DATA_APART: false;/' $< > $@.tmp
 	@test "$$(diff $< $@.tmp | grep -c '^>')" = 5
 	@mv $@.tmp $@
 
