@@ -133,12 +133,13 @@ the sequencer's runs. The times are on 4 threads.
 =============  =============================  ===========  ======
 Run            Configuration                  States       Time
 =============  =============================  ===========  ======
-session        as in the model                5,685,802    119 s
+session        as in the model                5,685,802    114 s
 framing        ``FRAMING`` true               651          0 s
 =============  =============================  ===========  ======
 
-``make -C models``, which also builds and runs the sequencer model, took
-5 minutes 0 seconds with compilation on 2 threads.
+``make model``, which also builds and runs the mirror run and the sequencer
+model, took 8 minutes 34 seconds with compilation on 4 threads. Each run
+stays within five minutes.
 
 ``make -C models sync-link-broken`` builds two broken copies and passes only
 if each fails on a property of the model: one without the quiet time after
@@ -462,7 +463,7 @@ property named below. ``make -C models broken`` runs it too.
 =============  ==========================================  ===========  ======
 Run            Configuration                               States       Time
 =============  ==========================================  ===========  ======
-mirror         ``MIRROR`` true, sizes of the table above   5,368,254    151 s
+mirror         ``MIRROR`` true, sizes of the table above   5,368,254    150 s
 =============  ==========================================  ===========  ======
 
 ======================================  ==========================================  ==========  ======
@@ -711,11 +712,12 @@ full run.
 =======  ======================  ===================  ===========  ======
 Run      Values                  Properties           States       Time
 =======  ======================  ===================  ===========  ======
-safety   every value             all except drain     5,613,576    74 s
+safety   every value             all except drain     5,613,576    68 s
 drain    one value of each kind  all                  12,268       2 s
 =======  ======================  ===================  ===========  ======
 
-The whole target, with the mirror runs, takes SEQ_TOTAL with compilation.
+The whole target, with the mirror runs, took 3 minutes 54 seconds with
+compilation.
 ``make -C models -f sequencer.mk sequencer-broken`` builds a copy in which
 the slot goes ahead over a descriptor, and passes only if that copy fails
 with "descriptor read displaced by a sequencer access" or "conflicted slot
@@ -918,8 +920,8 @@ two runs above. ``sequencer-mirror-broken`` builds two broken copies, and
 ============  ========================================  ===========  ======
 Run           Configuration                             States       Time
 ============  ========================================  ===========  ======
-mirror        ``MIRROR_READS`` true, queue of 2         4,044,672    36 s
-mirror drain  queue of 1, liveness ``mirror settles``   1,374,336    81 s
+mirror        ``MIRROR_READS`` true, queue of 2         4,044,672    37 s
+mirror drain  queue of 1, liveness ``mirror settles``   1,374,336    79 s
 ============  ========================================  ===========  ======
 
 ===================================  ==================================================  ========  ======
