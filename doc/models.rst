@@ -447,9 +447,8 @@ guard against, and they do not change what a beat carries. Mirroring in
 both directions doubles every piece of mirror state. A run of the correct
 rules with both sides walking, one row and no learn events had not finished
 after 290 s and 7.6 million states on two threads, so it is not part of
-``make model``.
-The directions share nothing but the link and the acknowledgements, so one
-walking side covers the rules of each.
+``make model``. The directions share nothing but the link and the
+acknowledgements, so one walking side covers the rules of each.
 
 Running the model
 ~~~~~~~~~~~~~~~~~
