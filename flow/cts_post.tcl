@@ -422,6 +422,20 @@ close $report
 # Port budgets against the built tree, then repair at both corners
 set ::clock_tree_built 1
 source $::env(DUFFEL_SDC)
+
+# Repair the SRAM inputs to 30 ps of hold on the estimate
+# The hold uncertainty on the SRAM clock pins adds 20 ps to the constraints' 8 ps, with
+# HOLD_SLACK_MARGIN on top. In run r6 the extracted hold slack at the SRAM inputs fell short of the
+# global-route estimate by up to 48.8 ps once the SRAM clock's own error is taken out, and a
+# margin of 30 ps on that estimate would have left no pin below zero. The figure holds for the
+# flow's repair only, and sign-off reads the constraints' own 8 ps.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clock_pins [sta::find_pin "[$inst getName]/clk"]
+  }
+}
+set_clock_uncertainty -hold 28 $sram_clock_pins
 global_connect
 estimate_parasitics -placement
 if {[info exists ::duffel_no_repair]} { return }
