@@ -7,3 +7,10 @@
 # over the die. The upper layers keep 15%; M2 and M3, where the pins are, keep 25%.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# Route the clock trunk and branches on M5 to M7
+# The global router keeps every clock net that drives a buffer or a gate to this range, which the
+# tree's wire estimate assumes, and the detailed router follows its guides. Nets into register
+# and SRAM clock pins take the signal layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
