@@ -9,8 +9,7 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # Route the clock trunk and branches on M5 to M7
-# The global router keeps every clock net that drives a buffer or a gate to this range, which the
-# tree's wire estimate assumes, and the detailed router follows its guides. Nets into register
-# and SRAM clock pins take the signal layers.
+# The tree's wire estimate assumes these layers, and the detailed router follows the global
+# router's guides.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
