@@ -22,7 +22,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl flow/place_report.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_lib.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/flow.sdc constraints/func.sdc
 ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/flow.sdc constraints/func.sdc
+ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/flow.sdc constraints/func.sdc flow/route.mk \
+  flow/grt_pre.tcl
 FINISH_INPUTS = flow/route.mk flow/grt_pre.tcl flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route eco finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
@@ -55,12 +56,14 @@ route: grt
 	  sh -c '$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_noeco.odb'
 
-# Repair on the extracted routed design and routing of the changed nets (5_route.odb)
+# Repair on the extracted routed design (5_route.odb): swaps of the same footprint first, then
+# hold buffers, with only the nets on new or changed cells routed again
 eco: route
-	flow/stage.sh $(STAMPS) eco route $(RESULTS)/5_4_eco_swaps.tsv $(ECO_INPUTS) -- \
-	  sh -c 'rm -f $(RESULTS)/5_4_eco_swaps.tsv && \
+	flow/stage.sh $(STAMPS) eco route $(RESULTS)/5_6_eco.spef $(ECO_INPUTS) -- \
+	  sh -c 'rm -f $(RESULTS)/5_4_eco_swaps.tsv $(RESULTS)/5_5_eco_apply.odb $(RESULTS)/5_6_eco.spef && \
 	    $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    $(ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply'
+	    $(ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && \
+	    $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route'
 
 finish: eco
 	flow/stage.sh $(STAMPS) finish eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \

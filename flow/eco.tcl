@@ -10,10 +10,7 @@
 # 5_4_eco_swaps.tsv, and flow/eco_apply.tcl makes them on the routed database in a session of
 # its own, where a swap keeps the wires.
 #
-# A first version also repaired slew and hold with new buffers and routed the changed nets
-# again (663 nets without wires). Its detailed routing reached 1.75 million violations halfway
-# through the first pass and was stopped, and a second in run r6 did the same (runs/r5.rst,
-# runs/r6.rst); repair that needs routing waits for an ECO that keeps the other nets' routes.
+# Repair that needs new cells follows in flow/eco_route.tcl, which routes only the nets on them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_route_noeco.odb 5_1_grt.sdc

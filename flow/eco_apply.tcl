@@ -33,5 +33,4 @@ foreach net $wired {
   if {[$net getWire] eq "NULL"} { error "eco_apply: [$net getName] lost its wire" }
 }
 puts "eco_apply: $count swaps, [llength $wired] routed nets kept their wires"
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_5_eco_apply.odb

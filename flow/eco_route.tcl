@@ -1,0 +1,176 @@
+# ECO with new cells on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_eco_apply.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set start [clock seconds]
+
+proc eco_report {label} {
+  puts "eco_route: $label, [expr {[clock seconds] - $::start}] s"
+  foreach corner {slow fast} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    puts [format "eco_route: %-5s setup %7.1f ps, hold %7.1f ps" $corner $setup $hold]
+  }
+  report_checks -path_delay min -scenes fast -slack_max 0 -group_path_count 40 -format end
+}
+
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$spef
+  }
+}
+
+# Constraints against the built tree, as sign-off reads them
+set ::clock_tree_built 1
+source $::env(DUFFEL_SDC)
+set_propagated_clock [all_clocks]
+
+# Time on the routed wires at both corners
+define_process_corner -ext_model_index 0 X
+eco_extract 5_6_eco_pre.spef
+eco_report before
+
+# Record the cells as they stand
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair hold with delay cells
+# The margin covers the few ps between this extraction and sign-off's. HB cells are freed as in
+# the clock tree stage. Filler cells go first, so that new cells find free sites.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 1 -verbose
+
+# Place the new and resized cells with every other cell locked
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Strip the nets on changed cells of their wires
+set dirty [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set dirty [$net getName] $net
+  }
+}
+if {[dict size $dirty] > 1000} {
+  error "eco_route: [dict size $dirty] nets to route again; the ECO is for the last misses only"
+}
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco_route: [llength $changed] new or changed cells, [dict size $dirty] nets to route again"
+global_route -end_incremental
+
+# Hold every other wire as routing obstructions
+# Every routed net still carries its guides from global routing, and given those, detailed
+# routing assigns tracks to every net and routes the whole design again over the existing wires.
+# Without the guides, its first pass still rips up and routes every net in each window again
+# (13 GB within two minutes in a trial). So for the time of the routing each other wire is
+# detached from its net and copied as obstructions, and that net has no guides. Held as special
+# nets instead, the wires crashed the router as it wrote its access points (signal 11). Every net
+# without a wire is routed, which takes in a net whose buffer the resizer added and took out again.
+set held {}
+set obstructions {}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} { error "eco_route: [$net getName] has neither wire nor guides" }
+    incr unrouted
+    continue
+  }
+  $net clearGuides
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+          [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  $wire detach
+  lappend held [list $net $wire]
+}
+puts "eco_route: [llength $held] nets held as [llength $obstructions] obstructions,\
+  $unrouted to route, [expr {[clock seconds] - $start}] s"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+puts "eco_route: routed, [expr {[clock seconds] - $start}] s"
+
+# Give the held nets their own wires back
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+set rewired 0
+foreach entry $held {
+  lassign $entry net wire
+  if {[$net getWire] ne "NULL"} {
+    incr rewired
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+}
+if {$rewired > 0} { error "eco_route: detailed routing wired $rewired held nets" }
+
+# Every net with two pins or more must have a wire
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend open [$net getName] }
+}
+if {[llength $open] > 0} { error "eco_route: [llength $open] nets without wires: [lrange $open 0 9]" }
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract 5_6_eco.spef
+eco_report after
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
