@@ -15,22 +15,18 @@ proc eco_report {label} {
   report_checks -path_delay min -scenes fast -slack_max 0 -group_path_count 40 -format end
 }
 
-proc eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$spef
-  }
-}
-
 # Constraints against the built tree, as sign-off reads them
 set ::clock_tree_built 1
 source $::env(DUFFEL_SDC)
 set_propagated_clock [all_clocks]
 
 # Time on the routed wires at both corners
-define_process_corner -ext_model_index 0 X
-eco_extract 5_6_eco_pre.spef
+# flow/eco.tcl extracted the same wires before the swaps. An extraction here would strip the
+# wires of their patches (20,870 minimum-area misses on M2 in a trial), so it waits until the
+# database is written.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
 eco_report before
 
 # Record the cells as they stand
@@ -138,8 +134,10 @@ foreach net [$block getNets] {
 puts "eco_route: [llength $held] nets held as [llength $obstructions] obstructions,\
   $unrouted to route, [expr {[clock seconds] - $start}] s"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-puts "eco_route: routed, [expr {[clock seconds] - $start}] s"
+if {$unrouted > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  puts "eco_route: routed, [expr {[clock seconds] - $start}] s"
+}
 
 # Give the held nets their own wires back
 foreach obstruction $obstructions {
@@ -169,8 +167,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-eco_extract 5_6_eco.spef
-eco_report after
-
 write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_6_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_6_eco.spef
+}
+eco_report after
