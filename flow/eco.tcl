@@ -21,6 +21,17 @@ set ::clock_tree_built 1
 source $::env(DUFFEL_SDC)
 set_propagated_clock [all_clocks]
 
+# Drop the clock tree stage's extra hold margin at the SRAM clock pins
+# Its 28 ps served the repair on estimates. On extracted wires the constraints' own 8 ps holds,
+# as in sign-off, so that the ECO repairs real misses only.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clock_pins [sta::find_pin "[$inst getName]/clk"]
+  }
+}
+unset_clock_uncertainty -hold $sram_clock_pins
+
 # Parasitics extracted from the routed wires, at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -20,6 +20,17 @@ set ::clock_tree_built 1
 source $::env(DUFFEL_SDC)
 set_propagated_clock [all_clocks]
 
+# Drop the clock tree stage's extra hold margin at the SRAM clock pins
+# Its 28 ps served the repair on estimates. On extracted wires the constraints' own 8 ps holds,
+# as in sign-off, so that the ECO repairs real misses only.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clock_pins [sta::find_pin "[$inst getName]/clk"]
+  }
+}
+unset_clock_uncertainty -hold $sram_clock_pins
+
 # Time on the routed wires at both corners
 # flow/eco.tcl extracted the same wires before the swaps. An extraction here would strip the
 # wires of their patches (20,870 minimum-area misses on M2 in a trial), so it waits until the
