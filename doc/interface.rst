@@ -241,6 +241,14 @@ sync             next_seq [15:0], base [31:16], rx_next [47:32],         0
 
 A replay timeout below 16 is taken as 16, and a peer-loss count of 0 as 1.
 
+Set the timers well above the stalls of a walk. A reserved window entry runs
+the replay timer while it waits for its mirror read, up to about 36 cycles.
+While a walk runs the queue gets every second slot, so at queue depth 4 a full
+queue can hold the south stream, acknowledgements included, for about 125
+cycles at a time. A session whose replay timeout times its peer-loss count
+is shorter than that can end on a healthy link. The reset values (4,096 cycles
+and 16) leave a wide margin.
+
 ========  =====================================================================
 Error     Set when
 ========  =====================================================================
