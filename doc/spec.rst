@@ -276,8 +276,41 @@ clock-pin slew (typical corner)          at most 60 ps
 Setting the SRAM clock pins early gives their inputs hold margin: with the
 SRAM clock 60 ps after the launching flop, as an 80 ps band would allow,
 about 10,000 hold buffers would be needed on the 2,494 SRAM inputs. The
-address paths can spare the 20 to 40 ps. Clock nets route on M5 to M7 with a
-non-default rule.
+address paths can spare the 20 to 40 ps.
+
+The flow aims inside these limits, at insertion delay of at most 320 ps,
+flop skew of at most 60 ps and port registers within 25 ps of the mean on the
+routed design, so that the noise of one placement does not decide a target.
+The tree is built in three steps.
+
+==========================  ===================================================  =====================
+Step                        Structure                                            Script
+==========================  ===================================================  =====================
+before the tree             SRAM clock pins and the replay buffer gate's clock   ``flow/cts_pre.tcl``
+                            input taken off the clock net; clock wires
+                            estimated on M5; LVT buffers only
+tree builder                BUFx16f root, BUFx4 to BUFx12f trunk, BUFx12f        ``flow/cts.mk``
+                            leaves of at most 30 registers within 40 um, double
+                            spacing on the upper half of the levels
+after the tree              the builder's root buffers and the gates' own tree   ``flow/cts_post.tcl``
+                            removed, each gate hung on a register-tree node
+                            near it, leaves more than 15 ps off the mean moved
+                            to another trunk node, each SRAM pin hung on a
+                            BUFx12f at the node that sets it 30 ps ahead
+==========================  ===================================================  =====================
+
+A leaf of 30 registers within 40 um keeps the clock-pin slew of a BUFx12f
+near 30 ps at the slow corner. Clock nets that drive buffers or gates route on
+M5 to M7 (``set_routing_layers -clock`` before global routing), where the
+wire estimate puts them. The flow repairs the SRAM inputs to 30 ps of hold on
+its estimates, because in run r6 the extracted hold slack at those pins fell
+up to 48.8 ps short of the global-route estimate once the SRAM clock's own
+error was taken out (``runs/ct1.rst``).
+
+Run r6's routed tree missed insertion delay and the port-register window,
+and a structure with branch buffers for the port registers, gates and SRAMs
+(``runs/ct1.rst``) did better on the placement estimate but not on
+global-route parasitics. The routed figures of each run are in ``runs/``.
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%
