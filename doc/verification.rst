@@ -32,37 +32,90 @@ enable, so a design that uses stale read data fails.
 Runs
 ~~~~
 
-Each run is one ``+test=`` plusarg of the bench.
+Each run is one ``+test=`` plusarg of the bench. The sign-off command takes
+twelve runs at most, so the framing checks run inside ``config``.
 
-===============  =============================================================================
-Run              What it checks
-===============  =============================================================================
-workload         both lanes every cycle with table updates, learn, link and peer traffic, then
-                 a window of at least 1,000 cycles without slot requests; prints
-                 ``FIGURE decisions_per_cycle`` and ``FIGURE latency_cycles``; power workload
-tables           orphan VLAN update amid lookups of its neighbours (R1), link event against a
-                 member write and a stale link event (R3, S3), reads behind queued updates,
-                 every row and orphan word
-slots            descriptors in granted slots on either lane or both, retry, request spacing,
-                 read data timing and the epoch step of the sequencer model
-sync             handshake, delivery in order both ways, ``tx_ready`` at 50% (R2), a peer that
-                 sends every cycle (R8)
-loss             5% drop, duplicate and delay each way, acknowledgements outside the window,
-                 stale answers
-restart          peer restarts, a block reset mid-session, both at once (R5)
-peer_loss        window full, the session ending on the peer-loss timeout, local link events
-                 while it is down, recovery (R6)
-config           every operation and its response, reset between the two beats of a
-                 configuration message (R7)
-framing          beats before the first start bit, stray and cut messages, unknown types and
-                 event kinds
-reset            resets of 1 to 9 cycles in mid-traffic, outputs low while registers hold reset
-                 values, an access on every port in the first cycle after each reset
-backpressure     full queue, conflicted slots, full response slots, full replay window,
-                 ``tx_ready`` at 30%
-hash             seed write at a slot (R4) and the joint distribution of member picks under
-                 two seeds (S1)
-===============  =============================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - What it checks
+     - What it measures
+   * - workload
+     - both lanes every cycle with table updates, learn, link and peer
+       traffic, then a window of 2,000 cycles in which the block walks every
+       row (the peer restarted its session) with learn, link and peer events
+       and register reads; every cycle of the window is either busy on both
+       lanes or an empty slot that the block asked for; power workload
+     - ``FIGURE decisions_per_cycle``, decisions over the window's cycles
+       outside the empty slots (2.000, with 125 empty slots in 2,000 cycles,
+       1.875 over all cycles), and ``FIGURE latency_cycles`` (6)
+   * - tables
+     - orphan VLAN update amid lookups of its neighbours (R1), link event
+       against a member write and a stale link event (R3, S3), reads behind
+       queued updates, every row and orphan word
+     -
+   * - slots
+     - descriptors in granted slots on either lane or both, retry, request
+       spacing, read data timing and the epoch step of the sequencer model;
+       a walk of rows 0 to 7 with half its slots conflicted on both lanes,
+       so cancelled mirror reads must repeat; no slot request once the walk
+       is over
+     -
+   * - sync
+     - handshake, delivery in order both ways, ``tx_ready`` at 50% (R2), a
+       peer that sends every cycle once the first walk is over (R8)
+     - other beats between two sync beats under the busy peer (at most 2)
+   * - loss
+     - 5% drop, duplicate and delay each way, acknowledgements outside the
+       window, stale answers
+     -
+   * - restart
+     - peer restarts, a block reset mid-session, both at once (R5)
+     -
+   * - peer_loss
+     - window full, the session ending on the peer-loss timeout, link events
+       while it is down, recovery (R6) with every row mirrored again (S2)
+     - cycles from the peer falling silent to the session end
+   * - config
+     - beats before the first start bit, stray and cut messages, unknown
+       types and event kinds, a link event on the learn input (error bit 4),
+       then every operation and its response and a reset between the two
+       beats of a configuration message (R7)
+     -
+   * - reset
+     - resets of 1 to 9 cycles in mid-traffic, outputs low while registers
+       hold reset values (``link_ready`` included, R16), an access on every
+       port in the first cycle after each reset
+     - the cycles in which ``learn_ready``, ``rx_ready`` and ``link_ready``
+       rise after each reset
+   * - backpressure
+     - full queue, conflicted slots, full response slots, full replay
+       window, ``tx_ready`` at 30%; one link event for each of rows 8 to 15
+       against configuration messages at a full queue, every one read back
+       (R16)
+     - updates taken while no slot is honoured (9 at queue depth 6)
+   * - hash
+     - seed write at a slot (R4) and the joint distribution of member picks
+       under two seeds (S1)
+     - chi-square of the joint picks (below)
+   * - mirror
+     - the peer's copy of the local link state: after a peer restart while
+       the block stays up (R15), after a block reset with peer-live updates
+       queued (R15, S2), after a session lost in mid-walk with link, member
+       and row writes while it is down (S2), after a member-list write that
+       clears the last up bit (R18); no mirror beat after a link event or a
+       member-list write that leaves the up mask as it is, or after a
+       peer-live write, and one after a whole-row write; link updates while
+       the window is full, then one freed entry at a time against learn
+       traffic (R17); six link events on one row with the north stream held;
+       a link-down event behind a dead peer's full window (S4)
+     - walk order and length (256 rows in order, 4,080 cycles from the first
+       mirror beat to the last), the longest wait for ``link_ready`` with the
+       window full, cycles from the S4 event to both lanes' decisions (32,
+       bound 1,100), mirror and learn beats that took freed entries, mirror
+       beats of the burst row that were older than its last write
 
 Every finding of the protocol models has a check. The quiet time after
 reset, with a stale answer and acknowledgement delivered in it, is in
@@ -70,8 +123,61 @@ reset, with a stale answer and acknowledgement delivered in it, is in
 time. The answer's base as sent, no acknowledgement while waiting and
 restarts only while waiting are in ``peer_loss``. A full queue that stalls
 the receive side without dropping a beat is in ``backpressure``, and the
-decoder's drop up to the first start beat is in ``config`` and ``framing``.
+decoder's drop up to the first start beat is in ``config``.
 Each of these checks failed on a copy of the RTL with its rule broken.
+
+Link-state mirroring
+~~~~~~~~~~~~~~~~~~~~
+
+The bench's peer keeps the block's link state as it takes mirror beats in
+sequence order, and loses it when it restarts. Every drain of a run waits
+until, for each of the 256 rows, a mirror beat has left since the block last
+had to mark every row, and the peer's copy of the up mask equals the model's
+on every known bit. The version is not compared, because a member-list write
+that changes no up bit marks no row. Each mirror beat must carry a mask and
+version that its row held in some order of the two queue sources, after
+every update that the decisions showed committed 2,000 cycles before the
+beat left, and must leave every other event bit 0. Beats that skip an
+unfilled entry fail the sequence check, and beats sent from one fail the
+content check. The mirror run counts the learn beats that waited behind a
+mirror entry (78 at seed 1), and fails if none did.
+
+With the peer set to mirror its own rows, it sends every row again after each
+handshake and each restart it receives, as the block does, so the block's
+peer-live bits can be checked after a reset of the block.
+
+Mirror reads take slots that updates had before, and a link event now costs
+three slots (its read-modify-write and the mirror read of its row). While a
+walk runs, the queue gets every second slot. The random link and peer link
+traffic of the runs is set so that the receive side backs up only rarely at
+that rate, and ``sync`` lets its peer wait 200 cycles before it replays, so
+that a replay in its lossless session still shows a lost or misordered beat.
+The ``peer_loss`` steps that need a replay timeout of 16 cycles and a loss
+count of 1 put the timers back as soon as the session is up, because a
+reserved mirror entry runs the replay timer while it waits for its read slot,
+and at that setting every session that starts a walk ends.
+
+The new checks of the mirror run were first run on the RTL before the link
+input, with link events still on the learn input. S2 (``S2 after a session
+loss: row 8 has up mask 00 at version 14, the peer holds 1f``, 8 of 8 rows),
+R18 (``row 9 has up mask 00 at version 7, the peer holds 01``) and S4 (``the
+link-down event ... is not in the decisions after 1501 cycles``, with 168 and
+165 of 195 picks per lane on members that were down) failed there. On copies
+of the new RTL with one rule broken each, these checks failed:
+
+=====================================================  ===================================
+Rule broken                                            Failing run and check
+=====================================================  ===================================
+a member-list write marks no row                       ``mirror``, R18
+a restart received while up marks no row               ``mirror``, R15 (no mirror beat)
+sync beats do not stop at an unfilled entry            ``mirror``, ``workload`` (content)
+every row write marks its row, peer-live writes too    ``mirror``, writes that mark none
+a link write marks its row whatever its mask           ``mirror``, writes that mark none
+``link_ready`` high while the block is in reset        ``reset``
+a cancelled mirror read still reads and fills          ``slots``, content of the beat
+the pick ignores a full window                         ``mirror``, ``backpressure``
+a learn event takes the entry in the pick's cycle      ``mirror``, R17
+=====================================================  ===================================
 
 The polarization check of ``hash`` counts the 64 joint picks of 2,048 keys
 under two seeds whose ``seed_a[2:0]`` differ, and fails above a chi-square of
