@@ -173,6 +173,7 @@ a restart received while up marks no row               ``mirror``, R15 (no mirro
 sync beats do not stop at an unfilled entry            ``mirror``, ``workload`` (content)
 every row write marks its row, peer-live writes too    ``mirror``, writes that mark none
 a link write marks its row whatever its mask           ``mirror``, writes that mark none
+a stale link write marks by its event's mask           ``mirror``, writes that mark none
 ``link_ready`` high while the block is in reset        ``reset``
 a cancelled mirror read still reads and fills          ``slots``, content of the beat
 the pick ignores a full window                         ``mirror``, ``backpressure``

@@ -2438,6 +2438,7 @@ module duffel_mlag_tb;
     int     mirrored;
     int     learned;
     int     links;
+    longint link_waited;
     note("workload: both lanes every cycle with table updates, learn and link events and peer sync traffic");
 
     // Spread the rows and the orphan words over every address bit
@@ -2488,9 +2489,11 @@ module duffel_mlag_tb;
     link_percent = 1;
     cpu_reads_only = 2;
     cpu_percent = 1;
+    link_wait_longest = 0;
     window_from = cycle;
     wait_cycles(2000);
     window_to = cycle;
+    link_waited = link_wait_longest;
     mirrored = mirror_new - mirrored;
     learned = learn_transfers - learned;
     links = link_transfers - links;
@@ -2525,7 +2528,12 @@ module duffel_mlag_tb;
     length = window_to - window_from;
     note($sformatf("throughput window: cycles %0d to %0d, %0d with both lanes busy, %0d empty slots, %0d decisions (%0.3f a cycle with the slots)",
                    window_from, window_to - 1, busy, empty, decided, real'(decided) / real'(length)));
-    note($sformatf("in the window: %0d mirror beats, %0d learn events and %0d link events", mirrored, learned, links));
+    note($sformatf("in the window: %0d mirror beats, %0d learn events and %0d link events, which waited at most %0d cycles for link_ready",
+                   mirrored, learned, links, link_waited));
+
+    // The queue head and the mirror read take turns, so link updates keep going during a walk
+    if (link_waited > 1000)
+      report_error($sformatf("a link event waited %0d cycles for link_ready during the walk", link_waited));
     if (idle != 0)
       report_error($sformatf("%0d cycles of the window without descriptors on both lanes outside the empty slots", idle));
     if (decided != 2 * busy)
@@ -3516,11 +3524,16 @@ module duffel_mlag_tb;
 
     // Writes that leave the up mask as it is, and peer-live writes, set no bit,
     // and a whole-row write always does
-    note("row 9: a link event and a member-list write that change no up bit, and a peer link beat");
+    // The stale event's own mask differs from the row's, but what it writes does not
+    note("row 9: link events and a member-list write that change no up bit, and a peer link beat");
     wait_mirror(every_row, 12000, "walk before the quiet writes");
     last_sent = mirror_sent_cycle[9];
     send_link(9, 8'h00, row_version(9));
+    sent = cycle;
+    send_link(9, 8'hFF, row_version(9) + 4'd1);
     link_drain();
+    settle_tables();
+    error_event(ERROR_STALE, sent, cycle, 1'b0);
     members[11:6] = 6'd62;
     cpu_do(OP_MEMBERS, 12'd9, {79'd0, 1'b1, members}, result);
     peer_inject.push_back(link_event_bits(8'd9, 8'h11, 4'd0));
@@ -3675,7 +3688,7 @@ module duffel_mlag_tb;
     if (unfilled_waits == 0)
       report_error("no learn beat ever waited behind a mirror entry, so the unfilled entry was not tried");
     mirror_exact = 1'b1;
-    expect_counters(0, 1000, 0, 0);
+    expect_counters(0, 1000, 1, 1);
     read_register(REGISTER_COUNTERS, result);
     mirror_exact = 1'b0;
     read_register(REGISTER_ERRORS, result);
