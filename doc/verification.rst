@@ -50,7 +50,8 @@ twelve runs at most, so the framing checks run inside ``config``.
        lanes or an empty slot that the block asked for; power workload
      - ``FIGURE decisions_per_cycle``, decisions over the window's cycles
        outside the empty slots (2.000, with 125 empty slots in 2,000 cycles,
-       1.875 over all cycles), and ``FIGURE latency_cycles`` (6)
+       1.875 over all cycles), ``FIGURE latency_cycles`` (6), and the
+       longest wait for ``link_ready`` in the window (bound 1,000 cycles)
    * - tables
      - orphan VLAN update amid lookups of its neighbours (R1), link event
        against a member write and a stale link event (R3, S3), reads behind
@@ -101,16 +102,18 @@ twelve runs at most, so the framing checks run inside ``config``.
        under two seeds (S1)
      - chi-square of the joint picks (below)
    * - mirror
-     - the peer's copy of the local link state: after a peer restart while
-       the block stays up (R15), after a block reset with peer-live updates
-       queued (R15, S2), after a session lost in mid-walk with link, member
-       and row writes while it is down (S2), after a member-list write that
-       clears the last up bit (R18); no mirror beat after a link event or a
-       member-list write that leaves the up mask as it is, or after a
-       peer-live write, and one after a whole-row write; link updates while
-       the window is full, then one freed entry at a time against learn
-       traffic (R17); six link events on one row with the north stream held;
-       a link-down event behind a dead peer's full window (S4)
+     - every row written first, then the peer's copy of the local link
+       state: after a peer restart while the block stays up (R15), after a
+       block reset with peer-live updates queued (R15, S2), after a session
+       lost in mid-walk with link, member and row writes while it is down
+       (S2), after a member-list write that clears the last up bit (R18); no
+       mirror beat after link events (one of them stale) or a member-list
+       write that leave the up mask as it is, or after a peer-live write, and
+       one after a whole-row write; link updates while the window is full,
+       with rows 16 and 17 marked while row 16 was the last pick, then one
+       freed entry at a time against learn traffic (R17); six link events on
+       one row with the north stream held; a link-down event behind a dead
+       peer's full window (S4)
      - walk order and length (256 rows in order, 4,080 cycles from the first
        mirror beat to the last), the longest wait for ``link_ready`` with the
        window full, cycles from the S4 event to both lanes' decisions (32,
