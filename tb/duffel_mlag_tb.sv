@@ -1197,12 +1197,12 @@ module duffel_mlag_tb;
       void'(commit_samples.pop_front());
   endfunction
 
-  function automatic void mirror_floor(longint c, output int receive_floor, output int link_floor);
-    receive_floor = 0;
-    link_floor = 0;
+  function automatic void mirror_floor(longint c, output int receive_least, output int link_least);
+    receive_least = 0;
+    link_least = 0;
     if (commit_samples.size() > 0 && commit_samples[0].cycle <= c - 2000) begin
-      receive_floor = commit_samples[0].receive_done;
-      link_floor = commit_samples[0].link_done;
+      receive_least = commit_samples[0].receive_done;
+      link_least = commit_samples[0].link_done;
     end
   endfunction
 
@@ -1210,14 +1210,14 @@ module duffel_mlag_tb;
   // updates committed well before it, with every other event bit 0
   function automatic void observe_mirror(bit [15:0] seq, bit [79:0] bits, longint c);
     int row;
-    int receive_floor;
-    int link_floor;
+    int receive_least;
+    int link_least;
     row = int'(bits[7:0]);
     mirror_new++;
     if (bits[77:20] != '0)
       report_error($sformatf("mirror beat %0d sets event bits outside the logical port, mask and version: %h", seq, bits));
-    mirror_floor(c, receive_floor, link_floor);
-    if (!mirror_loose.exists(row) && !tables.row_could_hold(row, bits[15:8], bits[19:16], receive_floor, link_floor))
+    mirror_floor(c, receive_least, link_least);
+    if (!mirror_loose.exists(row) && !tables.row_could_hold(row, bits[15:8], bits[19:16], receive_least, link_least))
       report_error($sformatf("mirror beat %0d of row %0d carries up mask %h at version %0d, which the row never held",
                              seq, row, bits[15:8], bits[19:16]));
     mirror_sent_cycle[row] = c;
@@ -3576,6 +3576,7 @@ module duffel_mlag_tb;
     link_percent = 0;
     link_drain();
     sent = cycle;
+    cpu_drain();
     settle_tables();
     note($sformatf("R17: link events waited at most %0d cycles for link_ready, and all committed %0d cycles after the last, with the window full",
                    link_wait_longest, cycle - sent));
@@ -4136,6 +4137,14 @@ module duffel_mlag_tb;
     tables = new();
     pass_history.push_back('0);
     range(every_row, 0, 255);
+
+    // Start the mirror bookkeeping empty, whatever the simulator fills in
+    foreach (mirror_sent_cycle[n]) begin
+      mirror_sent_cycle[n] = -1;
+      peer_view_valid[n] = 1'b0;
+      peer_view_up[n] = '0;
+      peer_view_version[n] = '0;
+    end
 
     // Put two non-start beats ahead of everything on the south stream
     if (test_name == "config") begin
