@@ -110,7 +110,7 @@ twelve runs at most, so the framing checks run inside ``config``.
        mirror beat after link events (one of them stale) or a member-list
        write that leave the up mask as it is, or after a peer-live write, and
        one after a whole-row write; link updates while the window is full,
-       with rows 16 and 17 marked while row 16 was the last pick, then one
+       with rows 0 and 1 marked while row 0 was the last pick, then one
        freed entry at a time against learn traffic (R17); six link events on
        one row with the north stream held; a link-down event behind a dead
        peer's full window (S4)

@@ -3551,12 +3551,12 @@ module duffel_mlag_tb;
       report_error("no mirror beat of row 9 after a whole-row write");
 
     // R17: the window is full when rows are marked, with learn traffic waiting
-    // Rows 16 and 17 are marked again while the last pick was row 16, so the
-    // walk reads row 17 while row 16 of the same group still waits
+    // Rows 0 and 1 are marked again while the last pick was row 0, so the
+    // walk reads row 1 and the link rows while row 0 of the same group waits
     note("R17: window full with acknowledgements held, link events on rows 8 to 15 and learn events at every cycle");
     wait_mirror(every_row, 12000, "walk before the full window");
-    cpu_do(OP_ROW, 12'd16, 128'(random_row()), result);
-    wait_mirror('{16}, 6000, "row 16 as the last pick");
+    cpu_do(OP_ROW, 12'd0, 128'(random_row()), result);
+    wait_mirror('{0}, 6000, "row 0 as the last pick");
     peer_hold_acks = 1'b1;
     learn_percent = 100;
     stalled = 0;
@@ -3570,8 +3570,8 @@ module duffel_mlag_tb;
     end
     link_wait_longest = 0;
     link_percent = 3;
-    void'(cpu_send(OP_ROW, 12'd16, 128'(random_row())));
-    void'(cpu_send(OP_ROW, 12'd17, 128'(random_row())));
+    void'(cpu_send(OP_ROW, 12'd0, 128'(random_row())));
+    void'(cpu_send(OP_ROW, 12'd1, 128'(random_row())));
     wait_cycles(1000);
     link_percent = 0;
     link_drain();
