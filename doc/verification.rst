@@ -96,7 +96,7 @@ twelve runs at most, so the framing checks run inside ``config``.
        window, ``tx_ready`` at 30%; one link event for each of rows 8 to 15
        against configuration messages at a full queue, every one read back
        (R16)
-     - updates taken while no slot is honoured (9 at queue depth 6)
+     - updates taken while no slot is honoured (6 at queue depth 4)
    * - hash
      - seed write at a slot (R4) and the joint distribution of member picks
        under two seeds (S1)
@@ -143,7 +143,7 @@ every update that the decisions showed committed 2,000 cycles before the
 beat left, and must leave every other event bit 0. Beats that skip an
 unfilled entry fail the sequence check, and beats sent from one fail the
 content check. The mirror run counts the learn beats that waited behind a
-mirror entry (78 at seed 1), and fails if none did.
+mirror entry (79 at seed 1), and fails if none did.
 
 With the peer set to mirror its own rows, it sends every row again after each
 handshake and each restart it receives, as the block does, so the block's
@@ -185,8 +185,8 @@ a learn event takes the entry in the pick's cycle      ``mirror``, R17
 
 The polarization check of ``hash`` counts the 64 joint picks of 2,048 keys
 under two seeds whose ``seed_a[2:0]`` differ, and fails above a chi-square of
-130 for 63 degrees of freedom. The RTL gave 57.4. With equal ``seed_a[2:0]``
-the same count gives 14,401, so the check fails on polarized seeds.
+130 for 63 degrees of freedom. The RTL gave 44.8. With equal ``seed_a[2:0]``
+the same count gives 14,404, so the check fails on polarized seeds.
 
 Sign-off checks
 ~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 // Duffel-MLAG top
 
 module duffel_mlag #(
-  parameter int UPDATE_QUEUE_DEPTH = 6
+  parameter int UPDATE_QUEUE_DEPTH = 4
 ) (
   input  logic         desc0_valid,
   input  logic [95:0]  desc0_header,

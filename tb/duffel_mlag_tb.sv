@@ -92,6 +92,9 @@ module duffel_mlag_tb;
   // Progress, errors and random numbers
 
   string  test_name = "workload";
+
+  // UPDATE_QUEUE_DEPTH of the build, which the bench cannot read from the RTL
+  int     queue_depth = 4;
   int     error_count = 0;
   longint watchdog_limit = 250000;
   bit     finished = 1'b0;
@@ -2958,6 +2961,11 @@ module duffel_mlag_tb;
     wait_session();
     set_timers(32, 16);
     load_tables(rows, '{0}, random_hash(3'd5), '0);
+
+    // While a walk runs the queue gets every second slot, and a full queue
+    // holds the acknowledgements behind it on the south stream. With a 32-cycle
+    // replay timeout the lossy phase therefore starts after the first walk.
+    wait_mirror(every_row, 12000, "first walk");
     drop_percent = 5;
     duplicate_percent = 5;
     delay_percent = 5;
@@ -3380,6 +3388,14 @@ module duffel_mlag_tb;
     return count;
   endfunction
 
+  // Make a row the walk's last pick, so that the next walk reads the rest of
+  // its group of 16 while the row waits at the end
+  task automatic set_last_pick(int row);
+    bit [63:0] result;
+    cpu_do(OP_ROW, 12'(row), 128'(random_row()), result);
+    wait_mirror('{row}, 6000, $sformatf("row %0d as the last pick", row));
+  endtask
+
   task automatic test_mirror();
     int        rows [$];
     bit [63:0] result;
@@ -3416,6 +3432,7 @@ module duffel_mlag_tb;
     // tell the block to send every row again. With nothing else going on, the
     // walk takes the rows in order from one past its last pick.
     note("R15: the peer restarts and loses its copy while the block stays up");
+    set_last_pick(160);
     mirror_rows.delete();
     mirror_cycles.delete();
     mirror_logging = 1'b1;
@@ -3471,6 +3488,7 @@ module duffel_mlag_tb;
     note("S2: a walk, then the session lost on the peer-loss timeout");
     set_timers(600, 1);
     loss_allowed = 1'b1;
+    set_last_pick(48);
     peer_end_session();
     wait_session();
     learn_percent = 30;
@@ -3979,8 +3997,9 @@ module duffel_mlag_tb;
     taken = expected_responses.size() + link_transfers - links_before;
     note($sformatf("with no slot honoured the block took %0d configuration messages and %0d link events",
                    expected_responses.size(), link_transfers - links_before));
-    if (taken < 8 || taken > 13)
-      report_error($sformatf("%0d updates taken while none could commit, expected the queue depth of 6 plus what the input buffers hold", taken));
+    if (taken < queue_depth + 2 || taken > queue_depth + 7)
+      report_error($sformatf("%0d updates taken while none could commit, expected the queue depth of %0d plus what the input buffers hold",
+                             taken, queue_depth));
     if (rx_ready === 1'b1 || link_ready === 1'b1)
       report_error("receive or link input still ready with the update queue full");
     violate_every_slot = 0;
@@ -4128,6 +4147,7 @@ module duffel_mlag_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("queue_depth=%d", queue_depth));
     mix = 64'(seed);
     for (int n = 0; n < test_name.len(); n++)
       mix = mix * 64'd31 + 64'(test_name[n]);
