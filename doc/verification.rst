@@ -53,9 +53,10 @@ twelve runs at most, so the framing checks run inside ``config``.
        1.875 over all cycles), ``FIGURE latency_cycles`` (6), and the
        longest wait for ``link_ready`` in the window (bound 1,000 cycles)
    * - tables
-     - orphan VLAN update amid lookups of its neighbours (R1), link event
-       against a member write and a stale link event (R3, S3), reads behind
-       queued updates, every row and orphan word
+     - orphan VLAN update amid lookups of its neighbours (R1), every port of
+       all 16 VLANs of one word set and cleared, link event against a member
+       write and a stale link event (R3, S3), reads behind queued updates,
+       every row and orphan word
      -
    * - slots
      - descriptors in granted slots on either lane or both, retry, request
@@ -69,8 +70,8 @@ twelve runs at most, so the framing checks run inside ``config``.
        peer that sends every cycle once the first walk is over (R8)
      - other beats between two sync beats under the busy peer (at most 2)
    * - loss
-     - 5% drop, duplicate and delay each way, acknowledgements outside the
-       window, stale answers
+     - 5% drop, duplicate and delay each way once the first walk is over,
+       acknowledgements outside the window, stale answers
      -
    * - restart
      - peer restarts, a block reset mid-session, both at once (R5)
@@ -155,6 +156,11 @@ walk runs, the queue gets every second slot. The random link and peer link
 traffic of the runs is set so that the receive side backs up only rarely at
 that rate, and ``sync`` lets its peer wait 200 cycles before it replays, so
 that a replay in its lossless session still shows a lost or misordered beat.
+At a queue depth of 4 a full queue during a walk holds the south stream for
+about 125 cycles at a time, acknowledgements included, so ``loss`` and the
+busy phases of ``sync`` start once the first walk is over. The bench takes
+the queue depth of the build from ``+queue_depth=`` (4 by default), because
+it cannot read the parameter.
 The ``peer_loss`` steps that need a replay timeout of 16 cycles and a loss
 count of 1 put the timers back as soon as the session is up, because a
 reserved mirror entry runs the replay timer while it waits for its read slot,
@@ -193,15 +199,16 @@ Sign-off checks
 
 In CI, ``signoff run signoff/duffel_mlag.toml --only
 lock,design,bench,coverage,mutants`` runs the bench on the RTL, its coverage
-and the mutants. The latest results, from run r2 of the flow's RTL:
+and the mutants. The latest results, on the RTL with the link input and a
+queue depth of 4:
 
 =========  ===================================================================
 Check      Result
 =========  ===================================================================
-bench      12 of 12 runs pass, 39 s for all of them including the build
-           checks; ``decisions_per_cycle`` 2.0, ``latency_cycles`` 6
+bench      12 of 12 runs pass; ``decisions_per_cycle`` 2.0, ``latency_cycles``
+           6; about 5 s of simulation for all runs
 coverage   passes the 90% bars of lines and branches
-mutants    passes: every one of 30 mutants over all modules caught, 18 of 20
+mutants    passes: 30 of 30 mutants over all modules caught, 18 of 20
            control mutants caught
 =========  ===================================================================
 
@@ -212,12 +219,17 @@ Two control mutants survive, and no specified check can catch them:
   descriptor, which changes ``dec1_data`` only in cycles where
   ``dec1_valid`` is low, and :doc:`interface` leaves ``dec1_data`` undefined
   there.
-* ``u_sequencer.enqueue_turn`` stuck at 1. The learn side's link entry then
-  always wins a tie with the receive side for a queue entry, and
-  :doc:`interface` leaves the order of the two sources free. The receive side
-  still loses at most one tie in a row, because the learn mirror offers a new
-  link entry only in a cycle after the last one was taken, so no fairness
-  bound separates the two either.
+* ``u_sequencer.enqueue_turn`` stuck at 1. The link input's entry then always
+  wins a tie with the receive side for a queue entry, and :doc:`interface`
+  leaves the order of the two sources free, with no bound on how often one
+  of them may win.
+
+Two mutants of all modules survived earlier draws and now fail. One updates
+row 160 of the mirror-pending bits with every row of its group of 16, which
+loses the row only when a walk reads the rest of the group first, so the
+mirror run starts walks just after rows 160 and 48. The other drops one
+merge bit of an orphan-map slice, which ``tables`` now reaches by setting and
+clearing every port of all 16 VLANs of one word.
 
 Own checks
 ----------

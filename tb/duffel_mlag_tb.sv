@@ -2609,7 +2609,16 @@ module duffel_mlag_tb;
     conflict_next_slot(3);
     cpu_wait(tag, result);
     wait_cycles(40);
+    // Set and then clear every port of one VLAN in each of the 16 slices of
+    // word 2, so that every merge position of every bank is decided on
+    note("orphan VLAN updates of all 16 VLANs of word 2, every port set and then cleared");
     range(desc_vlans, 32, 47);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int vlan = 32; vlan < 48; vlan++)
+        void'(cpu_send(OP_ORPHAN_VLAN, 12'(vlan), (pass == 0) ? 128'({64{1'b1}}) : 128'd0));
+      cpu_drain();
+      wait_cycles(60);
+    end
     note("failover mask");
     cpu_do(OP_FAILOVER, 12'd0, 128'(random64()), result);
     wait_cycles(60);
