@@ -206,8 +206,9 @@ queue depth of 4:
 Check      Result
 =========  ===================================================================
 bench      12 of 12 runs pass; ``decisions_per_cycle`` 2.0, ``latency_cycles``
-           6; about 5 s of simulation for all runs
-coverage   passes the 90% bars of lines and branches
+           6; 4.3 s of simulation for all runs
+coverage   lines 100% (890 of 890), branches 99.8% (414 of 415); the one
+           branch missed is the saturation of the stale-event counter
 mutants    passes: 30 of 30 mutants over all modules caught, 18 of 20
            control mutants caught
 =========  ===================================================================
