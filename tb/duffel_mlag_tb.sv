@@ -92,6 +92,9 @@ module duffel_mlag_tb;
   // Progress, errors and random numbers
 
   string  test_name = "workload";
+
+  // UPDATE_QUEUE_DEPTH of the build, which the bench cannot read from the RTL
+  int     queue_depth = 4;
   int     error_count = 0;
   longint watchdog_limit = 250000;
   bit     finished = 1'b0;
@@ -1197,12 +1200,12 @@ module duffel_mlag_tb;
       void'(commit_samples.pop_front());
   endfunction
 
-  function automatic void mirror_floor(longint c, output int receive_floor, output int link_floor);
-    receive_floor = 0;
-    link_floor = 0;
+  function automatic void mirror_floor(longint c, output int receive_least, output int link_least);
+    receive_least = 0;
+    link_least = 0;
     if (commit_samples.size() > 0 && commit_samples[0].cycle <= c - 2000) begin
-      receive_floor = commit_samples[0].receive_done;
-      link_floor = commit_samples[0].link_done;
+      receive_least = commit_samples[0].receive_done;
+      link_least = commit_samples[0].link_done;
     end
   endfunction
 
@@ -1210,14 +1213,14 @@ module duffel_mlag_tb;
   // updates committed well before it, with every other event bit 0
   function automatic void observe_mirror(bit [15:0] seq, bit [79:0] bits, longint c);
     int row;
-    int receive_floor;
-    int link_floor;
+    int receive_least;
+    int link_least;
     row = int'(bits[7:0]);
     mirror_new++;
     if (bits[77:20] != '0)
       report_error($sformatf("mirror beat %0d sets event bits outside the logical port, mask and version: %h", seq, bits));
-    mirror_floor(c, receive_floor, link_floor);
-    if (!mirror_loose.exists(row) && !tables.row_could_hold(row, bits[15:8], bits[19:16], receive_floor, link_floor))
+    mirror_floor(c, receive_least, link_least);
+    if (!mirror_loose.exists(row) && !tables.row_could_hold(row, bits[15:8], bits[19:16], receive_least, link_least))
       report_error($sformatf("mirror beat %0d of row %0d carries up mask %h at version %0d, which the row never held",
                              seq, row, bits[15:8], bits[19:16]));
     mirror_sent_cycle[row] = c;
@@ -2438,6 +2441,7 @@ module duffel_mlag_tb;
     int     mirrored;
     int     learned;
     int     links;
+    longint link_waited;
     note("workload: both lanes every cycle with table updates, learn and link events and peer sync traffic");
 
     // Spread the rows and the orphan words over every address bit
@@ -2488,9 +2492,11 @@ module duffel_mlag_tb;
     link_percent = 1;
     cpu_reads_only = 2;
     cpu_percent = 1;
+    link_wait_longest = 0;
     window_from = cycle;
     wait_cycles(2000);
     window_to = cycle;
+    link_waited = link_wait_longest;
     mirrored = mirror_new - mirrored;
     learned = learn_transfers - learned;
     links = link_transfers - links;
@@ -2525,7 +2531,12 @@ module duffel_mlag_tb;
     length = window_to - window_from;
     note($sformatf("throughput window: cycles %0d to %0d, %0d with both lanes busy, %0d empty slots, %0d decisions (%0.3f a cycle with the slots)",
                    window_from, window_to - 1, busy, empty, decided, real'(decided) / real'(length)));
-    note($sformatf("in the window: %0d mirror beats, %0d learn events and %0d link events", mirrored, learned, links));
+    note($sformatf("in the window: %0d mirror beats, %0d learn events and %0d link events, which waited at most %0d cycles for link_ready",
+                   mirrored, learned, links, link_waited));
+
+    // The queue head and the mirror read take turns, so link updates keep going during a walk
+    if (link_waited > 1000)
+      report_error($sformatf("a link event waited %0d cycles for link_ready during the walk", link_waited));
     if (idle != 0)
       report_error($sformatf("%0d cycles of the window without descriptors on both lanes outside the empty slots", idle));
     if (decided != 2 * busy)
@@ -2598,7 +2609,16 @@ module duffel_mlag_tb;
     conflict_next_slot(3);
     cpu_wait(tag, result);
     wait_cycles(40);
+    // Set and then clear every port of one VLAN in each of the 16 slices of
+    // word 2, so that every merge position of every bank is decided on
+    note("orphan VLAN updates of all 16 VLANs of word 2, every port set and then cleared");
     range(desc_vlans, 32, 47);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int vlan = 32; vlan < 48; vlan++)
+        void'(cpu_send(OP_ORPHAN_VLAN, 12'(vlan), (pass == 0) ? 128'({64{1'b1}}) : 128'd0));
+      cpu_drain();
+      wait_cycles(60);
+    end
     note("failover mask");
     cpu_do(OP_FAILOVER, 12'd0, 128'(random64()), result);
     wait_cycles(60);
@@ -2950,6 +2970,11 @@ module duffel_mlag_tb;
     wait_session();
     set_timers(32, 16);
     load_tables(rows, '{0}, random_hash(3'd5), '0);
+
+    // While a walk runs the queue gets every second slot, and a full queue
+    // holds the acknowledgements behind it on the south stream. With a 32-cycle
+    // replay timeout the lossy phase therefore starts after the first walk.
+    wait_mirror(every_row, 12000, "first walk");
     drop_percent = 5;
     duplicate_percent = 5;
     delay_percent = 5;
@@ -3372,6 +3397,14 @@ module duffel_mlag_tb;
     return count;
   endfunction
 
+  // Make a row the walk's last pick, so that the next walk reads the rest of
+  // its group of 16 while the row waits at the end
+  task automatic set_last_pick(int row);
+    bit [63:0] result;
+    cpu_do(OP_ROW, 12'(row), 128'(random_row()), result);
+    wait_mirror('{row}, 6000, $sformatf("row %0d as the last pick", row));
+  endtask
+
   task automatic test_mirror();
     int        rows [$];
     bit [63:0] result;
@@ -3408,6 +3441,7 @@ module duffel_mlag_tb;
     // tell the block to send every row again. With nothing else going on, the
     // walk takes the rows in order from one past its last pick.
     note("R15: the peer restarts and loses its copy while the block stays up");
+    set_last_pick(160);
     mirror_rows.delete();
     mirror_cycles.delete();
     mirror_logging = 1'b1;
@@ -3463,6 +3497,7 @@ module duffel_mlag_tb;
     note("S2: a walk, then the session lost on the peer-loss timeout");
     set_timers(600, 1);
     loss_allowed = 1'b1;
+    set_last_pick(48);
     peer_end_session();
     wait_session();
     learn_percent = 30;
@@ -3516,11 +3551,16 @@ module duffel_mlag_tb;
 
     // Writes that leave the up mask as it is, and peer-live writes, set no bit,
     // and a whole-row write always does
-    note("row 9: a link event and a member-list write that change no up bit, and a peer link beat");
+    // The stale event's own mask differs from the row's, but what it writes does not
+    note("row 9: link events and a member-list write that change no up bit, and a peer link beat");
     wait_mirror(every_row, 12000, "walk before the quiet writes");
     last_sent = mirror_sent_cycle[9];
     send_link(9, 8'h00, row_version(9));
+    sent = cycle;
+    send_link(9, 8'hFF, row_version(9) + 4'd1);
     link_drain();
+    settle_tables();
+    error_event(ERROR_STALE, sent, cycle, 1'b0);
     members[11:6] = 6'd62;
     cpu_do(OP_MEMBERS, 12'd9, {79'd0, 1'b1, members}, result);
     peer_inject.push_back(link_event_bits(8'd9, 8'h11, 4'd0));
@@ -3538,8 +3578,12 @@ module duffel_mlag_tb;
       report_error("no mirror beat of row 9 after a whole-row write");
 
     // R17: the window is full when rows are marked, with learn traffic waiting
+    // Rows 0 and 1 are marked again while the last pick was row 0, so the
+    // walk reads row 1 and the link rows while row 0 of the same group waits
     note("R17: window full with acknowledgements held, link events on rows 8 to 15 and learn events at every cycle");
     wait_mirror(every_row, 12000, "walk before the full window");
+    cpu_do(OP_ROW, 12'd0, 128'(random_row()), result);
+    wait_mirror('{0}, 6000, "row 0 as the last pick");
     peer_hold_acks = 1'b1;
     learn_percent = 100;
     stalled = 0;
@@ -3553,10 +3597,13 @@ module duffel_mlag_tb;
     end
     link_wait_longest = 0;
     link_percent = 3;
+    void'(cpu_send(OP_ROW, 12'd0, 128'(random_row())));
+    void'(cpu_send(OP_ROW, 12'd1, 128'(random_row())));
     wait_cycles(1000);
     link_percent = 0;
     link_drain();
     sent = cycle;
+    cpu_drain();
     settle_tables();
     note($sformatf("R17: link events waited at most %0d cycles for link_ready, and all committed %0d cycles after the last, with the window full",
                    link_wait_longest, cycle - sent));
@@ -3669,7 +3716,7 @@ module duffel_mlag_tb;
     if (unfilled_waits == 0)
       report_error("no learn beat ever waited behind a mirror entry, so the unfilled entry was not tried");
     mirror_exact = 1'b1;
-    expect_counters(0, 1000, 0, 0);
+    expect_counters(0, 1000, 1, 1);
     read_register(REGISTER_COUNTERS, result);
     mirror_exact = 1'b0;
     read_register(REGISTER_ERRORS, result);
@@ -3959,8 +4006,9 @@ module duffel_mlag_tb;
     taken = expected_responses.size() + link_transfers - links_before;
     note($sformatf("with no slot honoured the block took %0d configuration messages and %0d link events",
                    expected_responses.size(), link_transfers - links_before));
-    if (taken < 8 || taken > 13)
-      report_error($sformatf("%0d updates taken while none could commit, expected the queue depth of 6 plus what the input buffers hold", taken));
+    if (taken < queue_depth + 2 || taken > queue_depth + 7)
+      report_error($sformatf("%0d updates taken while none could commit, expected the queue depth of %0d plus what the input buffers hold",
+                             taken, queue_depth));
     if (rx_ready === 1'b1 || link_ready === 1'b1)
       report_error("receive or link input still ready with the update queue full");
     violate_every_slot = 0;
@@ -4108,6 +4156,7 @@ module duffel_mlag_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("queue_depth=%d", queue_depth));
     mix = 64'(seed);
     for (int n = 0; n < test_name.len(); n++)
       mix = mix * 64'd31 + 64'(test_name[n]);
@@ -4117,6 +4166,14 @@ module duffel_mlag_tb;
     tables = new();
     pass_history.push_back('0);
     range(every_row, 0, 255);
+
+    // Start the mirror bookkeeping empty, whatever the simulator fills in
+    foreach (mirror_sent_cycle[n]) begin
+      mirror_sent_cycle[n] = -1;
+      peer_view_valid[n] = 1'b0;
+      peer_view_up[n] = '0;
+      peer_view_version[n] = '0;
+    end
 
     // Put two non-start beats ahead of everything on the south stream
     if (test_name == "config") begin
