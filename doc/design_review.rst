@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each looking for one kind of failure: ordinary
 operation, limits and mode changes, and budgets. Each finding below came with
 a failing case, and the plan was changed as the table says. A second reading
-of the plan added cases S1 to S4. The protocol models added the findings in
-:doc:`models`.
+of the plan added cases S1 to S4. The link input and link-state mirroring,
+which close S2 and S4, were reviewed in the same way (R15 to R19). The
+protocol models added the findings in :doc:`models`.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers each finding. A finding marked open is still a fault of the design.
@@ -78,7 +79,7 @@ Plan review
      - A start bit on every beat. After reset the decoder drops beats until a
        start beat, and a start beat where a second beat was due ends the cut
        message with an error bit.
-     - ``framing``
+     - ``config`` (framing part)
    * - R8
      - serious
      - A peer that sends every cycle keeps the north stream busy with
@@ -159,9 +160,11 @@ Second reading
      - After a peer-loss timeout or a reset, link changes made while the
        session was down are never sent again, so a peer-live bit can stay
        wrong until the link changes again.
-     - Open. The fix needs a walk of all port-table rows after each
-       handshake that sends the local link state as sync beats.
-     - not built
+     - Fixed. Each row has a mirror-pending bit, set by every write that
+       changes its local up mask and for every row when a session comes up
+       or a restart arrives. A walk sends the current mask of each marked
+       row (:doc:`interface`, Link-state mirroring).
+     - ``mirror``, ``peer_loss``
    * - S3
      - serious
      - A member-list write keeps the old up bits, so a removed member's up bit
@@ -174,15 +177,75 @@ Second reading
      - serious
      - A dead peer fills the replay window, and a local link-down event then
        waits behind learn events until the peer-loss timeout.
-     - Open. The fix needs a separate link-event input or a per-port pending
-       flag, which changes the port list.
-     - not built
+     - Fixed. Local link events have their own input (``link_*``), which
+       only the update queue holds back, so the local tables change within
+       the queue's drain time whatever the window does.
+     - ``mirror``
+
+Review of link-state mirroring
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R15
+     - serious
+     - B is reset while a peer-live update from A's acknowledged link beat
+       is still in B's queue. B's restart reaches A before A's peer-loss
+       timeout, A answers and stays up, and only B marks its rows. A never
+       sends the row again, so B keeps the old peer-live bit.
+     - Every row is marked when a handshake brings the session up and when
+       a restart is received in any state.
+     - ``mirror``
+   * - R16
+     - serious
+     - With ``link_ready`` falling only on a full queue, two link events that
+       meet two receive beats at a two-entry queue overflow the skid buffer
+       and lose the third event, and during reset ``link_ready`` would be
+       high.
+     - ``link_ready`` is registered and high only while both skid entries
+       are free and the block is out of reset. Only the update queue holds
+       the skid buffer.
+     - ``backpressure``, ``reset``
+   * - R17
+     - serious
+     - The walk checks for a free window entry at the pick, but the read comes
+       slots later, when a learn event may have taken the last entry.
+       Dropping the row loses it, and holding the sequencer can deadlock
+       against the receive side.
+     - The entry and its sequence number are reserved at the pick, ahead of
+       learn events. The read fills it and the sequencer never waits. The
+       north stream does not send an unfilled entry.
+     - ``mirror``
+   * - R18
+     - serious
+     - A member-list write that moves member 0 to a down port clears its up
+       bit without a link event. No row is marked, and the peer keeps
+       peer-live at 1 for a row that now drops its traffic.
+     - Every port-table write that changes a row's local up mask marks the
+       row, whatever its source. A peer-live write marks none.
+     - ``mirror``
+   * - R19
+     - minor
+     - The cell figure of 1,500 assumes a serial scan of the pending bits. A
+       one-cycle round-robin pick over 256 bits costs 2,500 to 3,000 cells.
+     - The sizes carry 2,800 cells, and the queue depth was set again after
+       synthesis (4, 49,810 cells, ``runs/depth.rst``).
+     - synthesis, r7
 
 Model findings
 --------------
 
 The protocol models of :doc:`models` found the cases below. Each changed the
-rules of :doc:`interface` as stated, and the RTL follows them.
+rules of :doc:`interface` as stated, and the RTL follows them. L1 to L9 come
+from the broken copies of the link-state mirroring runs, which the
+specification passed.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +297,7 @@ rules of :doc:`interface` as stated, and the RTL follows them.
        configuration message joins the data of the next.
      - The south stream loses whole messages only (integration notes), and
        the decoder drops beats up to the first start beat after reset.
-     - ``framing``, ``config``
+     - ``config`` (framing part)
    * - M7
      - serious
      - A member write commits between a link event's version and its commit;
@@ -249,3 +312,58 @@ rules of :doc:`interface` as stated, and the RTL follows them.
      - One go signal for both lanes; a descriptor on either lane cancels the
        access in every copy, and the entry repeats it at the next slot.
      - ``slots``
+   * - L1
+     - serious
+     - A side is reset with a peer-live update from an acknowledged link beat
+       still queued; the other side answers its restart, stays up and has
+       nothing pending, so the row is never sent again.
+     - Every row is marked when a restart arrives, in any state (R15).
+     - ``mirror``
+   * - L2
+     - serious
+     - A link update lands and a reset or a peer-loss timeout comes before
+       its beat leaves; the new session starts with no bit set.
+     - Every row is marked when a handshake brings the session up.
+     - ``mirror``, ``peer_loss``
+   * - L3
+     - serious
+     - A member-list write clears the only up bit of a mirrored row and marks
+       nothing.
+     - Every write that changes a row's up mask marks the row (R18).
+     - ``mirror``
+   * - L4
+     - serious
+     - The pick finds one free entry, a learn event takes it, and the read
+       finds the window full and drops the row with its bit already clear.
+     - The entry is reserved at the pick (R17).
+     - ``mirror``
+   * - L5
+     - serious
+     - The north stream sends a reserved entry before its read has filled it.
+     - Sync beats stop at an unfilled entry.
+     - ``mirror``, ``workload``
+   * - L6
+     - minor
+     - With both sides walking, a peer-live write that marks its row makes
+       the two sides send the row back and forth for ever.
+     - A peer-live write marks no row.
+     - ``mirror``
+   * - L7
+     - minor
+     - With the bit cleared at the pick, a write between the pick and the
+       read leaves the bit set although the read carries its mask, and the
+       row is sent twice.
+     - The bit is cleared at the mirror read.
+     - message model only; the bench does not plant this
+   * - L8
+     - serious
+     - A write that lands after a mirror read of its row, between the two
+       slots of its read-modify-write, leaves the peer with the older mask.
+     - The write marks the row again when it lands, so a newer beat follows.
+     - ``mirror`` (six events on one row with the north stream held)
+   * - L9
+     - serious
+     - A mirror read between the read and the write of an update overwrites
+       the row that the update merges.
+     - Mirror read data go to the window entry only.
+     - sequencer model; the bench does not plant this
