@@ -166,6 +166,12 @@ physical: gds
 	@status=0; \
 	tests/physical/run.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
 	tests/physical/run.sh --bad $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
+	tests/physical/hold_classes.sh $(RESULTS)/6_final.odb || status=1; \
+	if tests/physical/hold_classes.sh --limit 1 $(RESULTS)/6_final.odb | grep -q "not under 1%"; then \
+	  echo "physical: the hold-buffer classes failed a 1% limit, as expected"; \
+	else \
+	  echo "physical: the hold-buffer classes did not fail a 1% limit"; status=1; \
+	fi; \
 	exit $$status
 
 early: place
