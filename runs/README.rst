@@ -105,6 +105,16 @@ core. Cells are placed standard cells without taps.
      - 60,674
      - 54.09%
      - 228.960 x 285.120
+   * - r7
+     - GDS, ECO with new cells and the whole sign-off run (link input,
+       queue depth 4)
+     - +4.4 (sign-off, after the ECO)
+     - 0.0
+     - 62,357
+     - 54.27%
+     - 228.960 x 285.120
 
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
-record (``r3.rst`` to ``r6.rst``) gives the stage and the tool of each figure.
+record (``r3.rst`` to ``r7.rst``) gives the stage and the tool of each figure. Trials that
+changed one stage on a saved database have records of their own: ``eco1.rst`` (the ECO with
+new cells on r6), ``ct1.rst`` and ``ct2.rst`` (clock structures on r6's and r7's placements).
