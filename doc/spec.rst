@@ -288,7 +288,7 @@ Step                        Structure                                           
 ==========================  ===================================================  =====================
 before the tree             SRAM clock pins and the replay buffer gate's clock   ``flow/cts_pre.tcl``
                             input taken off the clock net; clock wires
-                            estimated on M5; LVT buffers only
+                            estimated on M5; SLVT buffers only
 tree builder                BUFx16f root, BUFx4 to BUFx12f trunk, BUFx12f        ``flow/cts.mk``
                             leaves of at most 30 registers within 40 um, double
                             spacing on the upper half of the levels
@@ -340,8 +340,10 @@ runs at 100 MHz. In ``func`` the SDC holds ``scan_en`` at 0. In ``shift`` it
 is left free and timed as an input, so its tree to every scan-enable pin and
 clock-gate test pin is timed in one mode.
 
-LVT is the first flavour, used for flops and the clock tree. RVT serves
-non-critical logic, and SLVT is held to at most 32% of cells.
+LVT is the first flavour, used for the flops. The clock tree's buffers are
+SLVT, which takes about 45 ps off the insertion delay of the 9 buffer stages
+from the clock pin to a register (``runs/ct2.rst``) for about 330 cells. RVT
+serves non-critical logic, and SLVT is held to at most 32% of cells.
 
 Sizes
 -----

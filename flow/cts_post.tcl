@@ -328,7 +328,7 @@ puts [format "cts_post: %d of %d leaves moved, %d put back; registers' mean %.1f
 # wires on the trunk's nodes made every register 13 ps later. The replay buffer's gate, a strong ICG beside its macro,
 # hangs the same way and its macro's pin is measured behind it. One correction pass then picks
 # each node again with the error measured on the estimate.
-set hang_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set hang_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set sram_target [expr {$register_mean - 30.0}]
 set nodes [duffel_nodes]
 set hangs {}

@@ -11,9 +11,9 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Keep the tree in LVT
-# The tree's own long-wire repair picks any buffer that is not barred, SLVT among them.
-set ::duffel_tree_dont_use [get_lib_cells {BUF*_ASAP7_75t_SL BUF*_ASAP7_75t_R}]
+# Keep the tree in SLVT
+# The tree's own long-wire repair picks any buffer that is not barred, LVT among them.
+set ::duffel_tree_dont_use [get_lib_cells {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_R}]
 set_dont_use $::duffel_tree_dont_use
 
 set ::duffel_detached {}
