@@ -294,9 +294,9 @@ tree builder                BUFx16f root, BUFx4 to BUFx12f trunk, BUFx12f       
                             spacing on the upper half of the levels
 after the tree              the builder's root buffers and the gates' own tree   ``flow/cts_post.tcl``
                             removed, each gate hung on a register-tree node
-                            near it, leaves more than 15 ps off the mean moved
-                            to another trunk node, each SRAM pin hung on a
-                            BUFx12f at the node that sets it 30 ps ahead
+                            near it, each SRAM pin hung on a BUFx12f at the
+                            node that sets it 30 ps ahead, which drives a
+                            second BUFx12f beside the macro's clock pin
 ==========================  ===================================================  =====================
 
 A leaf of 30 registers within 40 um keeps the clock-pin slew of a BUFx12f
@@ -310,7 +310,10 @@ error was taken out (``runs/ct1.rst``).
 Run r6's routed tree missed insertion delay and the port-register window,
 and a structure with branch buffers for the port registers, gates and SRAMs
 (``runs/ct1.rst``) did better on the placement estimate but not on
-global-route parasitics. The routed figures of each run are in ``runs/``.
+global-route parasitics. The builder's leaves are left where it hangs them,
+because moving them to other trunk nodes widened the flop skew on both
+estimates (``runs/ct2.rst``). The routed figures of each run are in
+``runs/``.
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%

@@ -256,78 +256,21 @@ while {$changed} {
 }
 puts "cts_post: [llength $gates] clock gates moved, $removed buffers of their old tree removed"
 
-# Move each leaf whose registers are more than 15 ps off the mean onto another trunk node
-# A leaf buffer drives up to 30 registers. Its input moves to the trunk node within 80 um whose
-# predicted arrival brings its registers to the registers' mean, and goes back if they come out
-# further off than they were. Only trunk nodes (no leaf outputs) are candidates, so no leaf
-# hangs below another. The tree comes out with a gradient from south to north: the south strip's
-# port registers came 18 ps early on average and the north strip's 28 ps late (up to 43 ps), so
-# a late north leaf needs a node higher in the tree, further away than its neighbours.
 estimate_parasitics -placement
 set register_mean [duffel_mean $register_pins]
-set gated [duffel_gated_buffers]
-set leaves {}
-set leaf_outputs {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || [dict exists $gated [$inst getName]]} continue
-  set out_net [[duffel_driver_of $inst] getNet]
-  if {$out_net eq "NULL"} continue
-  set registers {}
-  foreach iterm [$out_net getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  if {![llength $registers]} continue
-  lappend leaves [list $inst $registers]
-  lappend leaf_outputs $out_net
-}
-set trunk {}
-foreach node [duffel_nodes] {
-  if {[lindex $node 0] ni $leaf_outputs} { lappend trunk $node }
-}
-set leaf_moves {}
-foreach leaf $leaves {
-  lassign $leaf inst registers
-  set input [$inst findITerm A]
-  set mean [duffel_mean $registers]
-  set before [expr {$mean - $register_mean}]
-  if {abs($before) <= 15.0} continue
-  set leaf_delay [expr {$mean - [duffel_arrival "[$inst getName]/A"]}]
-  lassign [duffel_center $input] x y
-  lassign [duffel_pick $trunk $x $y $register_mean $leaf_delay [list [$input getNet]] 80.0] net um predicted
-  if {$net eq "" || $um > 80.0 || abs($predicted - $register_mean) >= abs($before) - 5.0} continue
-  lappend leaf_moves [list $input $net $registers $before [$input getNet]]
-}
-foreach move $leaf_moves {
-  lassign $move input net registers before old_net
-  $input disconnect
-  $input connect $net
-}
-estimate_parasitics -placement
-set moved_mean [duffel_mean $register_pins]
-set leaves_back 0
-foreach move $leaf_moves {
-  lassign $move input net registers before old_net
-  if {abs([duffel_mean $registers] - $moved_mean) > abs($before)} {
-    $input disconnect
-    $input connect $old_net
-    incr leaves_back
-  }
-}
-estimate_parasitics -placement
-set register_mean [duffel_mean $register_pins]
-puts [format "cts_post: %d of %d leaves moved, %d put back; registers' mean %.1f ps" \
-  [llength $leaf_moves] [llength $leaves] $leaves_back $register_mean]
 
 # Hang each SRAM clock pin on the free register tree, 30 ps ahead of the registers' mean
-# Each pin gets a BUFx12f, whose input joins the free-tree node (a clock buffer's output) within
-# 130 um whose predicted arrival at the pin is nearest the target. The lead of 20 to 40 ps is
-# what the 50 ps hold of the SRAM address and write-data pins needs. The buffer stands beside the
-# node's driver and drives the long wire to the pin itself: hung beside the macros, 19 such
-# wires on the trunk's nodes made every register 13 ps later. The replay buffer's gate, a strong ICG beside its macro,
-# hangs the same way and its macro's pin is measured behind it. One correction pass then picks
-# each node again with the error measured on the estimate.
+# Each pin gets two BUFx12f. The first stands at the free-tree node (a clock buffer's output)
+# within 130 um whose predicted arrival at the pin is nearest the target, so that the node sees
+# one buffer input and not the long wire. The second stands beside the macro's clock pin, so the
+# long wire between them drives a buffer and routes with the trunk on M5 to M7, as estimated.
+# With one buffer driving the pin over the long wire, global routing put that wire on any layer
+# from M2 up, and on r7's placement 5 of 19 pins kept the lead at global route, against 16 with
+# two buffers. The lead of 20 to
+# 40 ps is what the 50 ps hold of the SRAM address and write-data pins needs. The replay
+# buffer's gate, a strong ICG beside its macro, takes the place of the second buffer, and its
+# macro's pin is measured behind it. Correction passes then pick each node again with the error
+# measured on the estimate.
 set hang_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set sram_target [expr {$register_mean - 30.0}]
 set nodes [duffel_nodes]
@@ -338,7 +281,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set input [$inst findITerm clk]
     set measured_pin "[$inst getName]/clk"
-    set cell_delay 20.0
+    set cell_delay 45.0
   } elseif {[string match ICG* [$master getName]]} {
     set input [$inst findITerm CLK]
     if {[$input getNet] ne "NULL"} continue
@@ -362,6 +305,22 @@ foreach inst [$block getInsts] {
   set net [odb::dbNet_create $block sram_clk_$hung_pins]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    if {abs($px - [$box xMin]) < abs($px - [$box xMax])} {
+      set bx [expr {[$box xMin] - [$hang_master getWidth] - 2 * $dbu}]
+    } else {
+      set bx [expr {[$box xMax] + 2 * $dbu}]
+    }
+    set pin_buffer [odb::dbInst_create $block $hang_master sram_pin_buf_$hung_pins]
+    $pin_buffer setLocation $bx $py
+    $pin_buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block sram_pin_clk_$hung_pins]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm Y] connect $pin_net
+    $input connect $pin_net
+    set input [$pin_buffer findITerm A]
+  }
   $input connect $net
   [$buffer findITerm A] connect $node
   lappend hangs [list $buffer $measured_pin $cell_delay $px $py $predicted]
