@@ -345,8 +345,9 @@ clock-gate test pin is timed in one mode.
 
 LVT is the first flavour, used for the flops. The clock tree's buffers are
 SLVT, which takes about 45 ps off the insertion delay of the 9 buffer stages
-from the clock pin to a register (``runs/ct2.rst``) for about 330 cells. RVT
-serves non-critical logic, and SLVT is held to at most 32% of cells.
+from the clock pin to a register (``runs/ct2.rst``). They are about 980
+cells, 1.6% of the total. RVT serves non-critical logic, and SLVT is held to
+at most 32% of cells.
 
 Sizes
 -----
