@@ -92,10 +92,18 @@ s3                                         GR     307.5      49.1    -25.2 to +2
 s3r     s3 with repair (the committed      tree   307.7      50.0    -11.1 to +27.6   -7.3 to +35.2    17    6.25%
         flow)
 s3r                                        GR     305.4      43.3    -21.2 to +21.3   -9.8 to +25.5    14    6.25%
+d20r    s3r, leaves of 20 registers        tree   320.3      60.7    -22.5 to +28.3   -12.9 to +30.5   17    6.53%
+        within 25 um
+d20r                                       GR     333.6      61.0    -23.6 to +37.3   -14.2 to +35.4   14    6.53%
 ======  =================================  =====  =========  ======  ===============  ===============  ====  =======
 
-A builder run with ``-sink_clustering_levels 2`` gave the same tree as the
-current settings (281 buffers, 6 to 7 levels below the root's repeaters).
+Smaller leaves (d20r) were meant to shorten the strip leaves' nets, and they
+did: at global route only 3 clock pins stayed over 60 ps of slew (two
+registers driven straight from buffers of the last level, and the replay
+buffer's pin). But the builder made 401 buffers for the free tree instead of
+281, and every figure of the table came out worse. A builder run with ``-sink_clustering_levels 2`` gave
+the same tree as the current settings (281 buffers, and 6 to 7 buffers on a
+clock path as the builder counts them).
 
 Result
 ------
@@ -116,14 +124,16 @@ Open
 * The SRAM lead is missed. At global route 14 of 19 pins are 20 to 40 ps
   ahead of the mean. ``u_lane0.g_orphan[4]`` and ``[5]`` came 13 to 17 ps
   later than on the estimate, ``u_lane1.g_orphan[0]`` and ``[1]`` lead by
-  18.0 and 18.5 ps, and the replay buffer is 2.4 ps late on every trial,
-  because its gate adds about 60 ps and no node within 130 um is early enough.
+  18.5 and 18.0 ps, and the replay buffer's pin misses the lead in every
+  trial (2.4 ps behind the mean in s3r), because its gate adds about 60 ps and no node within
+  130 um is early enough.
 * Clock-pin slew is over 60 ps at global route on four strip leaves
   (``clkbuf_leaf_152``, ``_204``, ``_224`` and ``_225``, up to 98.6 ps), on
   the register that ``clkbuf_5_31_0_clk_regs`` drives directly over 90 um,
   and on the replay buffer's pin behind its gate (63.7 ps). r7 has the same
-  leaves over 60 ps. The strip leaves need room for their buffers in the
-  strips, which is a placement matter.
+  leaves over 60 ps. Leaves of 20 registers (d20r) cured the strip leaves at
+  the cost of the other figures. Room for the leaf buffers in the strips,
+  which is a placement matter, is the other way and was not tried.
 * The port window at the fast corner is at the aim's edge (+25.5 ps) and over
   the limit in trial s3 (+32.3 ps).
 * Global-route repair, detailed routing and extraction were not run. The
