@@ -126,7 +126,9 @@ Open
   later than on the estimate, ``u_lane1.g_orphan[0]`` and ``[1]`` lead by
   18.5 and 18.0 ps, and the replay buffer's pin misses the lead in every
   trial (2.4 ps behind the mean in s3r), because its gate adds about 60 ps and no node within
-  130 um is early enough.
+  130 um is early enough. The gate in SLVT (trial s4, otherwise s3) took the
+  pin from 2.2 ps behind to 8.4 ps ahead of the mean at global route, still
+  outside the lead, and was not kept.
 * Clock-pin slew is over 60 ps at global route on four strip leaves
   (``clkbuf_leaf_152``, ``_204``, ``_224`` and ``_225``, up to 98.6 ps), on
   the register that ``clkbuf_5_31_0_clk_regs`` drives directly over 90 um,
