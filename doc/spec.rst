@@ -288,15 +288,15 @@ Step                        Structure                                           
 ==========================  ===================================================  =====================
 before the tree             SRAM clock pins and the replay buffer gate's clock   ``flow/cts_pre.tcl``
                             input taken off the clock net; clock wires
-                            estimated on M5; LVT buffers only
+                            estimated on M5; SLVT buffers only
 tree builder                BUFx16f root, BUFx4 to BUFx12f trunk, BUFx12f        ``flow/cts.mk``
                             leaves of at most 30 registers within 40 um, double
                             spacing on the upper half of the levels
 after the tree              the builder's root buffers and the gates' own tree   ``flow/cts_post.tcl``
                             removed, each gate hung on a register-tree node
-                            near it, leaves more than 15 ps off the mean moved
-                            to another trunk node, each SRAM pin hung on a
-                            BUFx12f at the node that sets it 30 ps ahead
+                            near it, each SRAM pin hung on a BUFx12f at the
+                            node that sets it 30 ps ahead, which drives a
+                            second BUFx12f beside the macro's clock pin
 ==========================  ===================================================  =====================
 
 A leaf of 30 registers within 40 um keeps the clock-pin slew of a BUFx12f
@@ -310,7 +310,10 @@ error was taken out (``runs/ct1.rst``).
 Run r6's routed tree missed insertion delay and the port-register window,
 and a structure with branch buffers for the port registers, gates and SRAMs
 (``runs/ct1.rst``) did better on the placement estimate but not on
-global-route parasitics. The routed figures of each run are in ``runs/``.
+global-route parasitics. The builder's leaves are left where it hangs them,
+because moving them to other trunk nodes widened the flop skew on both
+estimates (``runs/ct2.rst``). The routed figures of each run are in
+``runs/``.
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%
@@ -340,8 +343,11 @@ runs at 100 MHz. In ``func`` the SDC holds ``scan_en`` at 0. In ``shift`` it
 is left free and timed as an input, so its tree to every scan-enable pin and
 clock-gate test pin is timed in one mode.
 
-LVT is the first flavour, used for flops and the clock tree. RVT serves
-non-critical logic, and SLVT is held to at most 32% of cells.
+LVT is the first flavour, used for the flops. The clock tree's buffers are
+SLVT, which takes about 45 ps off the insertion delay of the 9 buffer stages
+from the clock pin to a register (``runs/ct2.rst``). They are about 980
+cells, 1.6% of the total. RVT serves non-critical logic, and SLVT is held to
+at most 32% of cells.
 
 Sizes
 -----
