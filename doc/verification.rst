@@ -232,6 +232,21 @@ mirror run starts walks just after rows 160 and 48. The other drops one
 merge bit of an orphan-map slice, which ``tables`` now reaches by setting and
 clearing every port of all 16 VLANs of one word.
 
+Known weaknesses
+----------------
+
+* Two rules of link-state mirroring are held by the models only, and the
+  bench plants no fault against them: the pending bit is cleared at the
+  mirror read rather than at the pick (model finding L7, which costs a
+  second beat of a row and no wrong state), and mirror read data go to the
+  window entry only (L9).
+* A reserved mirror entry runs the replay timer while it waits for its read,
+  and during a walk a full queue at depth 4 holds the south stream for about
+  125 cycles. The bench therefore sets the timers back to 600 and 16 once a
+  session with a 16-cycle timeout is up, and starts the lossy phase of
+  ``loss`` after the first walk. :doc:`interface` (Registers) states the
+  margin that the timers need.
+
 Own checks
 ----------
 
@@ -248,6 +263,9 @@ Script                     What it does                                         
 ``.tcl``                   the floorplan and scan targets                       and a bad chain list
 ``tests/physical/run.sh``  measures the clock and cell targets of the routed,   faults planted in the session
                            extracted design (below)                             on the same database
+``tests/physical/``        counts the hold buffers by class (SRAM inputs, scan  the same database against a 1%
+``hold_classes.sh``        inputs, port paths, flop to flop) with their share   limit
+                           of cell area, under 10%
 =========================  ===================================================  ==============================
 
 Clock and physical report
