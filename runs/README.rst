@@ -113,8 +113,15 @@ core. Cells are placed standard cells without taps.
      - 62,357
      - 54.27%
      - 228.960 x 285.120
+   * - r8
+     - GDS, ECO and the whole sign-off run (r7 with the SLVT clock tree)
+     - +12.4 (sign-off, after the ECO)
+     - 0.0
+     - 60,720
+     - 54.04%
+     - 228.960 x 285.120
 
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
-record (``r3.rst`` to ``r7.rst``) gives the stage and the tool of each figure. Trials that
+record (``r3.rst`` to ``r8.rst``) gives the stage and the tool of each figure. Trials that
 changed one stage on a saved database have records of their own: ``eco1.rst`` (the ECO with
 new cells on r6), ``ct1.rst`` and ``ct2.rst`` (clock structures on r6's and r7's placements).
