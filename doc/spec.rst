@@ -312,8 +312,12 @@ and a structure with branch buffers for the port registers, gates and SRAMs
 (``runs/ct1.rst``) did better on the placement estimate but not on
 global-route parasitics. The builder's leaves are left where it hangs them,
 because moving them to other trunk nodes widened the flop skew on both
-estimates (``runs/ct2.rst``). The routed figures of each run are in
-``runs/``.
+estimates (``runs/ct2.rst``). On run r8's routed, extracted design this tree
+gave 287.7 ps of insertion delay, 45.0 ps of flop skew, port registers from
+-21.6 to +23.4 ps at SS and -12.7 to +28.7 ps at FF, and 13 of 19 SRAM clock
+pins in their lead (``runs/r8.rst``). The north strip's leaves still exceed
+the 60 ps clock slew at TT, because the legalizer puts some of their buffers
+outside the full strip.
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%
