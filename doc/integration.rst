@@ -25,20 +25,30 @@ same tables.
 L2 engine
 ---------
 
-Learn and link events share the ``learn`` input. A link event carries the
-logical port, the new local member-up mask and the list version of the row it
-was computed for. Every member-list write advances the row's version by one
-(mod 16) and clears the up bit of each position whose port changed. A link
-event whose version does not match the row can only clear up bits, and is
-counted. Send a fresh link event for a logical port with the new version once
-the member-list write has been answered, because an event with the new
-version that commits before the write is stale as well. The version has 4
-bits, so make at most 15 member-list writes to one row between reading a
-version and the commit of a link event that carries it. Otherwise the
-version can wrap to a matching value.
+Learn events go to the ``learn`` input and local link events to the
+``link`` input, next to it on the west edge, each with its own port register
+and two-entry buffer and the same 377 ps budget. A learn event of any kind
+other than 0 is now dropped and sets error bit 4.
 
-While the replay window is full, ``learn_ready`` stays low, and a link event
-waits behind the learn events ahead of it. See `Open points`_.
+A link event carries the logical port, the new local member-up mask and the
+list version of the row it was computed for. It needs only a free entry of the
+update queue, so a peer that has stopped acknowledging never holds it back.
+``link_ready`` is high only while both entries of its buffer are free, so it
+falls for a few cycles after each event that waits for the queue. Every
+member-list write advances the row's version by one (mod 16) and clears the
+up bit of each position whose port changed. A link event whose version does
+not match the row can only clear up bits, and is counted. Send a fresh link
+event for a logical port with the new version once the member-list write has
+been answered, because an event with the new version that commits before the
+write is stale as well. The version has 4 bits, so make at most 15
+member-list writes to one row between reading a version and the commit of a
+link event that carries it. Otherwise the version can wrap to a matching
+value.
+
+The block tells the peer the current up mask of each row that changed, not
+the events. After every handshake and every restart from the peer it sends
+all 256 rows again, which takes at least 4,096 cycles, and learn events wait
+behind the walk's reserved entries meanwhile.
 
 Peer-link MAC
 -------------
@@ -76,6 +86,12 @@ From then on, change member lists with member writes, orphan bits with orphan
 VLAN writes, and read rows back with row reads. The orphan map has no
 read-back path, so software keeps its image. Each configuration message is
 answered after it commits, with its tag.
+
+Software need not refresh the peer's view of the link state. After a reset of
+either chassis or a peer-loss timeout, the next handshake sends every row's
+current up mask to the peer. The ``counters`` register counts these mirror
+beats in bits 31:16, where it counted unmirrored link events before the link
+input.
 
 Clock, reset and budgets
 ------------------------
@@ -336,13 +352,8 @@ The following behaviours are known and not yet changed:
   late (six outputs at SS, no load to 30 fF). ``make handoff-check``
   compares them at the SDC's loads only. Their output transition tables are
   those of ``write_timing_model`` and are not compared with the block.
-* After a peer-loss timeout or a reset of the peer, the peer-live bits held
-  by each chassis are not refreshed. Link events applied locally while the
-  session was down, and peer link updates still queued when a block was
-  reset, are not sent again after the new handshake. Until the link state of
-  that logical port changes again, a chassis can keep a stale peer-live bit.
-  Software can repair it with member writes and row writes.
-* Link events share the in-order learn input. When the peer stops
-  acknowledging, the replay window fills after 256 learn events, and a local
-  link-down event then waits for the peer-loss timeout (by default 16 replay
-  timeouts, about 62 us) before it reaches the port table.
+* While a walk runs, the update queue gets every second slot, and a link
+  event that changes a mask costs a mirror read slot as well, so heavy
+  configuration traffic backs up sooner during the 4,096 cycles after a
+  handshake. Keep the replay timeout times the peer-loss count well above 125
+  cycles (:doc:`interface`, Registers). The reset values are far above it.
