@@ -56,6 +56,39 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 1 -verbose
 
+# Size up the buffers that drive pins near the slew limit
+# flow/eco.tcl already swapped them for SLVT. Sign-off's extraction reads a few percent above
+# this one, so each buffer that still drives a pin over 304 ps (5% inside the 320 ps limit)
+# takes the next drive strength that is at least half again as strong.
+set buffer_drives {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+set_max_transition 304 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set resized 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> drive flavor]} {
+      puts "eco_route: [get_full_name $pin] over 304 ps, driven by [get_property $cell ref_name], left as it is"
+      continue
+    }
+    set strength [string trimright $drive f]
+    foreach bigger $buffer_drives {
+      if {[string trimright $bigger f] >= 1.5 * $strength} {
+        replace_cell $cell [lindex [get_lib_cells */BUFx${bigger}_ASAP7_75t_$flavor] 0]
+        puts "eco_route: [get_full_name $cell] from BUFx$drive to BUFx$bigger for [get_full_name $pin]"
+        incr resized
+        break
+      }
+    }
+  }
+}
+puts "eco_route: $resized buffers sized up for slew"
+
 # Place the new and resized cells with every other cell locked
 set changed {}
 set locked {}
