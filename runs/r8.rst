@@ -108,6 +108,7 @@ to flop (0.06%), 1,676 fewer than r7 in all.
 Not done
 --------
 
-* The SRAM lead (13 of 19), the north strip's clock slew and the two data
-  slew pins, above.
+* The SRAM lead (13 of 19) and the north strip's clock slew, above. The two
+  data slew pins were cleared afterwards on this database by the ECO stage's
+  new sizing step (``eco2.rst``), outside this run's record.
 * The east-edge placement region of ``runs/r7.rst``.
