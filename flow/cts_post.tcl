@@ -15,6 +15,61 @@ if {[info exists ::duffel_tree_dont_use]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set_propagated_clock [all_clocks]
+
+# Leaf buffers of the edge strips go into their strip
+# Each strip is a region whose group holds only the port and pass-through registers, and the
+# legalizer keeps every other cell out of it. So after the tree it put the leaf buffers of the
+# strip registers on the nearest free sites outside: in run r8 in the north macro channels, up to
+# 38 um from their registers, where the leaf nets ran on M2 and M3 and the clock slew at the
+# registers reached 80 ps at TT (limit 60 ps). In r8 the registers fill at most 61% of any 8 um
+# column of the north strip. A buffer whose register loads lie mostly in a strip joins that
+# strip's group at the centre of those registers, and the legalizer finds it a site among them.
+proc duffel_strip_leaves {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach name {north_strip south_strip} {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} { error "cts_post: no group $name" }
+    set members [dict create]
+    foreach inst [$group getInsts] { dict set members [$inst getId] 1 }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]]} continue
+      set net [[duffel_driver_of $inst] getNet]
+      if {$net eq "NULL"} continue
+      set inside 0
+      set outside 0
+      set sx 0.0
+      set sy 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {![regexp {^(SDF|DFF)} [[$load getMaster] getName]]} continue
+        if {[dict exists $members [$load getId]]} {
+          lassign [duffel_center $load] x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+          incr inside
+        } else {
+          incr outside
+        }
+      }
+      if {$inside == 0 || $inside < $outside} continue
+      set master [$inst getMaster]
+      set x [expr {round($sx / $inside - [$master getWidth] / 2.0)}]
+      set y [expr {round($sy / $inside - [$master getHeight] / 2.0)}]
+      set x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+      set y [expr {max([$box yMin], min($y, [$box yMax] - [$master getHeight]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $group addInst $inst
+      incr moved
+      puts [format "cts_post: %s (%d strip registers) into %s at %.2f %.2f um" [$inst getName] $inside \
+        $name [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    }
+  }
+  return $moved
+}
 estimate_parasitics -placement
 
 proc duffel_arrival {pin_name} {
@@ -70,6 +125,13 @@ proc duffel_mean {pins} {
   foreach pin $pins { set sum [expr {$sum + [duffel_arrival $pin]}] }
   return [expr {$sum / [llength $pins]}]
 }
+
+set strip_leaves [duffel_strip_leaves]
+if {$strip_leaves} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts_post: $strip_leaves leaf buffers moved into the strips"
 
 # Take the tree builder's root buffers out: clkbuf_regs_* parts the registers from the gates and
 # delaybuf_* delay the faster of the two, each a stage of insertion delay for every register.
@@ -290,7 +352,7 @@ foreach inst [$block getInsts] {
       if {[[[$iterm getInst] getMaster] isBlock]} { set measured_pin "[[$iterm getInst] getName]/clk" }
     }
     if {$measured_pin eq ""} { error "cts_post: clock gate [$inst getName] drives no SRAM" }
-    set cell_delay 55.0
+    set cell_delay 35.0
   } else {
     continue
   }
@@ -357,6 +419,28 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set hangs $corrected
   puts "cts_post: $hung_pins SRAM clock pins hung, $repicked moved in correction pass $pass"
 }
+
+# Size the first buffer of each hung pin to bring it nearest the target
+# Nodes come in steps of one buffer stage, so the passes above leave pins up to 10 ps off the
+# target. BUFx16f in place of BUFx12f on the long wire moves the arrival by a few ps. Smaller
+# buffers are left out: on the replay buffer's 80 um wire a BUFx6f gave 112 ps of slew at the gate.
+estimate_parasitics -placement
+set register_mean [duffel_mean $register_pins]
+set sram_target [expr {$register_mean - 30.0}]
+set sizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set resized 0
+foreach hang $hangs {
+  lassign $hang buffer measured_pin
+  set best ""
+  foreach size $sizes {
+    replace_cell [$buffer getName] [lindex [get_lib_cells $size] 0]
+    set error [expr {abs([duffel_arrival $measured_pin] - $sram_target)}]
+    if {$best eq "" || $error < [lindex $best 0] - 1.0} { set best [list $error $size] }
+  }
+  replace_cell [$buffer getName] [lindex [get_lib_cells [lindex $best 1]] 0]
+  if {[lindex $best 1] ne "BUFx12f_ASAP7_75t_SL"} { incr resized }
+}
+puts "cts_post: $resized first buffers of hung SRAM pins resized"
 
 # Report the hung pins
 estimate_parasitics -placement

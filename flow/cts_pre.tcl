@@ -45,8 +45,12 @@ foreach inst [$block getInsts] {
   if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
     error "cts_pre: [$inst getName] clock [$net getName] is not driven by a clock gate"
   }
-  set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-  if {$strong eq "NULL"} { error "cts_pre: no ICGx4_ASAP7_75t_L" }
+  # The fastest gate, because the gate's delay comes on top of the tree's
+  # With ICGx4 in LVT (65 ps into 30 fF at SS) the replay buffer's pin came 2 ps ahead of the
+  # registers' mean in run r8, as no tree node near the macro is early enough. ICGx8DC in SLVT
+  # takes 32 ps.
+  set strong [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+  if {$strong eq "NULL"} { error "cts_pre: no ICGx8DC_ASAP7_75t_SL" }
   $gate swapMaster $strong
   # Beside the macro's clock pin, on the side of its pin channel
   lassign [duffel_pin_center $clk] px py
