@@ -292,7 +292,8 @@ HANDOFF_CHECK_RUN = $(ORFS) NUM_CORES=1 WORK_HOME=$(HANDOFF_CHECK) RESULTS_DIR=$
 HANDOFF_CHECK_RESULTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/model_$(corner).tsv \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/sdc_$(mode)_$(corner).tsv)) $(HANDOFF_CHECK)/arrivals.tsv
 
-.PHONY: handoff-check handoff-check-sessions handoff-check-bad handoff-pins handoff-list
+.PHONY: handoff-check handoff-check-sessions handoff-check-bad handoff-pins handoff-list handoff-tables \
+  handoff-windows handoff-scan-chains handoff-power handoff-tables-bad
 
 # Recheck every view when the content of a view, the database, a reference or a script changes
 handoff-check:
@@ -355,3 +356,54 @@ handoff-list:
 	$(ORFS) NUM_CORES=1 run RUN_SCRIPT=flow/handoff_list.tcl RUN_LOG_NAME_STEM=handoff_list \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK=$(HANDOFF_CHECK) HANDOFF_RUN_NAME=$(HANDOFF_RUN_NAME) \
 	  HANDOFF_LIST=$(abspath doc/handoff-manifest.txt)
+
+# Generated tables of the integration notes, from one run
+# HANDOFF_PHYSICAL is the folder of that run's clock report (tests/physical), HANDOFF_FROM its results
+# and HANDOFF_SIGNOFF its sign-off report. The pin table comes first, because the window table takes
+# its edges.
+HANDOFF_PHYSICAL ?= build/physical/run
+HANDOFF_BUMPS ?= signoff/duffel_mlag.bumps.toml
+HANDOFF_TABLES = python3 flow/handoff_tables.py
+HANDOFF_TABLES_BAD = $(BUILD)/handoff_tables_bad
+
+handoff-tables:
+	@test -n "$(HANDOFF_RUN_NAME)" || { echo "handoff-tables: name the run, for example HANDOFF_RUN_NAME=r8"; exit 1; }
+	$(MAKE) --no-print-directory handoff-pins
+	$(MAKE) --no-print-directory handoff-windows handoff-scan-chains handoff-power handoff-tables-bad
+
+handoff-windows:
+	@test -n "$(HANDOFF_RUN_NAME)" || { echo "handoff-windows: name the run, for example HANDOFF_RUN_NAME=r8"; exit 1; }
+	$(HANDOFF_TABLES) windows --arrivals $(HANDOFF_PHYSICAL)/port_register_arrivals.tsv --pins doc/pins.rst \
+	  --run $(HANDOFF_RUN_NAME) --output doc/windows.rst
+
+handoff-scan-chains:
+	@test -n "$(HANDOFF_RUN_NAME)" || { echo "handoff-scan-chains: name the run, for example HANDOFF_RUN_NAME=r8"; exit 1; }
+	$(HANDOFF_TABLES) scan-chains --chains $(HANDOFF_FROM)/scan_chains.tsv --run $(HANDOFF_RUN_NAME) \
+	  --output doc/scan-chains.rst
+
+handoff-power:
+	@test -n "$(HANDOFF_RUN_NAME)" || { echo "handoff-power: name the run, for example HANDOFF_RUN_NAME=r8"; exit 1; }
+	$(HANDOFF_TABLES) power --report $(HANDOFF_SIGNOFF) --bumps $(HANDOFF_BUMPS) \
+	  --database $(HANDOFF_FROM)/6_final.odb --run $(HANDOFF_RUN_NAME) --output doc/power.rst
+
+# Every generator once on a bad input, where it must stop with its own message and write nothing
+define handoff_table_bad
+	@rm -f $(HANDOFF_TABLES_BAD)/$(1).rst
+	@if $(HANDOFF_TABLES) $(2) --run bad --output $(HANDOFF_TABLES_BAD)/$(1).rst > $(HANDOFF_TABLES_BAD)/$(1).log 2>&1; then \
+	  cat $(HANDOFF_TABLES_BAD)/$(1).log; echo "handoff-tables-bad: $(1) passed a bad input"; exit 1; \
+	elif grep "ERROR" $(HANDOFF_TABLES_BAD)/$(1).log && test ! -e $(HANDOFF_TABLES_BAD)/$(1).rst; then \
+	  echo "handoff-tables-bad: $(1) failed as expected"; \
+	else \
+	  cat $(HANDOFF_TABLES_BAD)/$(1).log; echo "handoff-tables-bad: $(1) did not fail cleanly"; exit 1; \
+	fi
+endef
+
+handoff-tables-bad:
+	@mkdir -p $(HANDOFF_TABLES_BAD)
+	$(call handoff_table_bad,windows_truncated,windows --arrivals tests/cases/truncated_port_register_arrivals.tsv \
+	  --pins doc/pins.rst)
+	$(call handoff_table_bad,windows_missing,windows --arrivals $(HANDOFF_TABLES_BAD)/none/port_register_arrivals.tsv \
+	  --pins doc/pins.rst)
+	$(call handoff_table_bad,scan_chains_broken,scan-chains --chains tests/cases/bad_scan_chains.tsv)
+	$(call handoff_table_bad,power_unread_rail,power --report tests/cases/bad_signoff_report.json \
+	  --bumps $(HANDOFF_BUMPS))
