@@ -348,7 +348,7 @@ handoff-check-bad: $(HANDOFF_CHECK)/block_SS.tsv $(HANDOFF_CHECK)/arrivals.tsv
 handoff-pins:
 	@test -s $(HANDOFF_FROM)/6_final.odb || { echo "handoff-pins: $(HANDOFF_FROM)/6_final.odb is missing"; exit 1; }
 	$(ORFS) NUM_CORES=1 run RUN_SCRIPT=flow/handoff_pins.tcl RUN_LOG_NAME_STEM=handoff_pins \
-	  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_PINS=$(abspath doc/pins.rst)
+	  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_PINS=$(abspath doc/pins.rst) HANDOFF_RUN_NAME=$(HANDOFF_RUN_NAME)
 
 # Committed list of the checked views with their checksums, for HANDOFF_RUN_NAME
 handoff-list:

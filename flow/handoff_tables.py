@@ -203,17 +203,18 @@ def scan_chains(arguments):
     for chain in sorted(chains):
         flops = chains[chain]
         rows.append([str(chain), f"``scan_in[{chain}]``", f"``scan_out[{chain}]``", f"{len(flops):,}",
-                     f"``{flops[0]}``", f"``{flops[-1]}``"])
+                     "inverted" if len(flops) % 2 else "true", f"``{flops[0]}``", f"``{flops[-1]}``"])
         print(f"{name}: chain {chain}, {len(flops)} flops, {flops[0]} to {flops[-1]}")
     document = [
         generated_line("handoff-scan-chains", "the scan chain list", arguments.run),
         "",
         f"Run {arguments.run} has {sum(lengths):,} scan flops in {len(chains)} chains. The first flop is "
         "loaded from the chain's",
-        "``scan_in`` pin and the last one drives its ``scan_out`` pin.",
+        "``scan_in`` pin and the last one drives its ``scan_out`` pin. Every flop passes its inverted",
+        "output on, so a chain of odd length delivers the shifted data inverted.",
         "",
     ]
-    document += rst_table(["Chain", "Scan in", "Scan out", "Flops", "First flop", "Last flop"], rows)
+    document += rst_table(["Chain", "Scan in", "Scan out", "Flops", "Data out", "First flop", "Last flop"], rows)
     write_document(arguments.output, document)
     print(f"{name}: wrote {arguments.output}")
 
