@@ -22,6 +22,24 @@ the descriptor's tag. The decision's epoch counts the table writes that it
 has seen, modulo 256. Two decisions with the same epoch were made against the
 same tables.
 
+Buffer manager
+--------------
+
+The buffer manager's 576-bit bus enters on ``pass_in`` at the north edge and
+leaves on ``pass_out`` at the south edge two cycles later, where ``pass_out``
+in cycle c+2 equals ``pass_in`` in cycle c. It passes through two flop stages
+and no logic. Stage 1 (``u_pass_through.north_stage`` in the netlist) is
+placed in a fenced strip about 10 um deep along the north edge of the core,
+and stage 2 (``u_pass_through.pass_out``) in the same kind of strip along the
+south edge. Both stages lie under the middle 60 um of their edge, where the
+pins are, and only the stage-to-stage wire crosses the die, on M5 and M7 over
+the middle macro pairs. The input budget of 519 ps leaves 424 ps to stage 1,
+and the output budget of 330 ps leaves 613 ps from stage 2.
+
+Neither stage has a reset, and the bus keeps running through a reset of the
+block. Both stages are scan flops in the block's chains. While ``scan_en`` is
+high, ``pass_out`` therefore carries scan data instead of ``pass_in``.
+
 L2 engine
 ---------
 
@@ -93,18 +111,150 @@ current up mask to the peer. The ``counters`` register counts these mirror
 beats in bits 31:16, where it counted unmirrored link events before the link
 input.
 
-Clock, reset and budgets
-------------------------
+Port budgets
+------------
 
-``clk`` enters in the middle of the south edge. ``rst_n`` is synchronous and
-registered at the south edge. Every port budget counts from the mean clock
-arrival over the block's registers, and the port registers of all four edges
-lie within a 60 ps window around it. The measured arrivals of the port
-registers are delivered with the hand-off views.
+``clk`` enters in the middle of the south edge. Every input and output delay
+in ``constraints/func.sdc`` counts from the mean clock arrival over the
+block's registers (``at_mean_arrival core_clk``), not from the clock pin. An
+input budget is the time from a clock edge at that arrival to the latest
+arrival of your signal at the pin. An output budget is the time your side
+takes from the pin to its capture at the next edge. The minimum delay is 0
+on every port. The SDC drives every input with ``BUFx2_ASAP7_75t_L`` and
+loads every output with 5 fF, or 10 fF on the decisions.
 
-The buffer-manager bus ``pass_in`` to ``pass_out`` has a fixed latency of two
-cycles, no reset and no logic, and keeps running through a reset of the
-block.
+=====  =================================  =========  ===========  ======================
+Edge   Ports                              Direction  Budget (ps)  Neighbour
+=====  =================================  =========  ===========  ======================
+west   ``desc0_*``, ``desc1_*``           in         424          ingress pipeline
+west   ``desc_slot_req``                  out        424          ingress pipeline
+west   ``learn_valid``, ``learn_event``   in         377          L2 engine
+west   ``learn_ready``                    out        377          L2 engine
+west   ``link_valid``, ``link_event``     in         377          L2 engine
+west   ``link_ready``                     out        377          L2 engine
+east   ``dec0_*``, ``dec1_*``             out        472          traffic manager
+north  ``pass_in``                        in         519          buffer manager
+north  ``tx_valid``, ``tx_data``          out        424          peer-link MAC
+north  ``tx_ready``                       in         424          peer-link MAC
+south  ``pass_out``                       out        330          buffer manager
+south  ``rx_valid``, ``rx_data``          in         424          peer-link MAC
+south  ``rx_ready``                       out        424          peer-link MAC
+south  ``rst_n``                          in         424          chip reset
+south  ``scan_en``, ``scan_in``           in         424          tester
+south  ``scan_out``                       out        424          tester
+=====  =================================  =========  ===========  ======================
+
+In the function mode ``scan_en`` is held at 0, and its budget constrains no
+path there. In the scan shift mode (``constraints/shift.sdc``, 10 ns) every
+input and output takes 4,000 ps, 40% of the period, from the same mean
+arrival.
+
+Port-register clock arrivals
+----------------------------
+
+Your budgets meet the block's at its port registers, and their clock arrival
+is what you budget against. Every port register is placed within 30 ps of the
+mean arrival over all registers at every corner, which keeps the registers of
+all four edges inside a 60 ps window. The table gives the offsets of each
+edge at the slow and fast corners. The arrival is taken midway between the early and
+late arrivals at the clock pin of the extracted design, and the arrival of
+every port register is in ``duffel_mlag_port_arrivals.tsv`` of the hand-off
+views.
+
+.. include:: windows.rst
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered once, next to its
+pin on the south edge (``rst_n_q``, about 20 um in from the edge in run r8),
+and that register drives the synchronous reset of every register that has
+one. It is a port register like the others, with the 424 ps budget and a clock
+arrival inside the window above.
+
+If ``rst_n`` is low at the pin in cycles a to b, every register with a reset
+holds its reset value in cycles a+2 to b+2. The outputs then behave as
+follows:
+
+=================================  ====================  ==================================================
+Outputs                            Cycles a+2 to b+2     After the reset
+=================================  ====================  ==================================================
+``dec0_valid``, ``dec1_valid``     low                   high 6 cycles after each descriptor, from the one
+                                                         presented in cycle b+2
+``desc_slot_req``                  low                   requests slots as table updates arrive
+``learn_ready``, ``link_ready``,   low                   can rise in cycle b+3
+``rx_ready``
+``tx_valid``                       low                   high when a message is ready (a configuration
+                                                         response, or the first restart after 4,096 quiet
+                                                         cycles)
+``dec0_data``, ``dec1_data``,      undefined             defined while their valid bit is high
+``tx_data``
+``pass_out``                       ``pass_in`` of two    the same, without a break
+                                   cycles before
+``scan_out``                       no function           no function outside scan shift
+=================================  ====================  ==================================================
+
+Beats and events transferred in cycles a and a+1 and descriptors presented in
+cycles a to b+1 are lost, as are pending table updates and configuration
+messages not yet answered. The tables in the SRAMs keep their contents, but
+the configuration registers return to their reset values. Reprogram them as
+described under Software.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx*``), and the flow stitches them by location
+into 8 chains after global placement. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. The flops are split by x into 8 stripes of equal count, with
+chain 0 in the westmost. A chain climbs the west half of its stripe from
+south to north in rows of 2.16 um that alternate direction, then comes back
+down the east half, so both of its pins lie on the south edge under its
+stripe.
+
+==============  =========  ===========================================================
+Port            Direction  Function
+==============  =========  ===========================================================
+``scan_en``     in         high to shift, low to capture and in function, and
+                           enables every clock gate while high
+``scan_in``     in         8 chain inputs
+``scan_out``    out        8 chain outputs
+==============  =========  ===========================================================
+
+There is no other test-mode port. Shift runs at up to 100 MHz, with the
+4,000 ps budgets of the shift mode on every port. Hold ``scan_en`` low in
+function, where the function constraints take it as 0. The full order of a
+run's chains is in ``scan_chains.tsv`` of its results folder.
+
+.. include:: scan-chains.rst
+
+Power
+-----
+
+The supply pins of the block are its M9 straps of ``VDD`` and ``VSS``. Each
+rail is fed by bumps on a 50 um lattice with 16 um pads. The two lattices are
+interleaved at 25 um, with each ``VSS`` bump at the centre of four ``VDD``
+bumps, and centred on the die with ``VSS`` on the outermost rows and
+columns. Sign-off models a bump as feed points on the M9 straps of its rail
+under its pad (``signoff/duffel_mlag.bumps.toml``, written by
+``flow/bumps.tcl``).
+
+The fakeram macros have no power views, so sign-off takes these estimates
+for their power:
+
+=====================  =====  ==============  =============
+Macro                  Count  Power (each)    Power (total)
+=====================  =====  ==============  =============
+``fakeram_256x128``    17     5 mW            85 mW
+``fakeram_256x64``     2      3 mW            6 mW
+all macros             19                     91 mW
+=====================  =====  ==============  =============
+
+The total power and the drops below therefore rest on estimates too. The
+drops are computed with ideal supplies at the feed points. The drop of your
+grid and package up to the bumps adds to them, and the 3% limit per rail must
+be shared between the two levels.
+
+.. include:: power.rst
 
 Hand-off views
 --------------
@@ -157,7 +307,7 @@ only in their clock-to-output tables, because a Liberty cell holds one
 clock-to-output arc per edge. A top level that reads the late model alone
 takes the latest output time for its hold checks as well, which is
 optimistic by up to the spread between the block's latest and earliest
-output times (40 ps at SS and 18 ps at FF in run r6).
+output times (43 ps at SS and 15 ps at FF in run r8).
 
 Both models of a corner are written in one OpenROAD session with the Liberty
 of that corner alone, because with several corners loaded the fast model
@@ -181,21 +331,22 @@ wire, which your timer adds to your load, and the tables count it in.
 The slope of every output table is that of the output driver alone, so at
 loads other than those of ``duffel_mlag_func.sdc`` the model leaves out the
 port wire's resistance into the extra load. On six outputs at SS, between no
-load and 30 fF, the model was up to 1.9 ps later than the block. That is
+load and 30 fF, the model of run r6 was up to 1.9 ps later than the block. That is
 pessimistic for setup and optimistic for hold, so add 2 ps to the hold
 margin of paths from this block when your loads differ from the SDC's.
 
 The block's clock tree is carried by the ``clk`` pin of the model as a
-minimum and a maximum clock-tree path (132.4 and 227.3 ps at FF in run r6).
+minimum and a maximum clock-tree path (142.8 and 210.7 ps for a rising edge at
+FF in run r8).
 The setup and hold arcs of the inputs and the clock-to-output arcs count
 from the end of that path, so they give the block's own timing only when
 you time the top level with a propagated clock. With an ideal clock every
 input's setup time reads the minimum path too late and its hold time the
 maximum path too early.
 
-The models of run r6 match the routed block to 0.01 ps at every corner, on
-the setup and hold times of the 1,605 timed inputs and on the latest and
-earliest output times of the 930 timed outputs, at the port loads of
+The models of run r8 match the routed block to 0.01 ps at every corner, on
+the setup and hold times of the 1,626 timed inputs and on the latest and
+earliest output times of the 931 timed outputs, at the port loads of
 ``duffel_mlag_func.sdc``.
 
 Ports without a timed path in the function mode have no arcs. They are
@@ -328,8 +479,8 @@ pessimistic side                          no failure, and 10 ps is about a third
                                           uncertainty
 worst slacks against          1.5 ps      sign-off counts the port budgets from the register nearest
 sign-off                                  the mean arrival at each corner, the hand-off SDC from one
-                                          register for all corners, which in run r6 lies 0.3 ps from
-                                          the mean at SS and FF and up to 1.1 ps at TT
+                                          register for all corners, which moved the worst slacks of
+                                          run r8 by at most 0.65 ps
 port-register arrivals        0.05 ps     both files print the same measurement to 0.1 ps
 ============================  ==========  ===========================================================
 
@@ -338,9 +489,40 @@ A check that cannot run fails, as does a missing sign-off figure.
 The list of the views of a delivered run, with their sizes and checksums,
 is kept in ``doc/handoff-manifest.txt``. It is written by::
 
-   make handoff-list HANDOFF_RUN_NAME=r6
+   make handoff-list HANDOFF_RUN_NAME=r8
 
 which requires the summary of a check of the same views.
+
+Generated tables
+----------------
+
+The pin, window, scan chain and rail drop tables of these notes are generated
+from one run, which each of them names. Remake all four, followed by a run of
+every generator on a bad input, with::
+
+   make handoff-tables HANDOFF_RUN_NAME=NAME HANDOFF_FROM=RESULTS \
+     HANDOFF_PHYSICAL=CLOCK_REPORT HANDOFF_SIGNOFF=SIGNOFF_FOLDER/report.json
+
+=======================  =======================  ==============================================================
+File                     Target                   Input
+=======================  =======================  ==============================================================
+``doc/pins.rst``         ``handoff-pins``         ``6_final.odb`` in ``HANDOFF_FROM``
+``doc/windows.rst``      ``handoff-windows``      ``port_register_arrivals.tsv`` in ``HANDOFF_PHYSICAL``, with the
+                                                  edges checked against ``doc/pins.rst``
+``doc/scan-chains.rst``  ``handoff-scan-chains``  ``scan_chains.tsv`` in ``HANDOFF_FROM``
+``doc/power.rst``        ``handoff-power``        ``HANDOFF_SIGNOFF`` on ``6_final.odb`` in ``HANDOFF_FROM``, and
+                                                  ``HANDOFF_BUMPS``
+=======================  =======================  ==============================================================
+
+``HANDOFF_FROM`` defaults to ``build/duffel_mlag/results``, ``HANDOFF_PHYSICAL``
+to ``build/physical/run`` (written by ``make physical``), ``HANDOFF_SIGNOFF`` to
+``build/duffel_mlag/signoff/report.json`` and ``HANDOFF_BUMPS`` to
+``signoff/duffel_mlag.bumps.toml``. Make the pin table first when you run the
+targets one by one, because the window table stops on a port whose edge
+differs from it. The power table refuses a sign-off report of another
+database. A generator stops with a message and writes nothing when an input
+is missing, cut short or unreadable, and ``make handoff-tables-bad`` shows
+that on the inputs in ``tests/cases`` and on a missing file.
 
 Open points
 -----------
@@ -348,8 +530,8 @@ Open points
 The following behaviours are known and not yet changed:
 
 * The output tables of the timing models follow the output driver's slope,
-  so away from the loads of ``duffel_mlag_func.sdc`` they are up to 1.9 ps
-  late (six outputs at SS, no load to 30 fF). ``make handoff-check``
+  so away from the loads of ``duffel_mlag_func.sdc`` they were up to 1.9 ps
+  late in run r6 (six outputs at SS, no load to 30 fF). ``make handoff-check``
   compares them at the SDC's loads only. Their output transition tables are
   those of ``write_timing_model`` and are not compared with the block.
 * While a walk runs, the update queue gets every second slot, and a link
