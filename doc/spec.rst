@@ -259,7 +259,9 @@ rather than a separate macro tree. Clock gates drive the replay buffer's
 clock pin and the registers that hold table writes (the update queue
 entries, the write staging registers and the update capture registers). The
 replay buffer's gate is a strong ICG placed at the macro, so its delay into
-the 25 fF pin stays close to a leaf buffer's.
+the 25 fF pin stays close to a leaf buffer's. The flow uses ICGx8DC in SLVT
+(32 ps into 30 fF at SS), because no tree node near the macro is early
+enough to put the pin in its lead behind an ICGx4 in LVT (65 ps).
 
 =======================================  ===========================
 Target (slow corner)                     Value
@@ -292,11 +294,13 @@ before the tree             SRAM clock pins and the replay buffer gate's clock  
 tree builder                BUFx16f root, BUFx4 to BUFx12f trunk, BUFx12f        ``flow/cts.mk``
                             leaves of at most 30 registers within 40 um, double
                             spacing on the upper half of the levels
-after the tree              the builder's root buffers and the gates' own tree   ``flow/cts_post.tcl``
-                            removed, each gate hung on a register-tree node
-                            near it, each SRAM pin hung on a BUFx12f at the
-                            node that sets it 30 ps ahead, which drives a
-                            second BUFx12f beside the macro's clock pin
+after the tree              leaf buffers of the strip registers placed in their  ``flow/cts_post.tcl``
+                            strip; the builder's root buffers and the gates'
+                            own tree removed, each gate hung on a
+                            register-tree node near it, each SRAM pin hung on
+                            a BUFx12f or BUFx16f at the node that sets it
+                            30 ps ahead, which drives a second BUFx12f beside
+                            the macro's clock pin
 ==========================  ===================================================  =====================
 
 A leaf of 30 registers within 40 um keeps the clock-pin slew of a BUFx12f
@@ -315,9 +319,13 @@ because moving them to other trunk nodes widened the flop skew on both
 estimates (``runs/ct2.rst``). On run r8's routed, extracted design this tree
 gave 287.7 ps of insertion delay, 45.0 ps of flop skew, port registers from
 -21.6 to +23.4 ps at SS and -12.7 to +28.7 ps at FF, and 13 of 19 SRAM clock
-pins in their lead (``runs/r8.rst``). The north strip's leaves still exceed
-the 60 ps clock slew at TT, because the legalizer puts some of their buffers
-outside the full strip.
+pins in their lead (``runs/r8.rst``). Its north strip's leaves exceeded the
+60 ps clock slew at TT, because each strip is a region whose group holds only
+the strip registers, so the legalizer kept the leaf buffers out of it and put
+some of them in the macro channels, up to 38 um from their registers. The
+leaf buffers whose registers lie mostly in a strip now join the strip's group
+at the centre of those registers, where the strips have room (the registers
+fill at most 61% of any 8 um column).
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%
