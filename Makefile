@@ -88,7 +88,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-bench ci-layout
 
 ci-bench:
-	$(MAKE) --no-print-directory -j1 function reset-check
+	$(MAKE) --no-print-directory -j1 function reset-check handoff-tables-bad
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 ci-flow early scan-shift
