@@ -56,7 +56,11 @@ foreach inst [$block getInsts] {
 # never ended: ending it routes the dirty nets again and takes their detailed wires, which left
 # 134 nets open in a trial. Even without the end, the swapped cells' nets lost their wires.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
+
+# Repair setup to 10 ps on this extraction
+# Sign-off's extraction read the pass_in paths 4.2 ps worse than this one in the release run of
+# commit 1725cb3 (-2.3 ps there at pass_in[526] against +1.9 ps here), and 12 ps better in run r8.
+repair_timing -setup -setup_margin 10 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 
 # Swap the drivers of pins near the slew limit for SLVT

@@ -47,14 +47,15 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold with delay cells
-# The margin covers the few ps between this extraction and sign-off's. HB cells are freed as in
-# the clock tree stage. Filler cells go first, so that new cells find free sites.
+# The margins cover the few ps between this extraction and sign-off's, and the setup margin keeps
+# the hold cells from taking back what flow/eco.tcl repaired. HB cells are freed as in the clock
+# tree stage. Filler cells go first, so that new cells find free sites.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 1 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 10 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 1 -verbose
 
 # Size up the buffers that drive pins near the slew limit
 # flow/eco.tcl already swapped them for SLVT. Sign-off's extraction reads a few percent above
