@@ -98,35 +98,37 @@ Plan review
      - An ICGx1 driving the replay buffer's 25 fF clock pin puts that pin near
        386 ps of insertion delay.
      - A strong clock gate placed at the macro.
-     - clock tree, runs r5 and r6: an ICGx4 beside the macro; its pin is
-       316.5 ps from ``clk`` in r6, within the 350 ps that r6's latest flop
-       (358.7 ps) misses (``tests/physical``)
+     - clock tree, release 1.0: an ICGx8DC in SLVT beside the macro
+       (an ICGx4 in LVT up to r8); its pin leads the register mean by
+       34.7 ps at SS, and every flop is within 284.2 ps of ``clk``
+       (``tests/physical``)
    * - R11
      - serious
      - SRAM clock pins 60 ps after the launching flops need about 10,000 hold
        buffers on the SRAM inputs.
      - SRAM clock pins 20 to 40 ps ahead of the mean register arrival, and
        inputs launched from registers about 50 um away.
-     - clock tree, run r6: 3 of 19 pins inside the lead (-18.3 to +70.9 ps);
-       6,447 hold buffers in all, 7.09% of cell area; sign-off hold misses
-       at 8 SRAM address pins at FF (-12.5 ps). Open: the lead
+     - clock tree, release 1.0: 15 of 19 pins inside the lead (14.1 to
+       41.7 ps), so the lead stays open; hold buffers at 6.47% of cell area,
+       and sign-off hold passes at every corner (r6: 3 of 19 pins, hold
+       misses at 8 SRAM address pins at FF)
    * - R12
      - serious
      - Port registers late in a 60 ps window move the mean arrival, so one
        port register leaves sign-off's port window.
      - Budgets count from the mean over all registers, and every port
        register is within 30 ps of it.
-     - clock tree, run r6: port registers -22.3 to +45.8 ps from the mean
-       (``tests/physical``; r5 had -13.3 to +20.9 ps); sign-off's port skew
-       passed (45.8 ps against 47.2). Open: the window
+     - clock tree, release 1.0: port registers -12.3 to +18.4 ps from the
+       mean at SS and -10.4 to +21.4 ps at FF (``tests/physical``); sign-off's
+       port skew passed at 21.4 ps against 47.15 (r6: -22.3 to +45.8 ps)
    * - R13
      - serious
      - One feed point per bump gives about 4.1% static drop at the macro
        rows' 2.5 W/mm2.
      - Feed points along the M9 straps under each 16 um pad, and straps over
        the macro rows sized for 2.5 W/mm2.
-     - sign-off ``ir``, run r6: VDD 2.04%, VSS 2.27% against 3%, with the
-       bump lattice centred on the die (r5: VSS 3.16%)
+     - sign-off ``ir``, release 1.0: VDD 2.07%, VSS 1.67% against 3%, with
+       the bump lattice centred on the die (r5: VSS 3.16%)
    * - R14
      - minor
      - The locked cell setting is twice the estimate, so the size check would

@@ -316,16 +316,17 @@ and a structure with branch buffers for the port registers, gates and SRAMs
 (``runs/ct1.rst``) did better on the placement estimate but not on
 global-route parasitics. The builder's leaves are left where it hangs them,
 because moving them to other trunk nodes widened the flop skew on both
-estimates (``runs/ct2.rst``). On run r8's routed, extracted design this tree
-gave 287.7 ps of insertion delay, 45.0 ps of flop skew, port registers from
--21.6 to +23.4 ps at SS and -12.7 to +28.7 ps at FF, and 13 of 19 SRAM clock
-pins in their lead (``runs/r8.rst``). Its north strip's leaves exceeded the
-60 ps clock slew at TT, because each strip is a region whose group holds only
-the strip registers, so the legalizer kept the leaf buffers out of it and put
-some of them in the macro channels, up to 38 um from their registers. The
-leaf buffers whose registers lie mostly in a strip now join the strip's group
-at the centre of those registers, where the strips have room (the registers
-fill at most 61% of any 8 um column).
+estimates (``runs/ct2.rst``). In run r8 the north strip's leaves exceeded the
+60 ps clock slew at TT (80 ps), because each strip is a region whose group
+holds only the strip registers, so the legalizer kept the leaf buffers out of
+it and put some of them in the macro channels, up to 38 um from their
+registers. The leaf buffers whose registers lie mostly in a strip now join
+the strip's group at the centre of those registers, where the strips have
+room (the registers fill at most 61% of any 8 um column). On release 1.0's
+routed, extracted design the tree gives 284.2 ps of insertion delay, 34.7 ps
+of flop skew, port registers from -12.3 to +18.4 ps at SS and -10.4 to
++21.4 ps at FF, 49.8 ps of clock slew at TT, and 15 of 19 SRAM clock pins in
+their lead (``runs/release-1.0.rst``).
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%

@@ -120,8 +120,24 @@ core. Cells are placed standard cells without taps.
      - 60,720
      - 54.04%
      - 228.960 x 285.120
+   * - release 1.0 (1725cb3)
+     - GDS, ECO and the whole sign-off run, from an empty build (strip leaf
+       buffers, the replay gate in SLVT); slack failed
+     - -2.3 (sign-off, after the ECO)
+     - -4.9
+     - 60,756
+     - 54.06%
+     - 228.960 x 285.120
+   * - release 1.0 (ed2dc54)
+     - ECO to GDS again with a 10 ps setup margin, the whole sign-off run
+       (SIGNOFF PASS) and the hand-off
+     - +6.2 (sign-off, after the ECO)
+     - 0.0
+     - 60,756
+     - 54.06%
+     - 228.960 x 285.120
 
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
-record (``r3.rst`` to ``r8.rst``) gives the stage and the tool of each figure. Trials that
+record (``r3.rst`` to ``r8.rst`` and ``release-1.0.rst``) gives the stage and the tool of each figure. Trials that
 changed one stage on a saved database have records of their own: ``eco1.rst`` (the ECO with
 new cells on r6), ``eco2.rst`` (buffers sized up for slew on r8), ``ct1.rst`` and ``ct2.rst`` (clock structures on r6's and r7's placements).
