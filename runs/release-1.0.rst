@@ -98,6 +98,20 @@ SLVT share                     5.44%                    5.41%                   
 utilization, routed            54.04%                   54.06%                   reported
 =============================  =======================  =======================  ===========
 
+The tree stage's placement estimate against the routed, extracted design
+(``tests/physical`` on ``4_cts.odb`` and on ``6_final.odb`` with its SPEF):
+
+====================  ===============================  ===============================  ============
+Figure                tree, placement estimate         routed and extracted             Limit (aim)
+====================  ===============================  ===============================  ============
+insertion delay       302.9 ps slow, 216.1 ps fast     284.2 ps slow, 207.2 ps fast     350 (320) ps
+flop skew             43.1 ps slow, 41.1 ps fast       34.7 ps slow, 38.1 ps fast       80 (60) ps
+port registers        -10.9 to +23.3 ps slow,          -12.3 to +18.4 ps slow,          30 (25) ps
+                      -8.1 to +23.5 ps fast            -10.4 to +21.4 ps fast
+SRAM clock lead       16 of 19, 18.0 to 35.1 ps        15 of 19, 14.1 to 41.7 ps        20 to 40 ps
+hold buffers          6.28% (5,381)                    6.47% (5,697)                    under 10%
+====================  ===============================  ===============================  ============
+
 Hold buffers by class: 2,315 on SRAM inputs (2.62% of cell area), 1,280 on
 scan inputs (1.44%), 2,060 on port paths (2.37%) and 42 flop to flop (0.05%).
 The four-state reset check and the scan shift through all eight chains
