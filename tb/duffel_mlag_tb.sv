@@ -3405,6 +3405,177 @@ module duffel_mlag_tb;
     wait_mirror('{row}, 6000, $sformatf("row %0d as the last pick", row));
   endtask
 
+  // Fill the replay window with learn beats while the peer holds its acknowledgements
+  task automatic fill_window();
+    int free;
+    peer_hold_acks = 1'b1;
+    free = 256 - int'(16'(next_new_seq - block_base));
+    repeat (free)
+      learn_pending.push_back(random_learn_event());
+    for (int waited = 0; learn_pending.size() > 0 || learn_holding || 16'(next_new_seq - block_base) != 16'd256; waited++) begin
+      if (waited > 2000) begin
+        report_error($sformatf("the replay window did not fill: %0d beats unacknowledged", 16'(next_new_seq - block_base)));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Send a link event, wait for the first slot request after the block has
+  // taken it (its read slot), then acknowledge enough beats to free the given
+  // number of window entries. Returns the cycle in which the decisions first
+  // show the event's write.
+  task automatic link_then_free(int row, bit [7:0] mask, int entries, output longint write_seen);
+    int        links;
+    int        requests;
+    bit [15:0] ack;
+    write_seen = -1;
+    links = link_transfers;
+    send_link(row, mask, row_version(row));
+    for (int waited = 0; link_transfers == links; waited++) begin
+      if (waited > 200) begin
+        report_error($sformatf("link event on row %0d not taken", row));
+        return;
+      end
+      @(posedge clk);
+    end
+    requests = slot_requests;
+    for (int waited = 0; slot_requests == requests; waited++) begin
+      if (waited > 200) begin
+        report_error($sformatf("no slot request after the link event on row %0d", row));
+        return;
+      end
+      @(posedge clk);
+    end
+    ack = block_base + 16'(entries);
+    south_queue.push_back(ack_beat(MESSAGE_ACK, ack));
+    peer_ack_sent = ack;
+    for (int waited = 0; tables.link_committed() != tables.link_count; waited++) begin
+      if (waited > 400) begin
+        report_error($sformatf("the link event on row %0d was not seen committed", row));
+        return;
+      end
+      @(posedge clk);
+    end
+    write_seen = cycle;
+  endtask
+
+  // Mirror beats of a row in the log, with the cycle and mask of the first
+  function automatic int row_beats(int row, output longint first_cycle, output bit [7:0] first_mask);
+    int count;
+    count = 0;
+    first_cycle = -1;
+    first_mask = '0;
+    foreach (mirror_rows[n])
+      if (mirror_rows[n] == row) begin
+        if (count == 0) begin
+          first_cycle = mirror_cycles[n];
+          first_mask = mirror_masks[n];
+        end
+        count++;
+      end
+    return count;
+  endfunction
+
+  // Read a row back and compare it with the model, which holds every update merged
+  task automatic check_merged_row(int row, string stage);
+    bit [63:0] result;
+    bit [63:0] value;
+    bit [63:0] known;
+    cpu_do(OP_ROW_READ, 12'(row), '0, result);
+    value = latest_row(row, known);
+    if (((result ^ value) & known) != '0)
+      report_error($sformatf("L9: row %0d reads %h after %s, expected the update's merge %h", row, result, stage, value));
+    else
+      note($sformatf("row %0d holds the update's merge, up mask %h", row, result[55:48]));
+  endtask
+
+  // Mirror reads around the two slots of a link update, with the window held
+  // full so that the block picks rows only when the bench frees entries
+  task automatic test_mirror_around_update();
+    bit [63:0] row;
+    bit [63:0] known;
+    bit [7:0]  old_mask;
+    bit [7:0]  new_mask;
+    longint    write_seen;
+    longint    first_cycle;
+    longint    other_cycle;
+    bit [7:0]  first_mask;
+    bit [7:0]  other_mask;
+    int        beats;
+    int        others;
+
+    // L9: row 42 alone is marked, and one freed entry lets the walk pick it
+    // while the event's read slot passes. The mirror read then goes ahead of
+    // the write slot, because the queue had the last slot.
+    note("L9: a mirror read of row 42 between the read and the write of a link update of row 42");
+    fill_window();
+    row = latest_row(42, known);
+    send_link(42, row[55:48] ^ 8'h3C, row_version(42));
+    link_drain();
+    settle_tables();
+    row = latest_row(42, known);
+    old_mask = row[55:48];
+    new_mask = old_mask ^ 8'hC3;
+    mirror_rows.delete();
+    mirror_cycles.delete();
+    mirror_masks.delete();
+    mirror_logging = 1'b1;
+    link_then_free(42, new_mask, 1, write_seen);
+    for (int waited = 0; count_row(mirror_rows, 42) == 0 && waited < 600; waited++)
+      @(posedge clk);
+    beats = row_beats(42, first_cycle, first_mask);
+    if (write_seen < 0 || beats != 1 || first_cycle > write_seen || first_mask != old_mask)
+      report_error($sformatf("directed case of L9 not reached: row 42 left %0d times (first in cycle %0d, mask %h), the write of mask %h over %h seen in cycle %0d",
+                             beats, first_cycle, first_mask, new_mask, old_mask, write_seen));
+    else
+      note($sformatf("L9: row 42 left in cycle %0d with mask %h, the write of mask %h was seen in cycle %0d",
+                     first_cycle, first_mask, new_mask, write_seen));
+    check_merged_row(42, "a mirror read of row 42 between the read and the write of its link update");
+    drain_traffic();
+    wait_mirror('{42}, 6000, "row 42 after the write");
+    mirror_logging = 1'b0;
+
+    // L7: with rows 40 and 41 marked and row 41 the last pick, two freed
+    // entries let the walk pick row 40, then row 41 as soon as row 40 has been
+    // read. The read of row 41 waits for the write slot of the event, which
+    // the queue holds because the mirror had the last slot.
+    note("L7: a link event on row 41 whose write lands between the pick of row 41 and its mirror read");
+    set_last_pick(41);
+    fill_window();
+    for (int n = 0; n < 2; n++) begin
+      row = latest_row(40 + n, known);
+      send_link(40 + n, row[55:48] ^ 8'h3C, row_version(40 + n));
+    end
+    link_drain();
+    settle_tables();
+    row = latest_row(41, known);
+    old_mask = row[55:48];
+    new_mask = old_mask ^ 8'hC3;
+    mirror_rows.delete();
+    mirror_cycles.delete();
+    mirror_masks.delete();
+    mirror_logging = 1'b1;
+    link_then_free(41, new_mask, 2, write_seen);
+    for (int waited = 0; count_row(mirror_rows, 41) == 0 && waited < 600; waited++)
+      @(posedge clk);
+    others = row_beats(40, other_cycle, other_mask);
+    beats = row_beats(41, first_cycle, first_mask);
+    if (write_seen < 0 || others != 1 || beats != 1 || other_cycle > write_seen || first_cycle < write_seen || first_mask != new_mask)
+      report_error($sformatf("directed case of L7 not reached: row 40 left %0d times (first in cycle %0d), row 41 %0d times (first in cycle %0d, mask %h), the write of mask %h seen in cycle %0d",
+                             others, other_cycle, beats, first_cycle, first_mask, new_mask, write_seen));
+    else
+      note($sformatf("L7: row 40 left in cycle %0d, the write of row 41 was seen in cycle %0d, row 41 left in cycle %0d with mask %h",
+                     other_cycle, write_seen, first_cycle, first_mask));
+    check_merged_row(41, "a mirror read of row 40 between the read and the write of its link update");
+    drain_traffic();
+    wait_cycles(300);
+    mirror_logging = 1'b0;
+    beats = row_beats(41, first_cycle, first_mask);
+    if (beats != 1)
+      report_error($sformatf("L7: row 41 left %0d times after a write that landed between its pick and its mirror read, expected once", beats));
+  endtask
+
   task automatic test_mirror();
     int        rows [$];
     bit [63:0] result;
@@ -3431,11 +3602,14 @@ module duffel_mlag_tb;
 
     // Write every row, so that every mirror beat can be checked
     load_tables(every_row, '{0}, random_hash(3'd2), '0);
+    settle_tables();
+    wait_mirror(every_row, 12000, "walk after loading");
+    test_mirror_around_update();
     foreach (link_rows[n])
       send_link(link_rows[n], 8'(random32()) | 8'h01, row_version(link_rows[n]));
     link_drain();
     settle_tables();
-    wait_mirror(every_row, 12000, "first walk");
+    wait_mirror(every_row, 12000, "walk after the link events");
 
     // R15: the peer restarts while the block stays up, so only the restart can
     // tell the block to send every row again. With nothing else going on, the
