@@ -356,7 +356,8 @@ specification passed.
        read leaves the bit set although the read carries its mask, and the
        row is sent twice.
      - The bit is cleared at the mirror read.
-     - message model only; the bench does not plant this
+     - ``mirror`` (row 41 written between its pick and its read), planted
+       fault in ``make bench-faults``
    * - L8
      - serious
      - A write that lands after a mirror read of its row, between the two
@@ -368,4 +369,5 @@ specification passed.
      - A mirror read between the read and the write of an update overwrites
        the row that the update merges.
      - Mirror read data go to the window entry only.
-     - sequencer model; the bench does not plant this
+     - ``mirror`` (mirror reads of rows 42 and 40 between the two slots of
+       an update), planted fault in ``make bench-faults``

@@ -103,8 +103,10 @@ twelve runs at most, so the framing checks run inside ``config``.
        under two seeds (S1)
      - chi-square of the joint picks (below)
    * - mirror
-     - every row written first, then the peer's copy of the local link
-       state: after a peer restart while the block stays up (R15), after a
+     - every row written first, then with the window held full a mirror
+       read between the two slots of a link update of the same row (L9) and
+       a link write between the pick of its row and the mirror read (L7),
+       then the peer's copy of the local link state: after a peer restart while the block stays up (R15), after a
        block reset with peer-live updates queued (R15, S2), after a session
        lost in mid-walk with link, member and row writes while it is down
        (S2), after a member-list write that clears the last up bit (R18); no
@@ -166,6 +168,39 @@ count of 1 put the timers back as soon as the session is up, because a
 reserved mirror entry runs the replay timer while it waits for its read slot,
 and at that setting every session that starts a walk ends.
 
+Mirror reads around an update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Early in ``mirror`` the bench drives the two orders in which :doc:`interface`
+lets a mirror read meet a link update of the same row. The peer holds its
+acknowledgements until the replay window is full, so the block picks no row.
+The bench then marks rows with link events, sends one more link event, and
+in the cycle after the block requests that event's read slot it acknowledges
+one beat for each marked row. Because the slot requester that did not have
+the last granted slot goes first, the order of the slots is fixed.
+
+* Only row 42 is marked. The walk picks it while the event's read slot
+  passes, and its mirror read goes ahead of the write slot. The beat must
+  carry the mask from before the write, and a row read afterwards must return
+  the update's merge (L9).
+* Rows 40 and 41 are marked, and row 41 was the last pick. Row 40 is read in
+  the slot after the event's read slot and row 41 is picked at once, so the
+  write of row 41 lands between its pick and its mirror read. The beat of row
+  41 must carry the written mask, and row 41 must leave exactly once from the
+  event until the streams have drained and 300 cycles more (L7). A row read
+  of row 41 must return the update's merge, because the read of row 40 fell
+  between its two slots (L9 with another row).
+
+The bench reports a directed case as not reached when the beats, or the write
+as the decisions show it, come in another order. At seed 1 row 42 left in
+cycle 16,886 with its old mask and its write was seen in cycle 16,899. Row 40
+left in cycle 17,375, the write of row 41 was seen in cycle 17,388, and row 41
+left in cycle 17,407 with the written mask. The two cases add 1,422 cycles to
+``mirror`` (46,331 cycles in all), about 0.03 s at the run's speed.
+
+Faults planted against the mirroring rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The new checks of the mirror run were first run on the RTL before the link
 input, with link events still on the learn input. S2 (``S2 after a session
 loss: row 8 has up mask 00 at version 14, the peer holds 1f``, 8 of 8 rows),
@@ -187,7 +222,15 @@ a stale link write marks by its event's mask           ``mirror``, writes that m
 a cancelled mirror read still reads and fills          ``slots``, content of the beat
 the pick ignores a full window                         ``mirror``, ``backpressure``
 a learn event takes the entry in the pick's cycle      ``mirror``, R17
+the pending bit is cleared at the pick (L7)            ``mirror``, L7 (row 41 left twice)
+mirror read data also load the update's staging        ``mirror``, L9 (rows 42 and 41)
 =====================================================  ===================================
+
+The last two faults are kept as ``tests/cases/mirror_clear_at_pick.patch``
+and ``tests/cases/mirror_read_into_merge.patch``, and ``make bench-faults``
+runs them (`Own checks`_). Before the directed cases existed, ``mirror``
+passed on the first. It failed on the second only through wrong decisions of
+row 8 in its first walk, where link updates of rows 8 to 15 met mirror reads.
 
 The polarization check of ``hash`` counts the 64 joint picks of 2,048 keys
 under two seeds whose ``seed_a[2:0]`` differ, and fails above a chi-square of
@@ -235,11 +278,6 @@ clearing every port of all 16 VLANs of one word.
 Known weaknesses
 ----------------
 
-* Two rules of link-state mirroring are held by the models only, and the
-  bench plants no fault against them: the pending bit is cleared at the
-  mirror read rather than at the pick (model finding L7, which costs a
-  second beat of a row and no wrong state), and mirror read data go to the
-  window entry only (L9).
 * A reserved mirror entry runs the replay timer while it waits for its read,
   and during a walk a full queue at depth 4 holds the south stream for about
   125 cycles. The bench therefore sets the timers back to 600 and 16 once a
@@ -266,7 +304,18 @@ Script                     What it does                                         
 ``tests/physical/``        counts the hold buffers by class (SRAM inputs, scan  the same database against a 1%
 ``hold_classes.sh``        inputs, port paths, flop to flop) with their share   limit
                            of cell area, under 10%
+``tests/bench_faults/``    builds the bench on a copy of the RTL with one       a patch that breaks no rule,
+``run.sh``                 planted fault and runs one run, which must end in    and one that does not apply
+                           BENCH FAIL with the error named
+                           (``make bench-faults``: L7 and L9 in ``mirror``)
 =========================  ===================================================  ==============================
+
+``make bench-faults`` takes about 90 s. It builds each copy with Verilator
+and three jobs, without C++ optimization, so each build takes under a minute
+and ``mirror`` runs in about 10 s. A build error, a patch that does not
+apply, a run without a verdict or a failure without the named error fails the
+target. With a patch that changes only a comment, the script printed
+``BENCH FAULT FAIL: harmless: run mirror passed with the fault in place``.
 
 Clock and physical report
 -------------------------
