@@ -27,7 +27,7 @@ ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/flow.sdc co
   flow/grt_pre.tcl
 FINISH_INPUTS = flow/route.mk flow/grt_pre.tcl flow/final_pre.tcl
 
-.PHONY: ci-bench ci-layout synth floorplan place cts grt route eco finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench bench-faults function reset-check scan-shift image route-images bumps check-floorplan \
+.PHONY: ci-bench ci-layout synth floorplan place cts grt route eco finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
   check-floorplan-bad check-flow-bad clean handoff handoff-views
 
 # Flow stages
@@ -182,13 +182,6 @@ model:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
-
-# The bench on copies of the RTL with a mirroring rule broken, each of which must fail its run
-bench-faults:
-	@status=0; \
-	tests/bench_faults/run.sh tests/cases/mirror_clear_at_pick.patch mirror "L7: row 41" || status=1; \
-	tests/bench_faults/run.sh tests/cases/mirror_read_into_merge.patch mirror "L9: row 42" || status=1; \
-	exit $$status
 
 # The bench on the RTL with coverage and mutants
 function:

@@ -356,8 +356,8 @@ specification passed.
        read leaves the bit set although the read carries its mask, and the
        row is sent twice.
      - The bit is cleared at the mirror read.
-     - ``mirror`` (row 41 written between its pick and its read), planted
-       fault in ``make bench-faults``
+     - ``mirror`` (row 41 written between its pick and its read), fault planted by sign-off
+       (``faults``)
    * - L8
      - serious
      - A write that lands after a mirror read of its row, between the two
@@ -370,4 +370,4 @@ specification passed.
        the row that the update merges.
      - Mirror read data go to the window entry only.
      - ``mirror`` (mirror reads of rows 42 and 40 between the two slots of
-       an update), planted fault in ``make bench-faults``
+       an update), fault planted by sign-off (``faults``)

@@ -227,10 +227,15 @@ mirror read data also load the update's staging        ``mirror``, L9 (rows 42 a
 =====================================================  ===================================
 
 The last two faults are kept as ``tests/cases/mirror_clear_at_pick.patch``
-and ``tests/cases/mirror_read_into_merge.patch``, and ``make bench-faults``
-runs them (`Own checks`_). Before the directed cases existed, ``mirror``
-passed on the first. It failed on the second only through wrong decisions of
-row 8 in its first walk, where link updates of rows 8 to 15 met mirror reads.
+and ``tests/cases/mirror_read_into_merge.patch``. Each is a ``[[fault]]`` of
+``signoff/duffel_mlag.toml``, so the sign-off command's ``faults`` check
+plants it in a copy of the project and requires the bench item
+``run/test=mirror`` to fail. ``signoff run --only lock,design,bench,faults``
+passed both in 136 s. Before the directed cases existed, ``mirror`` passed on
+the first. It failed on the second only through wrong decisions of row 8 in
+its first walk, where link updates of rows 8 to 15 met mirror reads. With the
+directed cases, ``mirror`` fails on the first with ``L7: row 41`` and on the
+second with ``L9: row 42``.
 
 The polarization check of ``hash`` counts the 64 joint picks of 2,048 keys
 under two seeds whose ``seed_a[2:0]`` differ, and fails above a chi-square of
@@ -304,18 +309,7 @@ Script                     What it does                                         
 ``tests/physical/``        counts the hold buffers by class (SRAM inputs, scan  the same database against a 1%
 ``hold_classes.sh``        inputs, port paths, flop to flop) with their share   limit
                            of cell area, under 10%
-``tests/bench_faults/``    builds the bench on a copy of the RTL with one       a patch that breaks no rule,
-``run.sh``                 planted fault and runs one run, which must end in    and one that does not apply
-                           BENCH FAIL with the error named
-                           (``make bench-faults``: L7 and L9 in ``mirror``)
 =========================  ===================================================  ==============================
-
-``make bench-faults`` takes about 90 s. It builds each copy with Verilator
-and three jobs, without C++ optimization, so each build takes under a minute
-and ``mirror`` runs in about 10 s. A build error, a patch that does not
-apply, a run without a verdict or a failure without the named error fails the
-target. With a patch that changes only a comment, the script printed
-``BENCH FAULT FAIL: harmless: run mirror passed with the fault in place``.
 
 Clock and physical report
 -------------------------

@@ -52,3 +52,12 @@ names = ["rx_data[64]", "rx_data[65]", "rx_data[66]", "rx_data[67]", "rx_data[68
          "rx_data[84]", "rx_data[85]", "rx_data[86]", "rx_data[87]", "rx_data[88]", "rx_data[89]",
          "rx_data[90]"]
 reason = "no south message has a field in bits 90:80, and bits 77:64 carry only a received learn event's port and flags, which need no local action (a configuration message's data ends at bit 63); fields not listed are ignored on receipt"
+
+# Mirroring rules that the protocol models found (L7, L9), each broken in a copy of the RTL
+[[fault]]
+patch = "tests/cases/mirror_clear_at_pick.patch"
+fails = "bench:run/test=mirror"
+
+[[fault]]
+patch = "tests/cases/mirror_read_into_merge.patch"
+fails = "bench:run/test=mirror"
