@@ -175,12 +175,19 @@ foreach name {north_strip south_strip} \
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($bottom * $dbu)}] \
     [expr {round($core_right * $dbu)}] [expr {round($top * $dbu)}]
+  # Add the registers in name order
+  # Sorting the instance handles themselves ordered them by memory address, so two builds of one
+  # commit filled the groups in different orders and placed 29,768 cells differently from the
+  # detailed placement on.
   set group [odb::dbGroup_create $region $name]
-  foreach inst [lsort -unique $registers] {
-    $group addInst $inst
+  set members [dict create]
+  foreach inst $registers {
+    dict set members [$inst getName] $inst
   }
-  utl::info FLW 723 [format "%s: %d registers, y %.2f to %.2f um." $name \
-    [llength [lsort -unique $registers]] $bottom $top]
+  foreach inst_name [lsort [dict keys $members]] {
+    $group addInst [dict get $members $inst_name]
+  }
+  utl::info FLW 723 [format "%s: %d registers, y %.2f to %.2f um." $name [dict size $members] $bottom $top]
 }
 
 # Report the outline
