@@ -136,6 +136,15 @@ core. Cells are placed standard cells without taps.
      - 60,756
      - 54.06%
      - 228.960 x 285.120
+   * - release 1.0, clean build (ed2dc54)
+     - GDS, ECO and the whole sign-off run from an empty build; placed
+       differently from the release build, routing failed (7 end-of-line
+       markers from the ECO route)
+     - +11.6 (sign-off, after the ECO)
+     - 0.0
+     - 60,848
+     - 54.06%
+     - 228.960 x 285.120
 
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
 record (``r3.rst`` to ``r8.rst`` and ``release-1.0.rst``) gives the stage and the tool of each figure. Trials that

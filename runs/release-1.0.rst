@@ -141,9 +141,74 @@ which sign-off's ``--record`` had just written. The integration notes' tables
 (``doc/pins.rst``, ``doc/windows.rst``, ``doc/scan-chains.rst``,
 ``doc/power.rst``) were generated from this run with ``make handoff-tables``.
 
+Clean build of ed2dc54
+----------------------
+
+A clean checkout of ``v1.0`` with an empty ``build/`` and the locked limits
+beside it ran ``make signoff SIGNOFF_ARGS=--record`` once, with
+``NUM_CORES=8``, in 12,008 s (3 h 20 min). Detailed routing took 86 min at a
+peak of 32.4 GB, with a clock tree trial sharing the machine. Sign-off ended
+in **SIGNOFF FAIL** on ``routing`` alone: 27 checks passed, ``lock``
+included.
+
+::
+
+    FAIL  routing      5 of 8 items passed, 1559 s
+        fail rules/Lef58EolKeepOut/M3: 3 ... _00696_ and u_pass_through.north_stage[114] at 109.008 144.107 um, ...
+        fail rules/Lef58EolKeepOut/M5: 3 ... net12657 and net12674 at 95.136 140.385 um, ...
+        fail rules/Lef58SpacingEndOfLine/M3: 1 ... _00696_ and u_pass_through.north_stage[114] at 109.017 144.107 um
+    SIGNOFF FAIL duffel_mlag (not signed off): 27 passed; failed: routing
+
+Every other figure stayed within a few ps of the release build, and the own
+checks passed except the SRAM clock lead:
+
+=============================  =======================  =======================
+Figure                         release 1.0 build        clean build of ed2dc54
+=============================  =======================  =======================
+setup, func, SS / TT / FF      +6.2 / +139.1 / +212.3   +11.6 / +142.5 / +213.0
+hold, SS / TT / FF             +25.6 / +13.7 / +5.3     +22.7 / +12.0 / +1.3
+clock-pin slew, TT             49.8 ps                  39.1 ps
+data slew, SS                  316.6 ps                 302.5 ps
+port skew (sign-off)           21.4 ps                  21.8 ps
+static IR drop                 VDD 2.07%, VSS 1.67%     VDD 2.07%, VSS 1.65%
+power (TT, workload)           186.5 mW                 186.5 mW
+routing markers                0                        7
+insertion delay, SS            284.2 ps                 289.6 ps
+flop skew, SS                  34.7 ps                  43.7 ps
+port registers, SS / FF        -12.3..+18.4 /           -12.9..+20.8 /
+                               -10.4..+21.4 ps          -12.4..+21.8 ps
+SRAM clock lead                15 of 19                 16 of 19, 11.8 to 39.6 ps
+hold buffers                   6.47%                    6.60%
+utilization, routed            54.06%                   54.06%
+=============================  =======================  =======================
+
+Two causes were found.
+
+* **The placement is not repeatable.** The two builds agree in every
+  instance's location, master and connections up to ``3_4_place_resized``.
+  Detailed placement then gave a legalized HPWL of 800,081.3 um against
+  800,086.5 um, and 29,768 cells stood elsewhere. Detailed placement on one
+  database repeats exactly, and the two databases differ only in the order of
+  the north and south strip groups: ``flow/macro_place.tcl`` added the
+  registers sorted by their instance handles, whose order follows memory
+  addresses. Commit ea63e4d adds them in name order. Two floorplans of that
+  commit, built in two folders, wrote identical DEF.
+* **The ECO route leaves end-of-line markers.** ``flow/eco_route.tcl`` holds
+  every other net's wires as routing obstructions while it routes the nets of
+  new and resized cells (16 nets here), and the router reported no violation.
+  ``drt::check_drc`` on 6 um boxes at the two places found no marker on
+  ``5_3_route_noeco.odb`` or ``5_5_eco_apply.odb`` and 3 and 4 markers on
+  ``5_route.odb``. The end-of-line keep-out rules of M3 and M5 are not held
+  against obstructions, so a new wire end may stop too near a held wire or
+  pin. The release build routed 56 nets this way without a marker. This is
+  not yet fixed.
+
+The hand-off of this build is not a release, because its sign-off failed.
+
 Not done
 --------
 
-* A build of ed2dc54 alone from an empty ``build/``. Its stages up to
-  detailed routing come from the build of 1725cb3, with the same inputs.
+* A clean build that passes sign-off. Release 1.0 passed in the build that
+  reused 1725cb3's stages up to detailed routing. Its clean rebuild placed
+  differently and failed ``routing`` as above.
 * The east-edge placement region of ``runs/r7.rst``, not run.
