@@ -57,6 +57,94 @@ foreach inst [$block getInsts] {
 # 134 nets open in a trial. Even without the end, the swapped cells' nets lost their wires.
 global_route -start_incremental
 
+# Bring each SRAM clock pin 20 to 40 ps ahead of the registers' mean, by flavour swaps of its hang
+# buffers (the targets of the plan's clock section, measured as tests/physical measures them)
+# The clock tree stage hangs each pin on a register-tree node through two buffers and chooses
+# their flavours on the placement estimate, aiming at 30 ps. The extracted wires then move single
+# pins by -8 to +17 ps against that estimate (release 1.0: lane 0's orphan banks 0 and 1 ten ps
+# earlier, lane 1's banks 0 and 1 4.5 ps later, the replay buffer 17 ps earlier). Here the pins
+# outside 24 to 36 ps take the combination of SLVT, LVT and RVT for their two buffers whose lead
+# on this extraction is nearest 30 ps. A swap keeps the footprint, so no wire moves. The setup
+# repair below sees the new arrivals, and flow/eco_route.tcl repairs any hold that the SRAM
+# inputs lose.
+source $::env(DUFFEL_FLOW)/clock_lib.tcl
+proc eco_slow_arrival {pin} {
+  set times [::duffel_clock::arrival $pin]
+  if {![dict exists $times slow]} { error "eco: [get_full_name $pin] is not clocked at the slow corner" }
+  return [dict get $times slow]
+}
+proc eco_flavours {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem]} { return [list $master] }
+  set masters {}
+  foreach flavour {SL L R} {
+    if {[get_lib_cells -quiet */$stem$flavour] ne ""} { lappend masters $stem$flavour }
+  }
+  return $masters
+}
+set register_pins [::duffel_clock::register_clock_pins]
+set sum 0.0
+foreach pin $register_pins { set sum [expr {$sum + [eco_slow_arrival $pin]}] }
+set register_mean [expr {$sum / [llength $register_pins]}]
+puts [format "eco: %d register clock pins, mean arrival %.1f ps at the slow corner" [llength $register_pins] \
+  $register_mean]
+set lead_swaps 0
+set lead_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr lead_pins
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  set lead [expr {$register_mean - [eco_slow_arrival $pin]}]
+  # The hang buffers from the pin upwards: sram_pin_buf_* and sram_clk_buf_*, through a replay
+  # clock gate where there is one
+  set chain {}
+  set net [[$inst findITerm clk] getNet]
+  for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      set depth -1
+      continue
+    }
+    if {![string match sram_*_buf_* [$driver getName]]} break
+    lappend chain [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![llength $chain]} { error "eco: no hang buffer found for [$inst getName]/clk" }
+  if {$lead >= 24.0 && $lead <= 36.0} {
+    puts [format "eco: %s/clk %.1f ps ahead, kept" [$inst getName] $lead]
+    continue
+  }
+  # Every combination of the chain's flavours
+  set combos {{}}
+  foreach name $chain {
+    set next {}
+    foreach combo $combos {
+      foreach master [eco_flavours [get_property [get_cells $name] ref_name]] { lappend next [concat $combo $master] }
+    }
+    set combos $next
+  }
+  set original {}
+  foreach name $chain { lappend original [get_property [get_cells $name] ref_name] }
+  set best [list [expr {abs($lead - 30.0)}] $original $lead]
+  foreach combo $combos {
+    foreach name $chain master $combo { replace_cell $name [lindex [get_lib_cells */$master] 0] }
+    set trial [expr {$register_mean - [eco_slow_arrival $pin]}]
+    if {abs($trial - 30.0) < [lindex $best 0] - 0.5} { set best [list [expr {abs($trial - 30.0)}] $combo $trial] }
+  }
+  lassign $best error combo trial
+  foreach name $chain master $combo { replace_cell $name [lindex [get_lib_cells */$master] 0] }
+  foreach name $chain old $original master $combo {
+    if {$old ne $master} { incr lead_swaps }
+  }
+  puts [format "eco: %s/clk %.1f ps ahead, %.1f ps with %s" [$inst getName] $lead $trial [join $combo " and "]]
+}
+if {$lead_pins != 19} { error "eco: expected 19 SRAM clock pins, found $lead_pins" }
+puts "eco: $lead_swaps hang buffers swapped for the SRAM clock lead"
+
 # Repair setup to 10 ps on this extraction
 # Sign-off's extraction read the pass_in paths 4.2 ps worse than this one in the release run of
 # commit 1725cb3 (-2.3 ps there at pass_in[526] against +1.9 ps here), and 12 ps better in run r8.
