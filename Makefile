@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl flow/place_report.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_lib.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/flow.sdc constraints/func.sdc
 ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
-ECO_INPUTS = flow/clock_lib.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/flow.sdc constraints/func.sdc flow/route.mk \
+ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/flow.sdc constraints/func.sdc flow/route.mk \
   flow/grt_pre.tcl
 FINISH_INPUTS = flow/route.mk flow/grt_pre.tcl flow/final_pre.tcl
 

@@ -120,15 +120,6 @@ proc duffel_driver_of {inst} {
   error "cts_post: [$inst getName] has no output"
 }
 
-# The pin buffer that a hung SRAM pin's first buffer drives, or "" where it drives a clock gate
-proc duffel_pin_buffer {buffer} {
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[string match sram_pin_buf_* [[$iterm getInst] getName]]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
 proc duffel_mean {pins} {
   set sum 0.0
   foreach pin $pins { set sum [expr {$sum + [duffel_arrival $pin]}] }
@@ -213,9 +204,7 @@ proc duffel_nodes {} {
 
 # Pick the node whose predicted arrival at a pin is nearest a target
 # The prediction adds the wire (driver load and Elmore delay on M5) and the delay of the cell hung on it.
-# With an aim below zero, the pick looks for a node that many ps early and counts a late arrival
-# four times: the SRAM hangs can be slowed afterwards by their buffers' flavours, not sped up.
-proc duffel_pick {nodes x y target cell_delay {exclude {}} {limit 40.0} {aim 0.0}} {
+proc duffel_pick {nodes x y target cell_delay {exclude {}} {limit 40.0}} {
   # Only nodes within the limit (40 um for a gate), so that the added wire barely slows the
   # node's own registers
   set near {}
@@ -234,9 +223,7 @@ proc duffel_pick {nodes x y target cell_delay {exclude {}} {limit 40.0} {aim 0.0
     if {$net in $exclude} continue
     set um [expr {(abs($nx - $x) + abs($ny - $y)) / 1000.0}]
     set predicted [expr {$arrival + $cell_delay + 0.15 * $um + 1.7e-3 * $um * $um}]
-    set late [expr {$predicted - $target}]
-    set score [expr {abs($late - $aim) + 0.1 * $um}]
-    if {$aim < 0.0 && $late > 0.0} { set score [expr {$score + 3.0 * $late}] }
+    set score [expr {abs($predicted - $target) + 0.1 * $um}]
     if {$best eq "" || $score < [lindex $best 0]} {
       set best [list $score $net $um $predicted $nx $ny]
     }
@@ -348,7 +335,6 @@ set register_mean [duffel_mean $register_pins]
 # measured on the estimate.
 set hang_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set sram_target [expr {$register_mean - 30.0}]
-set hang_aim -9.0
 set nodes [duffel_nodes]
 set hangs {}
 set hung_pins 0
@@ -373,7 +359,7 @@ foreach inst [$block getInsts] {
   if {[$input getNet] ne "NULL"} continue
   incr hung_pins
   lassign [duffel_center $input] px py
-  lassign [duffel_pick $nodes $px $py $sram_target $cell_delay {} 130.0 $hang_aim] node um predicted nx ny
+  lassign [duffel_pick $nodes $px $py $sram_target $cell_delay {} 130.0] node um predicted nx ny
   if {$node eq ""} { error "cts_post: no tree node for [$inst getName]" }
   set buffer [odb::dbInst_create $block $hang_master sram_clk_buf_$hung_pins]
   $buffer setLocation $nx $ny
@@ -404,11 +390,7 @@ foreach inst [$block getInsts] {
 if {$hung_pins != 19} { error "cts_post: expected 19 SRAM clock pins without a net, found $hung_pins" }
 
 # Three correction passes with the measured error, against the mean as it then stands
-# The hung buffers load the nodes, which moves the registers' mean too. A pin counts as placed when
-# it arrives up to 18 ps early and at most 1 ps late, since the flavour step below slows it by up
-# to about 30 ps and cannot speed it up. In release 1.0 the passes kept lane 1's orphan banks 0 and
-# 1 on a node 12 ps late (18.6 and 21.0 ps of lead on the estimate, 14.1 and 16.6 ps extracted),
-# because the earlier node on offer predicted 11 ps early and the late one was nearer the target.
+# The hung buffers load the nodes, which moves the registers' mean too.
 for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
   set register_mean [duffel_mean $register_pins]
@@ -419,13 +401,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach hang $hangs {
     lassign $hang buffer measured_pin cell_delay px py predicted
     set measured [duffel_arrival $measured_pin]
-    set late [expr {$measured - $sram_target}]
-    if {$late >= -18.0 && $late <= 1.0} {
+    if {abs($measured - $sram_target) <= 5.0} {
       lappend corrected $hang
       continue
     }
     set cell_delay [expr {$cell_delay + $measured - $predicted}]
-    lassign [duffel_pick $nodes $px $py $sram_target $cell_delay {} 130.0 $hang_aim] node um predicted nx ny
+    lassign [duffel_pick $nodes $px $py $sram_target $cell_delay {} 130.0] node um predicted nx ny
     set input [$buffer findITerm A]
     if {$node ne "" && $node ne [$input getNet]} {
       $input disconnect
@@ -439,58 +420,27 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   puts "cts_post: $hung_pins SRAM clock pins hung, $repicked moved in correction pass $pass"
 }
 
-# Choose the flavour and size of each hung pin's buffers to bring it nearest the target
-# Nodes come one buffer stage apart, so the passes above leave pins up to 18 ps early. The buffers
-# keep their footprint: on the routed wires of release 1.0, BUFx12f in SLVT was the fastest
-# choice, and in place of it the pin buffer arrived 4 to 8 ps later in LVT and 11 to 21 ps later
-# in RVT, the first buffer 4 to 5 and 7 to 14 ps later, and a BUFx16f 1 to 2 ps later. The SRAM
-# clock slew stayed under 33 ps at the slow corner with an RVT pin buffer, and the long wire's
-# slew moved by under 3 ps. Weaker buffers are left out: on the replay buffer's 80 um wire a
-# BUFx6f gave 112 ps of slew at the gate. flow/eco.tcl makes the same choice again on the
-# extracted wires, and within the same footprints.
-# replace_cell drops the estimated parasitics of the nets that it touches, and the arrivals read
-# after it lack their wires: 12 ps early on lane 0's orphan bank 0. So each combination of masters
-# is set on every hung pin at once, and read after a full estimate. The pins' chains share
-# nothing but their nodes, whose load the flavours barely change.
+# Size the first buffer of each hung pin to bring it nearest the target
+# Nodes come in steps of one buffer stage, so the passes above leave pins up to 10 ps off the
+# target. BUFx16f in place of BUFx12f on the long wire moves the arrival by a few ps. Smaller
+# buffers are left out: on the replay buffer's 80 um wire a BUFx6f gave 112 ps of slew at the gate.
 estimate_parasitics -placement
 set register_mean [duffel_mean $register_pins]
 set sram_target [expr {$register_mean - 30.0}]
-set first_masters {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R}
-set pin_masters {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R}
-set best [dict create]
-foreach first $first_masters {
-  foreach second $pin_masters {
-    foreach hang $hangs {
-      lassign $hang buffer measured_pin
-      replace_cell [$buffer getName] [lindex [get_lib_cells $first] 0]
-      set pin_buffer [duffel_pin_buffer $buffer]
-      if {$pin_buffer ne ""} { replace_cell [$pin_buffer getName] [lindex [get_lib_cells $second] 0] }
-    }
-    estimate_parasitics -placement
-    foreach hang $hangs {
-      lassign $hang buffer measured_pin
-      # A replay-gate chain has no pin buffer, and takes its first choice of pin master only
-      if {[duffel_pin_buffer $buffer] eq "" && $second ne [lindex $pin_masters 0]} continue
-      set error [expr {abs([duffel_arrival $measured_pin] - $sram_target)}]
-      if {![dict exists $best $measured_pin] || $error < [lindex [dict get $best $measured_pin] 0] - 0.5} {
-        dict set best $measured_pin [list $error $first $second]
-      }
-    }
-  }
-}
-set flavoured 0
+set sizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set resized 0
 foreach hang $hangs {
   lassign $hang buffer measured_pin
-  lassign [dict get $best $measured_pin] error first second
-  replace_cell [$buffer getName] [lindex [get_lib_cells $first] 0]
-  set pin_buffer [duffel_pin_buffer $buffer]
-  if {$pin_buffer ne ""} { replace_cell [$pin_buffer getName] [lindex [get_lib_cells $second] 0] }
-  if {$first ne "BUFx12f_ASAP7_75t_SL" || ($pin_buffer ne "" && $second ne "BUFx12f_ASAP7_75t_SL")} {
-    incr flavoured
+  set best ""
+  foreach size $sizes {
+    replace_cell [$buffer getName] [lindex [get_lib_cells $size] 0]
+    set error [expr {abs([duffel_arrival $measured_pin] - $sram_target)}]
+    if {$best eq "" || $error < [lindex $best 0] - 1.0} { set best [list $error $size] }
   }
-  puts [format "cts_post: %s %s %s, %.1f ps from the target" $measured_pin $first $second $error]
+  replace_cell [$buffer getName] [lindex [get_lib_cells [lindex $best 1]] 0]
+  if {[lindex $best 1] ne "BUFx12f_ASAP7_75t_SL"} { incr resized }
 }
-puts "cts_post: $flavoured hung SRAM pins given other buffer flavours or sizes"
+puts "cts_post: $resized first buffers of hung SRAM pins resized"
 
 # Report the hung pins
 estimate_parasitics -placement
