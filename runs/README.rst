@@ -145,8 +145,16 @@ core. Cells are placed standard cells without taps.
      - 60,848
      - 54.06%
      - 228.960 x 285.120
+   * - r9
+     - ECO stopped, its route not converging (SRAM hang buffers by
+       flavour, on release 1.0's placement)
+     - -19.1 (global route)
+     - not read
+     - not read
+     - not read
+     - 228.960 x 285.120
 
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
-record (``r3.rst`` to ``r8.rst`` and ``release-1.0.rst``) gives the stage and the tool of each figure. Trials that
+record (``r3.rst`` to ``r9.rst`` and ``release-1.0.rst``) gives the stage and the tool of each figure. Trials that
 changed one stage on a saved database have records of their own: ``eco1.rst`` (the ECO with
 new cells on r6), ``eco2.rst`` (buffers sized up for slew on r8), ``ct1.rst`` and ``ct2.rst`` (clock structures on r6's and r7's placements).
