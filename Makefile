@@ -23,8 +23,10 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/
 PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl flow/place_report.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_lib.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/flow.sdc constraints/func.sdc
 ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/flow.sdc constraints/func.sdc flow/route.mk \
-  flow/grt_pre.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_route_common.tcl flow/eco_repair.tcl \
+  flow/eco_final.tcl flow/flow.sdc constraints/func.sdc flow/route.mk flow/grt_pre.tcl
+# Repair rounds after the ECO's routing, each a check and a routing of the nets that its markers name
+ECO_REPAIR_ROUNDS = 3
 FINISH_INPUTS = flow/route.mk flow/grt_pre.tcl flow/final_pre.tcl
 
 .PHONY: ci-bench ci-layout synth floorplan place cts grt route eco finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
@@ -58,13 +60,29 @@ route: grt
 	    cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_noeco.odb'
 
 # Repair on the extracted routed design (5_route.odb): swaps of the same footprint first, then
-# hold buffers, with only the nets on new or changed cells routed again
+# hold buffers, with only the nets on new or changed cells routed again. Each repair round checks
+# the rules around the nets that the round before routed, and routes the nets that its markers
+# name again; the last check of the loop decides, and the final step takes the last routing.
 eco: route
 	flow/stage.sh $(STAMPS) eco route $(RESULTS)/5_6_eco.spef $(ECO_INPUTS) -- \
-	  sh -c 'rm -f $(RESULTS)/5_4_eco_swaps.tsv $(RESULTS)/5_5_eco_apply.odb $(RESULTS)/5_6_eco.spef && \
-	    $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    $(ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && \
-	    $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route'
+	  sh -c 'set -e; rm -f $(RESULTS)/5_4_eco_swaps.tsv $(RESULTS)/5_5_eco_apply.odb $(RESULTS)/5_6_eco.spef \
+	      $(RESULTS)/5_6_eco_routed_*.odb $(RESULTS)/5_6_eco_nets_*.txt $(RESULTS)/5_6_eco_repair_*.txt; \
+	    $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	    $(ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply; \
+	    $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route; \
+	    routed=0; round=1; \
+	    while :; do \
+	      $(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_check_$$round \
+	        ECO_ROUND=$$round ECO_STEP=check; \
+	      test -s $(RESULTS)/5_6_eco_repair_$$round.txt || break; \
+	      if [ $$round -gt $(ECO_REPAIR_ROUNDS) ]; then \
+	        echo "eco: markers remain after $(ECO_REPAIR_ROUNDS) repair rounds"; break; \
+	      fi; \
+	      $(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_route_$$round \
+	        ECO_ROUND=$$round ECO_STEP=route; \
+	      routed=$$round; round=$$((round + 1)); \
+	    done; \
+	    $(ORFS) run RUN_SCRIPT=flow/eco_final.tcl RUN_LOG_NAME_STEM=5_8_eco_final ECO_ROUND=$$routed'
 
 finish: eco
 	flow/stage.sh $(STAMPS) finish eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \

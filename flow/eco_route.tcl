@@ -1,4 +1,8 @@
 # ECO with new cells on the routed database
+#
+# Repairs hold and slew on the ECO's extraction, places the new and resized cells, and routes
+# their nets with every other wire held. flow/eco_repair.tcl then checks and repairs around the
+# routed nets, and flow/eco_final.tcl fills and extracts.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_apply.odb 5_1_grt.sdc
@@ -130,95 +134,10 @@ foreach net [dict values $dirty] {
 puts "eco_route: [llength $changed] new or changed cells, [dict size $dirty] nets to route again"
 global_route -end_incremental
 
-# Hold every other wire as routing obstructions
-# Every routed net still carries its guides from global routing, and given those, detailed
-# routing assigns tracks to every net and routes the whole design again over the existing wires.
-# Without the guides, its first pass still rips up and routes every net in each window again
-# (13 GB within two minutes in a trial). So for the time of the routing each other wire is
-# detached from its net and copied as obstructions, and that net has no guides. Held as special
-# nets instead, the wires crashed the router as it wrote its access points (signal 11). Every net
-# without a wire is routed, which takes in a net whose buffer the resizer added and took out again.
-set held {}
-set obstructions {}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[llength [$net getGuides]] == 0} { error "eco_route: [$net getName] has neither wire nor guides" }
-    incr unrouted
-    continue
-  }
-  $net clearGuides
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} { set via [$shape getVia] }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
-          [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-      }
-    }
-  }
-  $wire detach
-  lappend held [list $net $wire]
-}
-puts "eco_route: [llength $held] nets held as [llength $obstructions] obstructions,\
-  $unrouted to route, [expr {[clock seconds] - $start}] s"
+source [file dirname [info script]]/eco_route_common.tcl
 
-if {$unrouted > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-  puts "eco_route: routed, [expr {[clock seconds] - $start}] s"
-}
-
-# Give the held nets their own wires back
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-set rewired 0
-foreach entry $held {
-  lassign $entry net wire
-  if {[$net getWire] ne "NULL"} {
-    incr rewired
-    odb::dbWire_destroy [$net getWire]
-  }
-  $wire attach $net
-}
-if {$rewired > 0} { error "eco_route: detailed routing wired $rewired held nets" }
-
-# Every net with two pins or more must have a wire
-set open {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend open [$net getName] }
-}
-if {[llength $open] > 0} { error "eco_route: [llength $open] nets without wires: [lrange $open 0 9]" }
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_6_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_6_eco.spef
-}
-eco_report after
+# Keep every net's guides for the repair rounds, which route held nets again
+write_guides $::env(RESULTS_DIR)/5_6_eco.guide
+set routed [route_unwired first]
+write_net_names $routed $::env(RESULTS_DIR)/5_6_eco_nets_0.txt
+write_db $::env(RESULTS_DIR)/5_6_eco_routed_0.odb
