@@ -269,8 +269,11 @@ Every change of a table, the failover mask or the hash register goes through
 the update sequencer. It has one queue of ``UPDATE_QUEUE_DEPTH`` entries
 (4 in this build), filled from the receive side (configuration messages and
 peer link beats) and from the link input (local link events). At most one
-entry enters a cycle. When both sources offer an entry in the same cycle, the
-order between them is free, and each source keeps its own order. The
+entry enters a cycle, and each source keeps its own order. When both sources
+offer an entry in the same cycle, the source that did not supply the last
+entry to enter the queue goes first (either one after a reset). So while both
+sources have entries waiting at a full queue, neither waits behind more than
+one entry of the other, and their entries enter and commit alternately. The
 sequencer handles one entry at a time and commits entries in queue order.
 
 Empty slots
@@ -586,7 +589,8 @@ descriptor on either lane in a granted slot            decided normally, ``slot_
                                                        and retried at a new slot
 read-modify-write and a later update of the same row   the later update reads after the earlier one's write
 slot request while another is pending                  never made
-receive and learn entries in the same cycle            order free, each source in order
+receive and link entries offered in the same cycle     the source that did not supply the last entry goes first,
+                                                       each source in order
 link event with the queue full                         the link input stalls
 learn event with the window full                       the learn input stalls
 learn event in the cycle of a walk pick                the pick takes the entry first and the learn
