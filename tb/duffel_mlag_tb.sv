@@ -4100,6 +4100,85 @@ module duffel_mlag_tb;
     check_sync_register();
   endtask
 
+  // Rebuild the commit order of link events and row reads of one row from the
+  // up mask that each read returned, and check that the sources took turns
+  // once the queue was full
+  task automatic check_source_turns();
+    int        row;
+    int        links;
+    bit [15:0] tags [$];
+    bit [63:0] value;
+    bit [63:0] result;
+    bit [3:0]  version;
+    int        done;
+    int        previous;
+    string     order;
+    int        link_left;
+    int        read_left;
+    row = 20;
+    links = queue_depth + 4;
+    note($sformatf("source turns: %0d link events back to back against %0d row reads of row %0d at a full queue", links, links, row));
+
+    // Start from an up mask of 0, so that read k returns the count of link events before it
+    value = random_row();
+    value[55:48] = 8'h00;
+    version = value[61:58];
+    cpu_do(OP_ROW, 12'(row), 128'(value), result);
+
+    // Hold every slot until both inputs wait behind the full queue
+    violate_every_slot = 3;
+    for (int n = 1; n <= links; n++)
+      send_link(row, 8'(n), version);
+    for (int n = 0; n < links; n++)
+      tags.push_back(cpu_send(OP_ROW_READ, 12'(row), '0));
+    wait_cycles(120);
+    if (rx_ready === 1'b1 || link_ready === 1'b1 || cpu_beats.size() == 0 || link_pending.size() == 0)
+      report_error("source turns: the receive and link inputs did not both wait behind the full queue");
+    violate_every_slot = 0;
+    cpu_drain();
+    link_drain();
+    settle_tables();
+
+    // Build the commit order, L for a link event and R for a read
+    order = "";
+    previous = 0;
+    foreach (tags[k]) begin
+      if (!response_data.exists(int'(tags[k]))) begin
+        report_error($sformatf("source turns: read %0d got no response", k));
+        return;
+      end
+      done = int'(response_data[int'(tags[k])][55:48]);
+      if (done < previous || done > links) begin
+        report_error($sformatf("source turns: read %0d returned up mask %h after read %0d returned %h", k, done, k - 1, previous));
+        return;
+      end
+      for (int n = previous; n < done; n++)
+        order = {order, "L"};
+      order = {order, "R"};
+      previous = done;
+    end
+    for (int n = previous; n < links; n++)
+      order = {order, "L"};
+
+    // Once the queue is full, no source may have two entries enter in a row while the other waits.
+    // The entry that filled the queue entered before that, so it is not counted.
+    for (int p = queue_depth + 1; p < order.len(); p++) begin
+      link_left = 0;
+      read_left = 0;
+      for (int q = p; q < order.len(); q++)
+        if (order[q] == "L")
+          link_left++;
+        else
+          read_left++;
+      if (link_left == 0 || read_left == 0)
+        break;
+      if (order[p] == order[p-1])
+        report_error($sformatf("source turns: entries %0d and %0d of the commit order %s came from one source at a full queue while the other source waited",
+                               p, p + 1, order));
+    end
+    note($sformatf("source turns: commit order %s, the first %0d entries filled the queue", order, queue_depth));
+  endtask
+
   task automatic test_backpressure();
     int        rows [$];
     bit [63:0] result;
@@ -4191,6 +4270,8 @@ module duffel_mlag_tb;
     settle_tables();
     for (int row = 8; row < 16; row++)
       read_row_after_learn(row, result);
+
+    check_source_turns();
 
     note("north stream blocked: responses back up");
     tx_ready_low_until = cycle + 400;
