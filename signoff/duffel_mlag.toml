@@ -61,3 +61,8 @@ fails = "bench:run/test=mirror"
 [[fault]]
 patch = "tests/cases/mirror_read_into_merge.patch"
 fails = "bench:run/test=mirror"
+
+# Turns of the two update-queue sources (doc/interface.rst, Table updates), broken in a copy of the RTL
+[[fault]]
+patch = "tests/cases/enqueue_turn_stuck.patch"
+fails = "bench:run/test=backpressure"
