@@ -18,8 +18,10 @@ stream, merged with the peer's at message boundaries) and the traffic
 manager. ``tb/mlag_reference_model.sv`` computes both CRCs bit by bit, the
 resolution and the filter, and the field-by-field merges of every update.
 
-Because the commit order of entries from the two queue sources is free, the
-scoreboard checks each decision against a table state allowed at its epoch:
+The bench cannot see the cycle in which each queue source offers its entry,
+so in general it does not predict how the entries of the two sources
+interleave. The scoreboard therefore checks each decision against a table
+state allowed at its epoch:
 for each row it keeps the updates in each source's order, the state a
 decision sees must be a prefix consistent with every epoch seen so far, and
 all decisions of one epoch, in both lanes, must see one state. Every
@@ -96,8 +98,10 @@ twelve runs at most, so the framing checks run inside ``config``.
      - full queue, conflicted slots, full response slots, full replay
        window, ``tx_ready`` at 30%; one link event for each of rows 8 to 15
        against configuration messages at a full queue, every one read back
-       (R16)
-     - updates taken while no slot is honoured (6 at queue depth 4)
+       (R16); link events and row reads of one row back to back at a full
+       queue, whose sources must take turns
+     - updates taken while no slot is honoured (6 at queue depth 4), the
+       commit order of the link events and row reads
    * - hash
      - seed write at a slot (R4) and the joint distribution of member picks
        under two seeds (S1)
@@ -261,17 +265,22 @@ mutants    passes: 30 of 30 mutants over all modules caught, 18 of 20
            control mutants caught
 =========  ===================================================================
 
-Two control mutants survive, and no specified check can catch them:
+Two control mutants survived in that run. One of them is still a survivor,
+and no specified check can catch it:
 
 * ``u_lane1.stage3_valid`` stuck at 1 as the enable of an orphan slice
   register. The slice register then also loads in cycles without a
   descriptor, which changes ``dec1_data`` only in cycles where
   ``dec1_valid`` is low, and :doc:`interface` leaves ``dec1_data`` undefined
   there.
-* ``u_sequencer.enqueue_turn`` stuck at 1. The link input's entry then always
-  wins a tie with the receive side for a queue entry, and :doc:`interface`
-  leaves the order of the two sources free, with no bound on how often one
-  of them may win.
+
+The other, ``u_sequencer.enqueue_turn`` stuck at 1, made the link input's
+entry win every tie with the receive side for a queue entry, which
+:doc:`interface` allowed while it left the order of the two sources free.
+:doc:`interface` (Table updates) now makes the source that did not supply the
+last entry go first, and ``backpressure`` catches the mutant with its
+source-turn case (below). The mutants check has not been run again since, so
+the figures in the table above predate that case.
 
 Two mutants of all modules survived earlier draws and now fail. One updates
 row 160 of the mirror-pending bits with every row of its group of 16, which
@@ -279,6 +288,30 @@ loses the row only when a walk reads the rest of the group first, so the
 mirror run starts walks just after rows 160 and 48. The other drops one
 merge bit of an orphan-map slice, which ``tables`` now reaches by setting and
 clearing every port of all 16 VLANs of one word.
+
+Queue sources under contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Late in ``backpressure`` the bench writes row 20 with an up mask of 0 and
+holds every slot. It then sends link events of row 20 with the masks 1, 2, 3
+and so on, and as many row reads of row 20, back to back (the queue depth
+plus 4 of each). Once ``link_ready`` and ``rx_ready`` are both low behind the
+full queue, the slots are released. Each read returns the number of link
+events committed ahead of it as the row's up mask, which gives the commit
+order of the two sources at the ports. Past the entry that filled the queue,
+no source may have two entries enter in a row while the other still has one
+waiting. The entry just after the fill may repeat the source of the one
+before it, because that one entered while the queue still had room.
+
+At seed 1 the commit order is ``LLRLLRLRLRLRLRRR`` (L a link event, R a row
+read). The case takes 912 cycles, and ``backpressure`` grows from 12,253 to
+13,141 cycles. With the turn tied to 1 (``tests/cases/enqueue_turn_stuck.patch``)
+the order is ``LLLLLLLLRRRRRRRR`` and the run fails with ``source turns:
+entries 5 and 6 ... came from one source at a full queue``. The patch is a
+``[[fault]]`` of ``signoff/duffel_mlag.toml`` that must fail
+``run/test=backpressure``. ``signoff run --only lock,design,bench,faults``
+passed the bench on the unchanged RTL and caught all three faults, the
+faults check taking 95 s.
 
 Known weaknesses
 ----------------
