@@ -136,15 +136,22 @@ proc wire_boxes {nets margin} {
   return $boxes
 }
 
-# Check the design rules around a list of nets' wires, and return the markers
+# Check the design rules around a list of nets' wires, and return the markers that name one of them
 # Each marker is a list of its type, its layer, its box and the nets that it names. The held
-# wires are back on their nets here, so the checker sees every neighbour as a net.
+# wires are back on their nets here, so the checker sees every neighbour as a net. In a box, the
+# checker also reports markers on wires that it cuts at its own tile edges (83 in one box of the
+# first trial on this design, 59 of them end-of-line keep-outs of single held nets, lined up at
+# x = 103.752 um on M3 and y = 103.752 um on M2), so only markers that name a net of the list
+# count.
 proc check_around {nets label} {
   if {![info exists ::start]} { set ::start [clock seconds] }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set markers {}
+  set others 0
   set index 0
+  set listed {}
+  foreach net $nets { dict set listed [$net getName] 1 }
   set boxes [wire_boxes $nets [expr {2 * $dbu}]]
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
@@ -159,13 +166,13 @@ proc check_around {nets label} {
     foreach line $lines {
       set line [string trim $line]
       if {$line eq ""} continue
-      if {[regexp {^violation type:\s*(\S+)} $line -> type]} {
+      if {[regexp {^violation type:\s*(.+)$} $line -> type]} {
         if {$marker ne ""} { lappend markers $marker }
         set marker [list $type "" "" {}]
       } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
         if {$marker eq ""} { error "eco_route: $report: sources before a violation type: $line" }
         set names {}
-        foreach source $sources {
+        foreach source [regexp -all -inline {\S+} $sources] {
           if {[regexp {^net:(.+)$} $source -> name]} {
             lappend names $name
           } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name term_name]} {
@@ -186,11 +193,20 @@ proc check_around {nets label} {
     if {$marker ne ""} { lappend markers $marker }
     incr index
   }
+  set found $markers
+  set markers {}
+  foreach marker $found {
+    set ours 0
+    foreach name [lindex $marker 3] {
+      if {[dict exists $listed $name]} { set ours 1 }
+    }
+    if {$ours} { lappend markers $marker } else { incr others }
+  }
   # Drop the checker's markers from the database
   set category [$block findMarkerCategory eco_route_$label]
   if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
-  puts "eco_route: $label: [llength $markers] markers in [llength $boxes] boxes around\
-    [llength $nets] nets, [expr {[clock seconds] - $::start}] s"
+  puts "eco_route: $label: [llength $markers] markers on [llength $nets] nets in [llength $boxes]\
+    boxes, $others others left out, [expr {[clock seconds] - $::start}] s"
   foreach marker $markers {
     lassign $marker type layer box names
     puts "eco_route: $label: $type on $layer at $box, nets $names"
