@@ -98,9 +98,9 @@ Plan review
      - An ICGx1 driving the replay buffer's 25 fF clock pin puts that pin near
        386 ps of insertion delay.
      - A strong clock gate placed at the macro.
-     - clock tree, release 1.0: an ICGx8DC in SLVT beside the macro
+     - clock tree, release 1.1: an ICGx8DC in SLVT beside the macro
        (an ICGx4 in LVT up to r8); its pin leads the register mean by
-       34.7 ps at SS, and every flop is within 284.2 ps of ``clk``
+       31.3 ps at SS, and every flop is within 293.2 ps of ``clk``
        (``tests/physical``)
    * - R11
      - serious
@@ -108,26 +108,26 @@ Plan review
        buffers on the SRAM inputs.
      - SRAM clock pins 20 to 40 ps ahead of the mean register arrival, and
        inputs launched from registers about 50 um away.
-     - clock tree, release 1.0: 15 of 19 pins inside the lead (14.1 to
-       41.7 ps), so the lead stays open; hold buffers at 6.47% of cell area,
-       and sign-off hold passes at every corner (r6: 3 of 19 pins, hold
-       misses at 8 SRAM address pins at FF)
+     - clock tree, release 1.1: 12 of 19 pins inside the lead (16.5 to
+       41.8 ps), so the lead stays open; hold buffers at 6.61% of cell area,
+       and sign-off hold passes at every corner (release 1.0: 15 of 19;
+       r6: 3 of 19 pins, hold misses at 8 SRAM address pins at FF)
    * - R12
      - serious
      - Port registers late in a 60 ps window move the mean arrival, so one
        port register leaves sign-off's port window.
      - Budgets count from the mean over all registers, and every port
        register is within 30 ps of it.
-     - clock tree, release 1.0: port registers -12.3 to +18.4 ps from the
-       mean at SS and -10.4 to +21.4 ps at FF (``tests/physical``); sign-off's
-       port skew passed at 21.4 ps against 47.15 (r6: -22.3 to +45.8 ps)
+     - clock tree, release 1.1: port registers -12.2 to +23.2 ps from the
+       mean at SS and -10.7 to +27.4 ps at FF (``tests/physical``); sign-off's
+       port skew passed at 27.4 ps against 47.15 (r6: -22.3 to +45.8 ps)
    * - R13
      - serious
      - One feed point per bump gives about 4.1% static drop at the macro
        rows' 2.5 W/mm2.
      - Feed points along the M9 straps under each 16 um pad, and straps over
        the macro rows sized for 2.5 W/mm2.
-     - sign-off ``ir``, release 1.0: VDD 2.07%, VSS 1.67% against 3%, with
+     - sign-off ``ir``, release 1.1: VDD 2.07%, VSS 1.79% against 3%, with
        the bump lattice centred on the die (r5: VSS 3.16%)
    * - R14
      - minor

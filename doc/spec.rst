@@ -322,11 +322,11 @@ holds only the strip registers, so the legalizer kept the leaf buffers out of
 it and put some of them in the macro channels, up to 38 um from their
 registers. The leaf buffers whose registers lie mostly in a strip now join
 the strip's group at the centre of those registers, where the strips have
-room (the registers fill at most 61% of any 8 um column). On release 1.0's
-routed, extracted design the tree gives 284.2 ps of insertion delay, 34.7 ps
-of flop skew, port registers from -12.3 to +18.4 ps at SS and -10.4 to
-+21.4 ps at FF, 49.8 ps of clock slew at TT, and 15 of 19 SRAM clock pins in
-their lead (``runs/release-1.0.rst``).
+room (the registers fill at most 61% of any 8 um column). On release 1.1's
+routed, extracted design the tree gives 293.2 ps of insertion delay, 39.5 ps
+of flop skew, port registers from -12.2 to +23.2 ps at SS and -10.7 to
++27.4 ps at FF, 36.6 ps of clock slew at TT, and 12 of 19 SRAM clock pins in
+their lead (``runs/release-1.1.rst``).
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%

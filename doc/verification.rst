@@ -251,22 +251,22 @@ Sign-off checks
 
 In CI, ``signoff run signoff/duffel_mlag.toml --only
 lock,design,bench,coverage,mutants`` runs the bench on the RTL, its coverage
-and the mutants. The latest results, on the RTL with the link input and a
-queue depth of 4:
+and the mutants. The results of the release 1.1 sign-off run (commit
+1eb2aed, ``runs/release-1.1.rst``):
 
 =========  ===================================================================
 Check      Result
 =========  ===================================================================
 bench      12 of 12 runs pass; ``decisions_per_cycle`` 2.0, ``latency_cycles``
-           6; 4.3 s of simulation for all runs
+           6; 4.4 s of simulation for all runs
 coverage   lines 100% (890 of 890), branches 99.8% (414 of 415); the one
            branch missed is the saturation of the stale-event counter
-mutants    passes: 30 of 30 mutants over all modules caught, 18 of 20
+mutants    passes: 30 of 30 mutants over all modules caught, 19 of 20
            control mutants caught
+faults     passes: each of the three planted faults fails its named run
 =========  ===================================================================
 
-Two control mutants survived in that run. One of them is still a survivor,
-and no specified check can catch it:
+One control mutant survives, and no specified check can catch it:
 
 * ``u_lane1.stage3_valid`` stuck at 1 as the enable of an orphan slice
   register. The slice register then also loads in cycles without a
@@ -274,13 +274,18 @@ and no specified check can catch it:
   ``dec1_valid`` is low, and :doc:`interface` leaves ``dec1_data`` undefined
   there.
 
-The other, ``u_sequencer.enqueue_turn`` stuck at 1, made the link input's
-entry win every tie with the receive side for a queue entry, which
-:doc:`interface` allowed while it left the order of the two sources free.
-:doc:`interface` (Table updates) now makes the source that did not supply the
-last entry go first, and ``backpressure`` catches the mutant with its
-source-turn case (below). The mutants check has not been run again since, so
-the figures in the table above predate that case.
+Sign-off set aside one more control mutant by its own rule and drew another
+in its place: ``u_learn_mirror.learn_mirrored`` stuck at 1 as the condition
+of the replay buffer's write data register. Its rule found that the mutant
+changes only the macro's pins while the macro is idle.
+
+Release 1.0's run caught 18 of 20 control mutants. The second survivor there,
+``u_sequencer.enqueue_turn`` stuck at 1, made the link input's entry win
+every tie with the receive side for a queue entry, which :doc:`interface`
+allowed while it left the order of the two sources free. :doc:`interface`
+(Table updates) now makes the source that did not supply the last entry go
+first, and ``backpressure`` catches the mutant with its source-turn case
+(below).
 
 Two mutants of all modules survived earlier draws and now fail. One updates
 row 160 of the mirror-pending bits with every row of its group of 16, which

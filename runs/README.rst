@@ -153,8 +153,24 @@ core. Cells are placed standard cells without taps.
      - not read
      - not read
      - 228.960 x 285.120
+   * - release 1.1 attempt (54d6ac9)
+     - stopped in the ECO stage: its new check counted markers that the
+       checker makes at its own tile edges (105 of 115)
+     - +11.1 (the ECO's own extraction)
+     - 0.0
+     - not read
+     - not read
+     - 228.960 x 285.120
+   * - release 1.1 (1eb2aed)
+     - clean build, GDS with the ECO's repair round, the whole sign-off run
+       (SIGNOFF PASS) and the hand-off
+     - +11.1 (sign-off, after the ECO)
+     - 0.0
+     - 60,871
+     - 54.08%
+     - 228.960 x 285.120
 
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
-record (``r3.rst`` to ``r9.rst`` and ``release-1.0.rst``) gives the stage and the tool of each figure. Trials that
+record (``r3.rst`` to ``r9.rst``, ``release-1.0.rst`` and ``release-1.1.rst``) gives the stage and the tool of each figure. Trials that
 changed one stage on a saved database have records of their own: ``eco1.rst`` (the ECO with
 new cells on r6), ``eco2.rst`` (buffers sized up for slew on r8), ``ct1.rst`` and ``ct2.rst`` (clock structures on r6's and r7's placements).

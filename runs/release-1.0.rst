@@ -210,5 +210,6 @@ Not done
 
 * A clean build that passes sign-off. Release 1.0 passed in the build that
   reused 1725cb3's stages up to detailed routing. Its clean rebuild placed
-  differently and failed ``routing`` as above.
+  differently and failed ``routing`` as above. Release 1.1
+  (``release-1.1.rst``) fixes both causes, and its clean build signs off.
 * The east-edge placement region of ``runs/r7.rst``, not run.
