@@ -8,8 +8,8 @@ with ``NUM_CORES=8``. Sign-off ended in **SIGNOFF PASS**: 29 checks passed,
 none failed, and five had nothing to judge (frozen, antenna, rebuilt,
 levels, and record, whose figures this run wrote). The project's own checks
 passed except the SRAM clock lead, which stays open in ``signoff/pending``,
-so ``make signoff`` ended with exit status 2 after 11,294 s (3 h 8 min). This is the first release whose clean build
-from its own commit signs off. Release 1.0 (``release-1.0.rst``) signed off
+so ``make signoff`` ended with exit status 2 after 11,294 s (3 h 8 min).
+This is the first release whose clean build from its own commit signs off. Release 1.0 (``release-1.0.rst``) signed off
 only on a build that reused another commit's stages, and its clean build
 failed ``routing``.
 
@@ -40,12 +40,13 @@ An aborted build
 
 The first clean build after these changes, of commit 54d6ac9, was stopped in
 the ECO stage. Its check counted 115 markers around the 95 routed nets, and
-would have routed 58 nets again. Only 10 of the markers named a routed net.
-The other 105 lay on held nets alone, most of them end-of-line keep-outs of
-single nets lined up at x = 103.752 um on M3 and y = 103.752 um on M2. They
-are not in the routed design: ``drt::check_drc`` marks the wires that it
-cuts at the edges of its own tiles. Commit 1eb2aed counts only markers that
-name a net of the round.
+it had begun to route 58 nets again. Only 10 of the markers named a routed
+net. The other 105 lay on held nets alone, most of them end-of-line
+keep-outs of single nets lined up at x = 103.752 um on M3 and y = 103.752 um
+on M2. Sign-off's ``routing`` check later passed on the same held wires, so
+these markers are the checker's own: they line up as where
+``drt::check_drc`` cuts wires at the edges of its tiles. Commit 1eb2aed
+counts only markers that name a net of the round.
 
 The fix was first run on a copy of that build (the same routed database),
 and ``signoff run --only routing`` passed there before the release build
@@ -79,7 +80,7 @@ repair printed::
 
     eco_route: first: 64307 nets held as 2605176 obstructions, 95 to route, 81 s
     eco_route: first: routed, 689 s
-    eco_route: check1: 10 markers on 95 nets in 13 boxes, 105 others left out, 73 s
+    eco_route: check1: 10 markers on 95 nets in 13 boxes, 105 others left out, 79 s
     eco_route: round 1: 10 markers, 10 nets to route again
     eco_route: repair1: 64392 nets held as 2606177 obstructions, 10 to route, 20 s
     eco_route: repair1: routed, 615 s
