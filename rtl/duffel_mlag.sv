@@ -87,8 +87,6 @@ module duffel_mlag #(
   logic [7:0]   link_entry_mask;
   logic [3:0]   link_entry_version;
   logic         link_entry_taken;
-  logic         queue_has_room;
-  logic         config_room;
 
   // Mirror walk
   logic         mirror_mark_all;
@@ -243,8 +241,6 @@ module duffel_mlag #(
     .link_entry_mask    (link_entry_mask),
     .link_entry_version (link_entry_version),
     .link_entry_taken   (link_entry_taken),
-    .queue_has_room     (queue_has_room),
-    .config_room        (config_room),
     .mirror_mark_all    (mirror_mark_all),
     .mirror_pick        (mirror_pick),
     .mirror_drop        (mirror_drop),
@@ -358,8 +354,6 @@ module duffel_mlag #(
     .rx_entry_data    (rx_entry_data),
     .rx_entry_tag     (rx_entry_tag),
     .rx_entry_taken   (rx_entry_taken),
-    .queue_has_room   (queue_has_room),
-    .config_room      (config_room),
     .framing_clear    (framing_clear),
     .framing_errors   (framing_errors)
   );

@@ -293,7 +293,8 @@ module mlag_learn_mirror (
       end else if (accept_sync) begin
         rx_next <= peer_seq_next;
         nak_sent <= 1'b0;
-      end else if (sync_out_of_order & seq_ahead) begin
+      end else if ((sync_out_of_order & seq_ahead) | (control_taken & send_nak)) begin
+        // A negative acknowledge counts for the rx_next that it carries
         nak_sent <= 1'b1;
       end
 
@@ -348,7 +349,7 @@ module mlag_learn_mirror (
 
       if (session_end) begin
         nak_due <= 1'b0;
-      end else if (sync_out_of_order & seq_ahead & ~nak_sent) begin
+      end else if (sync_out_of_order & seq_ahead & ~nak_sent & ~(control_taken & send_nak)) begin
         nak_due <= 1'b1;
       end else if (control_taken & send_nak) begin
         nak_due <= 1'b0;

@@ -22,8 +22,6 @@ module mlag_rx_decoder (
   output logic [127:0] rx_entry_data,
   output logic [15:0]  rx_entry_tag,
   input  logic         rx_entry_taken,
-  input  logic         queue_has_room,
-  input  logic         config_room,
   input  logic [2:0]   framing_clear,
   output logic [2:0]   framing_errors
 );
@@ -70,7 +68,7 @@ module mlag_rx_decoder (
     if (beat_valid) begin
       if (~start) begin
         if (frame == FrameSecond) begin
-          complete = ~rx_entry_valid & config_room;
+          complete = ~rx_entry_valid;
         end else begin
           drop = 1'b1;
           outside_error = (frame == FrameIdle);
@@ -155,7 +153,9 @@ module mlag_rx_decoder (
     end
   end
 
-  assign peer_entry_room = ~rx_entry_valid & queue_has_room;
+  // The entry register fills whatever the queue's room: the sequencer checks the room and the
+  // response slot when it takes the entry, so a waiting entry can take its turn at a full queue.
+  assign peer_entry_room = ~rx_entry_valid;
 
   // Keep the framing error bits
   always_ff @(posedge clk) begin

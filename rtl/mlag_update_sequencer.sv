@@ -18,8 +18,6 @@ module mlag_update_sequencer #(
   input  logic [7:0]   link_entry_mask,
   input  logic [3:0]   link_entry_version,
   output logic         link_entry_taken,
-  output logic         queue_has_room,
-  output logic         config_room,
   input  logic         mirror_mark_all,
   input  logic         mirror_pick,
   input  logic         mirror_drop,
@@ -118,6 +116,8 @@ module mlag_update_sequencer #(
   entry_t                head;
   logic                  enqueue;
   logic                  enqueue_turn;
+  logic                  queue_has_room;
+  logic                  config_room;
   logic                  rx_allowed;
   logic                  link_allowed;
   logic                  rx_is_config;
@@ -132,6 +132,7 @@ module mlag_update_sequencer #(
   kind_t                 kind;
   kind_t                 head_kind;
   logic                  requested;
+  logic                  slot_open;
   logic                  granted;
   logic [3:0]            age;
   logic                  take;
@@ -305,6 +306,8 @@ module mlag_update_sequencer #(
   assign request_mirror = mirror_wait & (~entry_wait | mirror_turn);
 
   // Request a slot at least 16 cycles after the last one
+  // A reset starts the count again, since it does not reset the ingress pipeline that may have
+  // seen a request just before it.
   assign slot_request = (entry_wait | mirror_wait) & (age == 4'd15);
 
   // Give the slot to the sequencer only when both lanes left it empty
@@ -324,7 +327,8 @@ module mlag_update_sequencer #(
       mirror_granted <= 1'b0;
       slot_mirror <= 1'b0;
       mirror_turn <= 1'b0;
-      age <= 4'd15;
+      age <= 4'd0;
+      slot_open <= 1'b0;
       seq_slot <= 1'b0;
       seq_orphan_merge <= 1'b0;
       seq_orphan_load <= 1'b0;
@@ -332,6 +336,7 @@ module mlag_update_sequencer #(
     end else begin
       if (slot_request) begin
         age <= 4'd0;
+        slot_open <= 1'b1;
         slot_mirror <= request_mirror;
         if (request_mirror) begin
           mirror_requested <= 1'b1;
@@ -344,16 +349,20 @@ module mlag_update_sequencer #(
         age <= age + 4'd1;
       end
 
-      seq_slot <= (age == 4'd4) & (slot_mirror ? mirror_requested : requested);
+      // A requested slot is checked in its cycle whatever became of the access behind it
+      if (age == 4'd4) begin
+        slot_open <= 1'b0;
+      end
+      seq_slot <= (age == 4'd4) & slot_open;
       seq_orphan_load <= requested & (age == 4'd4) & (phase == PhaseWrite) & (kind == KindWord);
       seq_orphan_merge <= granted & (age == 4'd7) & (phase == PhaseRead) & (kind == KindVlan);
 
       if (seq_slot) begin
-        if (seq_go) begin
+        if (seq_go & (slot_mirror ? mirror_requested : requested)) begin
           mirror_turn <= ~slot_mirror;
         end
         if (slot_mirror) begin
-          mirror_granted <= seq_go;
+          mirror_granted <= seq_go & mirror_requested;
           if (~seq_go) begin
             mirror_requested <= 1'b0;
           end
