@@ -537,5 +537,5 @@ The following behaviours are known and not yet changed:
 * While a walk runs, the update queue gets every second slot, and a link
   event that changes a mask costs a mirror read slot as well, so heavy
   configuration traffic backs up sooner during the 4,096 cycles after a
-  handshake. Keep the replay timeout times the peer-loss count well above 125
+  handshake. Keep the replay timeout times the peer-loss count well above 256
   cycles (:doc:`interface`, Registers). The reset values are far above it.

@@ -24,8 +24,9 @@ register like every other input.
 If ``rst_n`` is low at the pins in cycles a to b, every register with a reset
 holds its reset value in cycles a+2 to b+2. While it does, ``dec0_valid``,
 ``dec1_valid``, ``desc_slot_req``, ``learn_ready``, ``link_ready``,
-``rx_ready`` and ``tx_valid`` are low. Transfers taken in cycles a and a+1, descriptors
-presented in cycles a to b+1, and decisions due in cycles a+2 to b+2 are lost.
+``rx_ready`` and ``tx_valid`` are low. Transfers taken in cycles a and a+1 and
+descriptors presented in cycles a-4 to b+1 are lost, so no decision comes in
+cycles a+2 to b+7.
 A descriptor presented in cycle b+2, the first cycle after ``rst_n`` is
 sampled high, is decided normally. ``learn_ready``, ``link_ready`` and
 ``rx_ready`` can rise in cycle b+3, and ``tx_valid`` as soon as a message is
@@ -210,7 +211,7 @@ Bits       Field       Owner
 56         peer_live   the peer chassis has a live member; peer link beats
 57         dual_homed  the logical port also has members on the peer; configuration
 61:58      version     list version, advanced by each member-list write
-63:62      --          0
+63:62      --          written as 0
 =========  ==========  ===================================================
 
 Orphan map
@@ -240,14 +241,16 @@ sync             next_seq [15:0], base [31:16], rx_next [47:32],         0
 ===============  ======================================================  =====================
 
 A replay timeout below 16 is taken as 16, and a peer-loss count of 0 as 1.
+The timers register reads back the value written. A new replay timeout
+applies from the next start of the timer.
 
 Set the timers well above the stalls of a walk. A reserved window entry runs
 the replay timer while it waits for its mirror read, up to about 36 cycles.
-While a walk runs the queue gets every second slot, so at queue depth 4 a full
-queue can hold the south stream, acknowledgements included, for about 125
-cycles at a time. A session whose replay timeout times its peer-loss count
-is shorter than that can end on a healthy link. The reset values (4,096 cycles
-and 16) leave a wide margin.
+While a walk runs the queue gets every second slot, so a full queue can hold
+the south stream, acknowledgements included, for about 256 cycles at a time,
+at any queue depth, when link events wait for the queue as well. A session
+whose replay timeout times its peer-loss count is shorter than that can end on
+a healthy link. The reset values (4,096 cycles and 16) leave a wide margin.
 
 ========  =====================================================================
 Error     Set when
@@ -257,6 +260,7 @@ Error     Set when
 2         a non-start beat arrived outside a message
 3         a south beat had an unknown message type
 4         a learn event of a kind other than 0, or a sync beat of kind 2 or 3
+          taken in sequence
 5         a link event's list version did not match its row
 6         the session ended on the peer-loss timeout
 7         a configuration message had an unknown operation
@@ -288,7 +292,8 @@ apart, and a new request is never made before the previous slot has passed.
 
 If a descriptor arrives on either lane in the granted slot anyway, it is
 decided normally with ``slot_error`` set, the access is cancelled in both
-lanes and every copy, and error bit 0 is set. The entry keeps its place and
+lanes and every copy, and error bit 0 is set. Whether a descriptor in a slot
+requested before a reset is flagged is free. The entry keeps its place and
 repeats the same access at the next slot, so a cancelled read captures
 nothing and a cancelled write writes nothing. Updates therefore make progress
 only while the ingress pipeline honours the slots.
@@ -408,11 +413,12 @@ window full at its read.
 
 The row is then read in a mirror read slot of its own. Mirror reads and the
 accesses of the queue's head use the same slot requests. When both wait, the
-one that did not have the last granted slot goes first, and a cancelled slot
-does not pass the turn. A mirror read can fall between the read slot and the write slot of
-a read-modify-write, and then returns the row as it was before that write.
-At the mirror read the row's bit is cleared, and the reserved entry is filled
-with a sync beat whose event is of kind 1:
+one that did not have the last granted slot goes first (the queue's head after
+a reset), and a cancelled slot does not pass the turn. A mirror read can fall
+between the read slot and the write slot of a read-modify-write, and then
+returns the row as it was before that write. At the mirror read the row's bit
+is cleared, and the reserved entry is filled with a sync beat whose event is
+of kind 1:
 
 =========  ==========================================================
 Bits       Field
@@ -432,9 +438,9 @@ The sequencer never waits for the window.
 Sync beats are sent in sequence order, so an unfilled entry at ``tx_ptr``
 stops the sync beats behind it until it is filled. Control beats and
 responses keep their turns meanwhile. If the session ends while a mirror read
-is outstanding, the reserved entry is dropped with the window, and the read,
-when it comes, fills no entry and clears no bit. The next handshake sets every
-bit again.
+is outstanding, the reserved entry is dropped with the window. Its slot, if
+requested, stays granted, and the read fills no entry, clears no bit and
+counts no mirror beat. The next handshake sets every bit again.
 
 Each mirror read counts one mirror beat (``counters[31:16]``). One walk of all
 256 rows takes at least 4,096 cycles, since a slot comes at most every 16
@@ -475,7 +481,8 @@ never single beats of a configuration message, since a lost second beat
 followed by another message's data beat could not be told apart. A start beat
 where the second beat of a configuration message was due ends the cut message
 without effect, sets error bit 1, and is decoded as a new message. A start
-beat of an unknown type is dropped and sets error bit 3.
+beat of an unknown type is dropped and sets error bit 3. On the south stream
+every type but 1 to 6 is unknown.
 
 Sync session
 ~~~~~~~~~~~~
@@ -494,12 +501,15 @@ A session starts with a handshake.
    the session is waiting. The block first stays quiet for one replay timeout
    at the reset value (4,096 cycles, whatever the timers register is set to
    meanwhile). It then sends a restart carrying ``next_seq``, and again at
-   each replay timeout while it waits. While waiting it drops received sync,
+   each replay timeout while it waits. While waiting the timer runs on, a
+   restart is due at each timeout, and one still due at the next timeout is
+   sent once. While waiting it drops received sync,
    acknowledge and negative-acknowledge beats, and while quiet it also drops
    restart answers. The quiet time lets every beat sent before the reset
    leave the link, so that a stale answer cannot start the new session. The
    peer-link path must therefore deliver or lose every beat within 4,096
-   cycles.
+   cycles. A restart received while quiet is answered at once. Only the
+   block's own restart waits for the quiet time.
 #. A side that receives restart(s), in any state, sets ``rx_next`` to s,
    owes a restart answer with the echo s, sets ``tx_ptr`` to ``base``, and
    sets every mirror-pending bit.
@@ -523,7 +533,8 @@ While the session is up:
 * A sync beat with ``seq`` equal to ``rx_next`` is taken and ``rx_next``
   advances. A beat of kind 1 enters the queue as a peer-live update of its
   logical port. A learn event needs no local action. If no queue entry is free
-  for a link beat, the receive side stalls and the beat is not dropped.
+  for a link beat, the receive side stalls and the beat is not dropped. Its
+  ack field acts at once, and the beats behind it wait.
 * A sync beat with any other ``seq`` is dropped. If it is ahead
   (``seq - rx_next`` in 1 to 32767), a negative acknowledge with ``rx_next``
   is sent, once for each value of ``rx_next``. If it is behind, an
@@ -535,6 +546,7 @@ While the session is up:
   the window sets both ``base`` and ``tx_ptr`` to n.
 * A stand-alone acknowledge is sent when ``rx_next`` has advanced, or a
   duplicate has arrived, since the last beat that carried an ack field.
+  ``rx_next`` set by a restart or an answer is no advance.
 * If ``base`` differs from ``next_seq`` and no acknowledgement has advanced
   ``base`` for a replay timeout, ``tx_ptr`` returns to ``base``.
 * After the peer-loss count of consecutive replay timeouts with no advance,
@@ -550,11 +562,17 @@ acknowledge. A negative acknowledge also carries the acknowledgement, so it
 clears a due acknowledge. A negative acknowledge received while waiting is
 dropped.
 
+The north stream chooses up to three beats ahead of the MAC (the port
+register and two queued behind it). The rules of this section act when a beat
+is chosen, so after a stall of ``tx_ready`` up to three beats chosen before it
+leave first, with their ack fields of that time.
+
 Configuration
 ~~~~~~~~~~~~~
 
 A configuration message enters the queue only when a queue entry and a
-response slot are both free. Otherwise the receive side stalls. The response
+response slot are both free. Otherwise the receive side stalls. There is one
+response slot for each queue entry. The response
 is sent after the entry commits, with the request's tag, op and address, in
 commit order.
 
@@ -570,11 +588,12 @@ Op    Name          Address and data                                            
 6     timers        data[23:0] as the timers register                             0
 7     row read      address[7:0] lport                                            lane 0 row
 8     register      address[2:0]: 0 failover, 1 hash, 2 timers, 3 errors,         register
-                    4 counters, 5 sync
+                    4 counters, 5 sync, 6 and 7 read 0
 9     error clear   data[7:0]: error bits to clear                                0
 ====  ============  ============================================================  =============
 
-Ops 10 to 15 change nothing, set error bit 7 and are answered with status 1.
+Ops 10 to 15 change nothing, set error bit 7 and are answered with status 1
+and data 0.
 Every other response has status 0.
 
 Races and ordering

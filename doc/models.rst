@@ -974,8 +974,8 @@ A write and a mirror read never share an edge
 
 Turns between the update and the mirror
   The model gives a request to the owner that did not have the last one,
-  whether that slot was granted or cancelled. The specification says only
-  that the two take turns, and must say whether a cancelled slot counts as
-  a turn. No check depends on it, but the slot order of a bench case does,
-  and only this order was run. The time of the pick is free in the model,
-  so the result holds for any delay of the pick.
+  whether that slot was granted or cancelled. :doc:`interface` says that a
+  cancelled slot does not pass the turn, and the RTL does so, so the model
+  differs from both at a cancelled slot. No check of the model depends on
+  it. The time of the pick is free in the model, so the result holds for
+  any delay of the pick.

@@ -162,9 +162,9 @@ walk runs, the queue gets every second slot. The random link and peer link
 traffic of the runs is set so that the receive side backs up only rarely at
 that rate, and ``sync`` lets its peer wait 200 cycles before it replays, so
 that a replay in its lossless session still shows a lost or misordered beat.
-At a queue depth of 4 a full queue during a walk holds the south stream for
-about 125 cycles at a time, acknowledgements included, so ``loss`` and the
-busy phases of ``sync`` start once the first walk is over. The bench takes
+A full queue during a walk holds the south stream for about 256 cycles at a
+time, at any queue depth, when link events wait for the queue as well, so
+``loss`` and the busy phases of ``sync`` start once the first walk is over. The bench takes
 the queue depth of the build from ``+queue_depth=`` (4 by default), because
 it cannot read the parameter.
 The ``peer_loss`` steps that need a replay timeout of 16 cycles and a loss
@@ -322,8 +322,8 @@ Known weaknesses
 ----------------
 
 * A reserved mirror entry runs the replay timer while it waits for its read,
-  and during a walk a full queue at depth 4 holds the south stream for about
-  125 cycles. The bench therefore sets the timers back to 600 and 16 once a
+  and during a walk a full queue holds the south stream for about 256 cycles
+  at a time, at any queue depth, when link events wait for the queue as well. The bench therefore sets the timers back to 600 and 16 once a
   session with a 16-cycle timeout is up, and starts the lossy phase of
   ``loss`` after the first walk. :doc:`interface` (Registers) states the
   margin that the timers need.
