@@ -2,7 +2,7 @@
 
 set insertion_limit 350.0
 set skew_limit 80.0
-set port_limit 30.0
+set window_limit 60.0
 set lead_low 20.0
 set lead_high 40.0
 set sram_expected 19
@@ -18,8 +18,8 @@ if {$clock eq "NULL" || $clock eq ""} {
 }
 set rise_time [$clock time rise]
 
-# Find the arrival of the rising edge at a clock pin per corner, midway between early and late
-proc clock_arrival {pin} {
+# Find the earliest and latest arrival of the rising edge at a clock pin per corner
+proc clock_times {pin} {
   global rise_time
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -33,15 +33,133 @@ proc clock_arrival {pin} {
     }
     $paths finish
   }
-  set arrival {}
+  set result {}
   foreach corner $::corners {
     if {[dict exists $times "$corner min"] && [dict exists $times "$corner max"]} {
-      set early [tcl::mathfunc::min {*}[dict get $times "$corner min"]]
-      set late [tcl::mathfunc::max {*}[dict get $times "$corner max"]]
-      dict set arrival $corner [expr {($early + $late) / 2.0}]
+      dict set result $corner [list [tcl::mathfunc::min {*}[dict get $times "$corner min"]] \
+        [tcl::mathfunc::max {*}[dict get $times "$corner max"]]]
     }
   }
+  return $result
+}
+
+# Take the arrival midway between early and late for the register mean and the SRAM lead
+proc midway {times} {
+  set arrival {}
+  dict for {corner pair} $times {
+    dict set arrival $corner [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+  }
   return $arrival
+}
+
+# Find the pin that drives the net of a clock pin
+proc net_source {pin} {
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    error "clock pin [get_full_name $pin] has no net"
+  }
+  set drivers [sta::net_driver_pins $net]
+  if {[llength $drivers] != 1} {
+    error "clock net [get_full_name $net] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+# Add a driver pin of the clock tree and the drivers above it
+# Each node is the output pin where its branches part, and the root is the clk port.
+proc tree_node {driver} {
+  global tree_parent tree_pin
+  set name [get_full_name $driver]
+  if {[dict exists $tree_parent $name]} {
+    return $name
+  }
+  dict set tree_pin $name $driver
+  if {[$driver is_top_level_port]} {
+    dict set tree_parent $name ""
+    return $name
+  }
+  set inst [$driver instance]
+  set input NULL
+  foreach port {CLK A} {
+    set input [$inst find_pin $port]
+    if {$input ne "NULL" && $input ne ""} {
+      break
+    }
+  }
+  if {$input eq "NULL" || $input eq ""} {
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    error "clock tree cell [get_full_name $inst] ([$master getName]) has no CLK or A input"
+  }
+  dict set tree_parent $name [tree_node [net_source $input]]
+  return $name
+}
+
+# Order tree nodes by their depth below the root
+proc compare_depth {a b} {
+  global tree_depth
+  return [expr {[dict get $tree_depth $a] - [dict get $tree_depth $b]}]
+}
+
+# Find the worst late against early arrival over pairs of clock pins, less the common pessimism
+# For each node the latest and earliest pins of its branches are combined across different
+# branches, and the late minus early arrival at the node, which both paths share, is removed.
+proc worst_pair {names corner} {
+  global early_late tree_parent tree_pin tree_depth leaf_node
+  set branches {}
+  foreach name $names {
+    lassign [dict get $early_late $name $corner] early late
+    dict lappend branches [dict get $leaf_node $name] [list $late $name $early $name]
+  }
+  set nodes [lsort -decreasing -command compare_depth [dict keys $branches]]
+  set worst [list -1e9 - - - 0.0]
+  while {[llength $nodes] > 0} {
+    set node [lindex $nodes 0]
+    set nodes [lrange $nodes 1 end]
+    set entries [dict get $branches $node]
+    set pin [dict get $tree_pin $node]
+    if {[$pin is_top_level_port]} {
+      set pessimism 0.0
+    } else {
+      set node_times [clock_times $pin]
+      if {![dict exists $node_times $corner]} {
+        error "core_clk does not reach tree node $node at $corner"
+      }
+      lassign [dict get $node_times $corner] early late
+      set pessimism [expr {$late - $early}]
+    }
+    set by_late [lsort -real -decreasing -index 0 $entries]
+    set by_early [lsort -real -increasing -index 2 $entries]
+    if {[llength $entries] > 1} {
+      set first_late [lindex $by_late 0]
+      set first_early [lindex $by_early 0]
+      if {$first_late ne $first_early} {
+        set candidates [list [list $first_late $first_early]]
+      } else {
+        set candidates [list [list $first_late [lindex $by_early 1]] [list [lindex $by_late 1] $first_early]]
+      }
+      foreach pair $candidates {
+        lassign $pair launch capture
+        set value [expr {[lindex $launch 0] - [lindex $capture 2] - $pessimism}]
+        if {$value > [lindex $worst 0]} {
+          set worst [list $value [lindex $launch 1] [lindex $capture 3] $node $pessimism]
+        }
+      }
+    }
+
+    # Pass the branch's latest and earliest pins up to the parent node
+    set parent [dict get $tree_parent $node]
+    if {$parent ne ""} {
+      set summary [list {*}[lrange [lindex $by_late 0] 0 1] {*}[lrange [lindex $by_early 0] 2 3]]
+      if {![dict exists $branches $parent]} {
+        set nodes [lsort -decreasing -command compare_depth [linsert $nodes 0 $parent]]
+      }
+      dict lappend branches $parent $summary
+    }
+  }
+  if {[lindex $worst 1] eq "-"} {
+    error "fewer than two clock pins to compare at $corner"
+  }
+  return $worst
 }
 
 # Find the lowest and highest arrival with their pins, and the mean, at one corner
@@ -76,7 +194,10 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend flops [get_full_name $pin]
     dict set register_pin [get_full_name [$pin instance]] [get_full_name $pin]
   }
-  dict set arrivals [get_full_name $pin] [clock_arrival $pin]
+  set pin_times [clock_times $pin]
+  dict set early_late [get_full_name $pin] $pin_times
+  dict set arrivals [get_full_name $pin] [midway $pin_times]
+  dict set pin_object [get_full_name $pin] $pin
 }
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -106,31 +227,62 @@ if {[llength $clocked_flops] == 0} {
   error "core_clk reaches no flop at both corners"
 }
 
-# Take the register mean, the flop spread and the latest pin at each corner
+# Trace the clock tree above every clocked flop and SRAM pin
+puts "physical: tracing the clock tree"
+set tree_parent {}
+set tree_pin {}
+set leaf_node {}
+foreach name [concat $clocked_flops $clocked_srams] {
+  dict set leaf_node $name [tree_node [net_source [dict get $pin_object $name]]]
+}
+set tree_depth {}
+foreach node [dict keys $tree_parent] {
+  set depth 0
+  set up $node
+  while {[set up [dict get $tree_parent $up]] ne ""} {
+    incr depth
+  }
+  dict set tree_depth $node $depth
+}
+puts "physical: [dict size $tree_parent] clock tree nodes, [tcl::mathfunc::max {*}[dict values $tree_depth]] levels below the root"
+
+# Take the register mean, the flop skew and the latest pin at each corner
+# The insertion delay is the latest late arrival. The skew pairs each flop's late arrival with
+# every other flop's early arrival and removes the pessimism of their common clock path.
 set rows {}
 foreach corner $corners {
-  lassign [spread $clocked_flops $corner] flop_low flop_low_pin flop_high flop_high_pin mean
-  dict set mean_arrival $corner $mean
-  dict set skew $corner [expr {$flop_high - $flop_low}]
-  set latest [list $flop_high $flop_high_pin]
-  set sram_cells {- -}
-  if {[llength $clocked_srams] > 0} {
-    lassign [spread $clocked_srams $corner] sram_low sram_low_pin sram_high sram_high_pin
-    set sram_cells [list [format %.1f $sram_low] [format %.1f $sram_high]]
-    if {$sram_high > $flop_high} {
-      set latest [list $sram_high $sram_high_pin]
+  dict set mean_arrival $corner [lindex [spread $clocked_flops $corner] 4]
+  set early_flop [tcl::mathfunc::min {*}[lmap name $clocked_flops {lindex [dict get $early_late $name $corner] 0}]]
+  set late_flop [tcl::mathfunc::max {*}[lmap name $clocked_flops {lindex [dict get $early_late $name $corner] 1}]]
+  dict set skew $corner [worst_pair $clocked_flops $corner]
+  set latest {}
+  foreach name [concat $clocked_flops $clocked_srams] {
+    set late [lindex [dict get $early_late $name $corner] 1]
+    if {$latest eq "" || $late > [lindex $latest 0]} {
+      set latest [list $late $name]
     }
   }
+  set sram_cells {- -}
+  if {[llength $clocked_srams] > 0} {
+    set sram_cells [list \
+      [format %.1f [tcl::mathfunc::min {*}[lmap name $clocked_srams {lindex [dict get $early_late $name $corner] 0}]]] \
+      [format %.1f [tcl::mathfunc::max {*}[lmap name $clocked_srams {lindex [dict get $early_late $name $corner] 1}]]]]
+  }
   dict set insertion $corner $latest
-  lappend rows [list $corner [format %.1f $mean] [format %.1f $flop_low] [format %.1f $flop_high] \
-    [format %.1f [dict get $skew $corner]] {*}$sram_cells [format %.1f [lindex $latest 0]]]
+  lappend rows [list $corner [format %.1f [dict get $mean_arrival $corner]] [format %.1f $early_flop] \
+    [format %.1f $late_flop] [format %.1f [lindex [dict get $skew $corner] 0]] {*}$sram_cells \
+    [format %.1f [lindex $latest 0]]]
 }
-set lines [table {corner "register mean" "flop min" "flop max" "flop skew" "SRAM min" "SRAM max" "insertion delay"} $rows]
+set lines [table {corner "register mean" "flop early" "flop late" "flop skew" "SRAM early" "SRAM late" "insertion delay"} $rows]
 lappend lines ""
 foreach corner $corners {
   lappend lines "Latest pin at $corner: [lindex [dict get $insertion $corner] 1]"
+  lassign [dict get $skew $corner] value launch capture node pessimism
+  lappend lines [format "Flop skew at %s: %.1f ps, late %s against early %s, %.1f ps of common pessimism removed at %s" \
+    $corner $value $launch $capture $pessimism $node]
 }
 lappend lines "The register mean and the flop skew take every flop clock pin ([llength $clocked_flops]), without clock gates and SRAMs."
+lappend lines "The register mean takes each pin's arrival midway between early and late."
 foreach name [lrange $unclocked 0 9] {
   lappend lines "Not reached by core_clk at both corners: $name"
 }
@@ -138,7 +290,7 @@ section "Clock arrivals" $lines
 
 # Compare the insertion delay
 set latest [dict get $insertion slow]
-set summary [format "%.1f ps at slow to %s, limit %.0f; %.1f ps at fast" [lindex $latest 0] [lindex $latest 1] \
+set summary [format "%.1f ps late arrival at slow to %s, limit %.0f; %.1f ps at fast" [lindex $latest 0] [lindex $latest 1] \
   $insertion_limit [lindex [dict get $insertion fast] 0]]
 if {[llength $unclocked] > 0} {
   record insertion_delay miss "[llength $unclocked] clock pins not reached by core_clk; $summary"
@@ -147,11 +299,13 @@ if {[llength $unclocked] > 0} {
 }
 
 # Compare the flop skew
-set summary [format "%.1f ps at slow, limit %.0f; %.1f ps at fast" [dict get $skew slow] $skew_limit [dict get $skew fast]]
+lassign [dict get $skew slow] value launch capture node pessimism
+set summary [format "%.1f ps at slow, late %s against early %s less %.1f ps common pessimism, limit %.0f; %.1f ps at fast" \
+  $value $launch $capture $pessimism $skew_limit [lindex [dict get $skew fast] 0]]
 if {[llength $unclocked_flops] > 0} {
   record flop_skew miss "[llength $unclocked_flops] flops not reached by core_clk; $summary"
 } else {
-  record flop_skew [expr {[dict get $skew slow] <= $skew_limit ? "pass" : "miss"}] $summary
+  record flop_skew [expr {$value <= $skew_limit ? "pass" : "miss"}] $summary
 }
 
 # Compare the SRAM clock pins with the register mean
@@ -332,12 +486,22 @@ foreach edge {west east north south none} {
 }
 set lines [table {edge ports registers "slow arrival" "fast arrival"} $edge_rows]
 lappend lines ""
-set window {}
+set port_pins {}
+foreach inst_name [dict keys $port_registers] {
+  set name [dict get $register_pin $inst_name]
+  if {[dict size [dict get $early_late $name]] == [llength $corners]} {
+    lappend port_pins $name
+  }
+}
 foreach corner $corners {
-  dict set window $corner [expr {[dict get $offset_high $corner] - [dict get $offset_low $corner]}]
-  lappend lines [format "At %s the port registers lie %+.1f to %+.1f ps from the register mean %.1f ps, a window of %.1f ps." \
-    $corner [dict get $offset_low $corner] [dict get $offset_high $corner] [dict get $mean_arrival $corner] \
-    [dict get $window $corner]]
+  lappend lines [format "At %s the port registers lie %+.1f to %+.1f ps from the register mean %.1f ps, midway between early and late." \
+    $corner [dict get $offset_low $corner] [dict get $offset_high $corner] [dict get $mean_arrival $corner]]
+}
+foreach corner $corners {
+  dict set window $corner [worst_pair $port_pins $corner]
+  lassign [dict get $window $corner] value launch capture node pessimism
+  lappend lines [format "Window at %s: %.1f ps, late %s against early %s, %.1f ps of common pessimism removed at %s" \
+    $corner $value $launch $capture $pessimism $node]
 }
 lappend lines "Each register and port pair is listed in port_register_arrivals.tsv."
 lappend lines ""
@@ -363,18 +527,14 @@ if {[llength $unregistered] > 0} {
 }
 section "Port registers" $lines
 
-# Compare every port register with the register mean
-set outside 0
-foreach entry $worst {
-  if {[lindex $entry 0] > $port_limit} {
-    incr outside
-  }
-}
-set summary [format "%d registers, %+.1f to %+.1f ps from the mean at slow and %+.1f to %+.1f ps at fast, limit +-%.0f (window %.1f and %.1f ps)" \
-  [dict size $port_registers] [dict get $offset_low slow] [dict get $offset_high slow] \
-  [dict get $offset_low fast] [dict get $offset_high fast] $port_limit [dict get $window slow] [dict get $window fast]]
+# Compare the port-register window with its limit at both corners
+lassign [dict get $window slow] slow_window launch capture node pessimism
+set fast_window [lindex [dict get $window fast] 0]
+set summary [format "%d registers, window %.1f ps at slow (late %s against early %s less %.1f ps common pessimism) and %.1f ps at fast, limit %.0f; %+.1f to %+.1f ps from the mean at slow" \
+  [dict size $port_registers] $slow_window $launch $capture $pessimism $fast_window $window_limit \
+  [dict get $offset_low slow] [dict get $offset_high slow]]
 if {$unclocked_ports > 0} {
   record port_register_window miss "$unclocked_ports port registers not reached by core_clk; $summary"
 } else {
-  record port_register_window [expr {$outside == 0 ? "pass" : "miss"}] $summary
+  record port_register_window [expr {$slow_window <= $window_limit && $fast_window <= $window_limit ? "pass" : "miss"}] $summary
 }

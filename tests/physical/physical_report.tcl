@@ -134,7 +134,9 @@ puts $file ""
 puts $file "database:    $database"
 puts $file "parasitics:  $parasitics"
 puts $file "constraints: constraints/func.sdc, read after set ::clock_tree_built 1, clocks propagated"
-puts $file "arrivals:    rising edge of core_clk from the clk port, midway between early and late, in ps"
+puts $file "arrivals:    rising edge of core_clk from the clk port with the SDC's OCV derates, in ps: insertion delay"
+puts $file "             from late arrivals, skew and port-register window from late against early arrivals"
+puts $file "             less the common-path pessimism, register mean and SRAM lead midway between early and late"
 if {$bad} {
   puts $file "faults:      planted in this session, see below"
 }
