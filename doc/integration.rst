@@ -153,13 +153,15 @@ Port-register clock arrivals
 ----------------------------
 
 Your budgets meet the block's at its port registers, and their clock arrival
-is what you budget against. Every port register is placed within 30 ps of the
-mean arrival over all registers at every corner, which keeps the registers of
-all four edges inside a 60 ps window. The table gives the offsets of each
-edge at the slow and fast corners. The arrival is taken midway between the early and
-late arrivals at the clock pin of the extracted design, and the arrival of
-every port register is in ``duffel_mlag_port_arrivals.tsv`` of the hand-off
-views.
+is what you budget against. The target is a window of 60 ps over the port
+registers of all four edges at the slow corner with OCV. It is measured as
+the latest late arrival at one port register against the earliest early
+arrival at another, less the pessimism of their common clock path, and the
+README gives the measured window and whether it is met. The table gives the
+arrivals of each edge at the slow and fast corners, taken midway between the
+early and late arrivals at the clock pin of the extracted design, and the
+arrival of every port register is in ``duffel_mlag_port_arrivals.tsv`` of
+the hand-off views.
 
 .. include:: windows.rst
 
@@ -376,7 +378,7 @@ Column               Contents
 ===================  ==============================================================
 
 The arrival is taken midway between the early and late arrivals of the
-extracted design. The target fails when a view is empty, when the abstract
+extracted design, and the window from late against early arrivals. The target fails when a view is empty, when the abstract
 misses a pin or an obstruction, when a model misses an arc on a timed port,
 or when the clock report measures no window. A miss of the clock report's
 own targets does not stop the hand-off, and ``README.txt`` states whether

@@ -269,8 +269,7 @@ Target (slow corner)                     Value
 insertion delay to any flop or SRAM      at most 350 ps
 clock pin
 skew between flops                       at most 80 ps
-port registers of all four edges         within a 60 ps window, each
-                                         within 30 ps of the mean
+port registers of all four edges         within a 60 ps window
 SRAM clock pins                          20 to 40 ps ahead of the mean
 clock-pin slew (typical corner)          at most 60 ps
 =======================================  ===========================

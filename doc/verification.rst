@@ -357,8 +357,16 @@ that sign-off does not measure. It reads the flow's slow and fast Liberty
 lists, the database and its SPEF at both corners, then
 ``constraints/func.sdc`` after ``set ::clock_tree_built 1`` with the clock
 propagated. Without a SPEF the parasitics are estimated from the placement,
-and the report says so. An arrival is that of the rising edge of
-``core_clk`` from the ``clk`` port, midway between early and late. You get
+and the report says so. Arrivals are those of the rising edge of
+``core_clk`` from the ``clk`` port with the OCV derates of the SDC. The
+insertion delay is the latest late arrival at a flop or SRAM clock pin. The
+flop skew and the port-register window are the largest late arrival at one
+clock pin against the early arrival at another, less the late minus early
+arrival at the tree node where their paths part (the common-path
+pessimism). The script traces the tree from each clock pin to the ``clk``
+port and combines the branches at each node, so every pair is covered. The
+register mean, the SRAM lead and the offsets of the hand-off table take each
+arrival midway between early and late. You get
 one PASS or FAIL line per figure, and the script exits non-zero on a miss or
 on any input, corner or number that it cannot read. It writes
 ``report.txt``, ``results.tsv`` and ``port_register_arrivals.tsv`` (the port

@@ -154,7 +154,8 @@ def windows(arguments):
     document += rst_table(header_cells, rows)
     document += [
         "",
-        f"Over all four edges the port registers span {spans['SS']:.1f} ps at SS and {spans['FF']:.1f} ps at FF.",
+        f"Taken midway between early and late, the port registers of all four edges span {spans['SS']:.1f} ps at SS",
+        f"and {spans['FF']:.1f} ps at FF. The 60 ps window of the target takes late against early arrivals.",
     ]
     write_document(arguments.output, document)
     for row in rows:
