@@ -4248,11 +4248,15 @@ module duffel_mlag_tb;
 
     // The entry in hand counts against the queue depth until it commits. Each
     // link event goes to its own row, so a lost one shows in the row reads.
+    // The configuration messages take all but four entries before the link
+    // events start, so that both inputs stall at every queue depth.
     note("R16: every slot filled while link events on rows 8 to 15 meet configuration messages at a full queue");
     violate_every_slot = 3;
     links_before = link_transfers;
-    for (int n = 0; n < 12; n++)
+    for (int n = 0; n < queue_depth + 8; n++)
       void'(cpu_send(OP_MEMBERS, 12'(pick(config_rows)), {64'd0, random64()}));
+    for (int waited = 0; expected_responses.size() < queue_depth - 4 && waited < 400; waited++)
+      @(posedge clk);
     for (int row = 8; row < 16; row++)
       send_link(row, 8'(random32()) | 8'h01, row_version(row));
     wait_cycles(400);
