@@ -217,6 +217,8 @@ module duffel_mlag_tb;
   bit [319:0]  key_list [$];
   int          key_next = -1;
   bit [3:0]    desc_tag = '0;
+  bit          desc_sweep = 1'b0;
+  int          desc_sweep_next = 0;
 
   // Empty slots that the block asked for
   int     slot_of [longint];
@@ -251,11 +253,24 @@ module duffel_mlag_tb;
   int     watch_picks [2];
   int     watch_outside [2];
 
+  // Rows whose one update shows in the decisions: 0 for a link row, whose
+  // update turns unicast into drop, 1 for a peer row, whose update turns drop
+  // into unicast to the peer link. The epochs bound the cycle of each write.
+  int     order_rows [int];
+  int     order_first_new [int];
+  int     order_last_old [int];
+
   function automatic header_t random_header();
     header_t header;
     header.lport = 8'(random_below(256));
     if (desc_rows.size() > 0 && chance(desc_known_percent))
       header.lport = 8'(pick(desc_rows));
+
+    // Take the rows in turn while a test needs every row decided between two writes
+    if (desc_sweep && desc_rows.size() > 0) begin
+      header.lport = 8'(desc_rows[desc_sweep_next % desc_rows.size()]);
+      desc_sweep_next++;
+    end
     header.peer = chance(desc_peer_percent);
     header.vlan = 12'(random_below(4096));
     if (header.peer && desc_vlans.size() > 0 && chance(desc_known_percent))
@@ -419,6 +434,17 @@ module duffel_mlag_tb;
     return epoch;
   endfunction
 
+  function automatic void note_row_order(int row, int epoch, decision_t actual);
+    bit updated;
+    updated = order_rows[row] ? actual.to_peer : actual.kind == KIND_DROP;
+    if (updated) begin
+      if (!order_first_new.exists(row) || epoch < order_first_new[row])
+        order_first_new[row] = epoch;
+    end else if (!order_last_old.exists(row) || epoch > order_last_old[row]) begin
+      order_last_old[row] = epoch;
+    end
+  endfunction
+
   function automatic string describe(decision_t decision);
     return $sformatf("kind %0d port %0d member %0d to_peer %0d mask %h hash_b %h epoch %0d tag %0d ingress %0d peer %0d slot_error %0d",
                      decision.kind, decision.port, decision.member, decision.to_peer, decision.mask, decision.hash_b,
@@ -496,6 +522,8 @@ module duffel_mlag_tb;
       tables.narrow(epoch, keep);
     if (any_resolved)
       decisions_resolved++;
+    if (order_rows.exists(int'(descriptor.header.lport)) && !descriptor.header.flood)
+      note_row_order(int'(descriptor.header.lport), epoch, actual);
     if (record_picks && descriptor.key_index >= 0 && actual.kind == KIND_UNICAST && !actual.to_peer)
       member_pick[descriptor.key_index] = int'(actual.member);
     if (int'(descriptor.header.lport) == watch_row && descriptor.cycle >= watch_from && actual.kind == KIND_UNICAST && !actual.to_peer) begin
@@ -4113,8 +4141,6 @@ module duffel_mlag_tb;
     int        done;
     int        previous;
     string     order;
-    int        link_left;
-    int        read_left;
     row = 20;
     links = queue_depth + 4;
     note($sformatf("source turns: %0d link events back to back against %0d row reads of row %0d at a full queue", links, links, row));
@@ -4159,24 +4185,143 @@ module duffel_mlag_tb;
     end
     for (int n = previous; n < links; n++)
       order = {order, "L"};
+    check_turns(order, "source turns");
+  endtask
 
-    // Once the queue is full, no source may have two entries enter in a row while the other waits.
-    // The entry that filled the queue entered before that, so it is not counted.
-    for (int p = queue_depth + 1; p < order.len(); p++) begin
+  // Check a commit order of link entries (L) and receive entries (R) whose
+  // first queue_depth entries filled the queue while both sources waited
+  // behind it. The entry after the fill is counted too, because the source
+  // that did not supply the last entry goes first, whatever the queue held.
+  function automatic void check_turns(string order, string stage);
+    int link_left;
+    int receive_left;
+    for (int p = queue_depth; p < order.len(); p++) begin
       link_left = 0;
-      read_left = 0;
+      receive_left = 0;
       for (int q = p; q < order.len(); q++)
         if (order[q] == "L")
           link_left++;
         else
-          read_left++;
-      if (link_left == 0 || read_left == 0)
+          receive_left++;
+      if (link_left == 0 || receive_left == 0)
         break;
       if (order[p] == order[p-1])
-        report_error($sformatf("source turns: entries %0d and %0d of the commit order %s came from one source at a full queue while the other source waited",
-                               p, p + 1, order));
+        report_error($sformatf("%s: entries %0d and %0d of the commit order %s came from one source at a full queue while the other source waited",
+                               stage, p, p + 1, order));
     end
-    note($sformatf("source turns: commit order %s, the first %0d entries filled the queue", order, queue_depth));
+    note($sformatf("%s: commit order %s, the first %0d entries filled the queue", stage, order, queue_depth));
+  endfunction
+
+  // Fill the queue with link events while every slot holds a descriptor, then
+  // let six more link events and two peer link beats wait behind it. Each
+  // update writes its own row, and the decisions of rows taken in turn show
+  // the order in which the writes landed.
+  task automatic check_peer_turns(int rows [$]);
+    int        links;
+    int        link_list [$];
+    int        peer_list [$];
+    int        watched [$];
+    int        taken_before;
+    int        receive_before;
+    int        commit_row [int];
+    string     order;
+    row_t      row;
+    bit [63:0] result;
+    links = queue_depth + 6;
+    range(link_list, 32, 32 + links - 1);
+    peer_list = '{60, 61};
+    note($sformatf("queue turns: %0d link events and 2 peer link beats, each updating its own row, at a full queue", links));
+
+    // Load the link rows with every member up, and the peer rows dual-homed with none up
+    foreach (link_list[n]) begin
+      row = row_t'(random_row());
+      row.up = 8'hFF;
+      row.dual_homed = 1'b0;
+      void'(cpu_send(OP_ROW, 12'(link_list[n]), 128'(row)));
+      watched.push_back(link_list[n]);
+      order_rows[link_list[n]] = 0;
+    end
+    foreach (peer_list[n]) begin
+      row = row_t'(random_row());
+      row.up = 8'h00;
+      row.dual_homed = 1'b1;
+      row.peer_live = 1'b0;
+      void'(cpu_send(OP_ROW, 12'(peer_list[n]), 128'(row)));
+      watched.push_back(peer_list[n]);
+      order_rows[peer_list[n]] = 1;
+    end
+    cpu_drain();
+    settle_tables();
+    wait_mirror(watched, 6000, "queue turns, rows loaded");
+    order_first_new.delete();
+    order_last_old.delete();
+    desc_rows = watched;
+    desc_flood_percent = 0;
+    desc_peer_percent = 0;
+    desc_known_percent = 100;
+    desc_sweep = 1'b1;
+
+    // Fill the queue with link events while a lane 0 descriptor takes every granted slot
+    violate_every_slot = 1;
+    taken_before = link_transfers;
+    for (int n = 0; n < queue_depth; n++)
+      send_link(link_list[n], 8'h00, row_version(link_list[n]));
+    for (int waited = 0; link_transfers - taken_before < queue_depth && waited < 200; waited++)
+      @(posedge clk);
+    wait_cycles(40);
+
+    // Queue six link events and two peer link beats behind the full queue
+    for (int n = queue_depth; n < links; n++)
+      send_link(link_list[n], 8'h00, row_version(link_list[n]));
+    receive_before = tables.receive_count;
+    foreach (peer_list[n])
+      peer_inject.push_back(link_event_bits(8'(peer_list[n]), 8'h01, 4'd0));
+    for (int waited = 0; tables.receive_count < receive_before + 2 && waited < 300; waited++)
+      @(posedge clk);
+    wait_cycles(60);
+    if (tables.receive_count != receive_before + 2 || link_ready === 1'b1 || link_pending.size() == 0)
+      report_error($sformatf("queue turns: %0d of 2 peer link beats taken and link_ready %b with %0d link events pending, so both sources did not wait behind the full queue",
+                             tables.receive_count - receive_before, link_ready, link_pending.size()));
+
+    // Honour the slots again and let the queue drain
+    violate_every_slot = 0;
+    link_drain();
+    settle_tables();
+    wait_cycles(40);
+    desc_sweep = 1'b0;
+    desc_rows = rows;
+    desc_flood_percent = 10;
+    desc_peer_percent = 30;
+    desc_known_percent = 90;
+
+    // Order the writes by the first epoch at which the decisions show each of them
+    foreach (watched[n]) begin
+      if (!order_first_new.exists(watched[n]) || !order_last_old.exists(watched[n]) ||
+          order_last_old[watched[n]] != order_first_new[watched[n]] - 1) begin
+        report_error($sformatf("queue turns: the decisions do not show the epoch of the write of row %0d (old state up to epoch %0d, new state from %0d)",
+                               watched[n], order_last_old.exists(watched[n]) ? order_last_old[watched[n]] : -1,
+                               order_first_new.exists(watched[n]) ? order_first_new[watched[n]] : -1));
+        order_rows.delete();
+        return;
+      end
+      if (commit_row.exists(order_first_new[watched[n]]))
+        report_error($sformatf("queue turns: rows %0d and %0d were written at the same epoch", commit_row[order_first_new[watched[n]]], watched[n]));
+      commit_row[order_first_new[watched[n]]] = watched[n];
+    end
+    order = "";
+    foreach (commit_row[epoch])
+      order = {order, order_rows[commit_row[epoch]] ? "R" : "L"};
+    order_rows.delete();
+    if (order.len() != watched.size())
+      return;
+    check_turns(order, "queue turns");
+
+    // Read the peer rows back, so that a peer-live update lost at the full queue fails here too
+    foreach (peer_list[n]) begin
+      cpu_do(OP_ROW_READ, 12'(peer_list[n]), '0, result);
+      if (!result[56])
+        report_error($sformatf("queue turns: row %0d has peer-live clear after its peer link beat", peer_list[n]));
+    end
   endtask
 
   task automatic test_backpressure();
@@ -4276,6 +4421,7 @@ module duffel_mlag_tb;
       read_row_after_learn(row, result);
 
     check_source_turns();
+    check_peer_turns(rows);
 
     note("north stream blocked: responses back up");
     tx_ready_low_until = cycle + 400;
