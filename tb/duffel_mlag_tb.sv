@@ -2785,6 +2785,134 @@ module duffel_mlag_tb;
     check_sync_register();
   endtask
 
+  // Bring the session up with a replay timeout of the given length and a
+  // peer-loss count of 1, and let the peer fall silent at once. The walk
+  // picks a row as the session comes up, so its reserved entry ends the
+  // session one replay timeout later, at a fixed phase of the slot requests.
+  // Lane 0 takes every granted slot when conflict is 0, else only the slot of
+  // the request numbered conflict. Returns the requests made while the
+  // session was up and the cycles from the last of them to the restart that
+  // ended it.
+  task automatic withdrawn_read_attempt(int replay, int conflict, output int requests, output longint offset);
+    int first;
+    int losses;
+    bit armed;
+    requests = 0;
+    offset = -1;
+    set_timers(replay, 1);
+    if (conflict == 0)
+      violate_every_slot = 1;
+    peer_end_session();
+    peer_silent = 1'b0;
+    for (int waited = 0; !block_up; waited++) begin
+      if (waited > 2000) begin
+        report_error("withdrawn mirror read: the session did not come up");
+        violate_every_slot = 0;
+        return;
+      end
+      @(posedge clk);
+    end
+    peer_silent = 1'b1;
+    first = slot_requests;
+    losses = losses_seen;
+    armed = 1'b0;
+    for (int waited = 0; losses_seen == losses; waited++) begin
+      if (waited > 2000) begin
+        report_error("withdrawn mirror read: the session did not end on the peer-loss count");
+        break;
+      end
+      if (conflict > 0 && !armed && slot_requests - first == conflict) begin
+        violate_lanes = 1;
+        armed = 1'b1;
+      end
+      @(posedge clk);
+    end
+    requests = slot_requests - first;
+    offset = loss_cycle - last_request;
+    violate_every_slot = 0;
+    wait_cycles(20);
+  endtask
+
+  // A session that ends between a mirror read's slot request and its slot
+  // withdraws the read, but the slot stays granted. The session end moves
+  // in steps of 2 cycles against the requests, 16 cycles apart, so one of
+  // eight replay timeouts ends it right after a request.
+  task automatic test_withdrawn_mirror_read();
+    bit [63:0] result;
+    int        mirror_count;
+    int        mirrored;
+    int        requests;
+    longint    offset;
+    int        chosen;
+    int        chosen_requests;
+    longint    chosen_offset;
+    bit        offset_seen [longint];
+    int        violations;
+    int        flagged;
+    note("withdrawn mirror read: the session ends between a mirror read's slot request and its slot");
+    loss_allowed = 1'b1;
+    violations = violations_made;
+    flagged = slot_error_decisions;
+
+    // End the session with a learn beat that the silent peer never acknowledges
+    set_timers(100, 1);
+    peer_silent = 1'b1;
+    learn_pending.push_back(random_learn_event());
+    for (int waited = 0; losses_seen == 0; waited++) begin
+      if (waited > 2000) begin
+        report_error("withdrawn mirror read: the session did not end on the peer-loss count");
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    read_register(REGISTER_COUNTERS, result);
+    mirror_count = int'(result[31:16]);
+    mirrored = mirror_new;
+
+    // Sweep the phase with every granted slot taken, so that no mirror read is granted
+    chosen = -1;
+    for (int replay = 100; replay < 116; replay += 2) begin
+      withdrawn_read_attempt(replay, 0, requests, offset);
+      note($sformatf("withdrawn mirror read: replay timeout %0d, %0d slot requests, restart %0d cycles after the last",
+                     replay, requests, offset));
+      read_register(REGISTER_COUNTERS, result);
+      if (int'(result[31:16]) != mirror_count || mirror_new != mirrored)
+        report_error($sformatf("withdrawn mirror read: %0d mirror beats counted and %0d sent with every mirror read slot taken by a descriptor",
+                               int'(result[31:16]) - mirror_count, mirror_new - mirrored));
+      offset_seen[offset] = 1'b1;
+      if (chosen < 0 || offset < chosen_offset) begin
+        chosen = replay;
+        chosen_requests = requests;
+        chosen_offset = offset;
+      end
+    end
+    if (offset_seen.size() != 8)
+      report_error($sformatf("withdrawn mirror read not reached: the session ends fell at %0d phases of the slot requests, expected 8",
+                             offset_seen.size()));
+
+    // Repeat the phase that ends the session right after a request, with only that request's slot taken
+    note($sformatf("withdrawn mirror read: replay timeout %0d again, lane 0 only in the slot of request %0d", chosen, chosen_requests));
+    clear_errors(8'hFF);
+    withdrawn_read_attempt(chosen, chosen_requests, requests, offset);
+    if (requests != chosen_requests || offset != chosen_offset)
+      report_error($sformatf("withdrawn mirror read not reached: %0d slot requests and a restart %0d cycles after the last, %0d and %0d before",
+                             requests, offset, chosen_requests, chosen_offset));
+    read_register(REGISTER_ERRORS, result);
+    if (!result[ERROR_SLOT])
+      report_error("withdrawn mirror read: error bit 0 is clear after a descriptor in the granted slot of the withdrawn read");
+    if (slot_error_decisions - flagged != violations_made - violations)
+      report_error($sformatf("withdrawn mirror read: %0d decisions with slot_error for %0d descriptors sent into granted slots",
+                             slot_error_decisions - flagged, violations_made - violations));
+
+    // Bring the session back with the reset timers
+    set_timers(4096, 16);
+    peer_end_session();
+    peer_silent = 1'b0;
+    wait_session();
+    loss_allowed = 1'b0;
+  endtask
+
   task automatic test_slots();
     int        rows [$];
     bit [63:0] result;
@@ -2913,6 +3041,7 @@ module duffel_mlag_tb;
     wait_cycles(300);
     if (slot_requests != requests)
       report_error($sformatf("%0d slot requests with no update queued", slot_requests - requests));
+    test_withdrawn_mirror_read();
     drain_traffic();
     check_sync_register();
   endtask
