@@ -174,6 +174,7 @@ module duffel_mlag_tb;
   longint reset_start = 0;
   longint reset_end = 9;
   int     reset_pending = 0;
+  longint reset_due = 0;
   int     generation = 0;
   bit     present_in_reset = 1'b0;
   int     restart_grace = 4200;
@@ -369,9 +370,13 @@ module duffel_mlag_tb;
     end
     if (level && reset_held(c))
       report_error("desc_slot_req high while the block is in reset");
+    // A reset of the block leaves the ingress pipeline as it was, so the
+    // spacing counts across it
     if (level && !request_level) begin
-      if (c - last_request < 16 && last_request >= reset_start + 2)
-        report_error($sformatf("slot requests in cycles %0d and %0d, less than 16 apart", last_request, c));
+      if (c - last_request < 16)
+        report_error($sformatf("slot requests in cycles %0d and %0d, less than 16 apart%s", last_request, c,
+                               (last_request <= reset_end + 2 && c > reset_end + 2) ?
+                               $sformatf(", across the reset of cycles %0d to %0d", reset_start, reset_end) : ""));
       last_request = c;
       slot_requests++;
       slot_of[c + 4] = generation;
@@ -2033,7 +2038,7 @@ module duffel_mlag_tb;
 
   function automatic void bench_cycle(longint c);
     // Apply a requested reset
-    if (reset_pending > 0 && c > reset_end + 2) begin
+    if (reset_pending > 0 && c > reset_end + 2 && c >= reset_due) begin
       reset_start = c;
       reset_end = c + longint'(reset_pending) - 1;
       reset_pending = 0;
@@ -4251,10 +4256,77 @@ module duffel_mlag_tb;
       rewrite_unknown(rows);
       load_tables('{}, words, random_hash(3'd1), '0);
     end
+    test_reset_after_request(rows, words);
     present_in_reset = 1'b0;
     drain_traffic();
     read_register(REGISTER_ERRORS, result);
     check_sync_register();
+  endtask
+
+  // Reset the block 1 to 4 cycles after a slot request for a link update,
+  // for 1 to 3 cycles, with a link event presented from the first cycle in
+  // which link_ready may rise. Its request must still come 16 cycles or more
+  // after the one before the reset.
+  task automatic test_reset_after_request(int rows [$], int words [$]);
+    int     lost_row;
+    int     link_row;
+    int     requests;
+    longint requested_at;
+    longint gap;
+    longint shortest;
+    note("reset 1 to 4 cycles after a slot request, for 1 to 3 cycles, and a link event as soon as link_ready may rise");
+    learn_percent = 0;
+    link_percent = 0;
+    peer_event_percent = 0;
+    peer_link_percent = 0;
+    cpu_percent = 0;
+    link_drain();
+    cpu_drain();
+    settle_tables();
+    wait_cycles(60);
+    lost_row = link_rows[0];
+    link_row = link_rows[1];
+    shortest = 1000;
+    for (int length = 1; length <= 3; length++)
+      for (int offset = 1; offset <= 4; offset++) begin
+        // Queue a link event and wait for its slot request
+        requests = slot_requests;
+        send_link(8'(lost_row), 8'(random32()), row_version(lost_row));
+        for (int waited = 0; slot_requests == requests && waited < 200; waited++)
+          @(posedge clk);
+        if (slot_requests == requests) begin
+          report_error("no slot request for the link event before the reset");
+          return;
+        end
+        requested_at = last_request;
+
+        // Reset, and present the next event from the first cycle in which link_ready may rise
+        reset_due = requested_at + offset;
+        reset_pending = length;
+        while (reset_start < requested_at || cycle < reset_end + 3)
+          @(posedge clk);
+        send_link(8'(link_row), 8'(random32()), row_version(link_row));
+        requests = slot_requests;
+        for (int waited = 0; slot_requests == requests && waited < 200; waited++)
+          @(posedge clk);
+        gap = last_request - requested_at;
+        note($sformatf("reset of %0d cycles from %0d cycles after the request of cycle %0d: next request %0d cycles after it",
+                       length, offset, requested_at, gap));
+        if (slot_requests == requests)
+          report_error("no slot request for the link event after the reset");
+        else if (gap < shortest)
+          shortest = gap;
+
+        // Let the event commit, so that the next one knows its row's version
+        link_drain();
+        settle_tables();
+        wait_cycles(20);
+      end
+    reset_due = 0;
+    note($sformatf("resets after a request: the shortest spacing across a reset was %0d cycles", shortest));
+    wait_session();
+    rewrite_unknown(rows);
+    load_tables('{}, words, random_hash(3'd1), '0);
   endtask
 
   // Rebuild the commit order of link events and row reads of one row from the
