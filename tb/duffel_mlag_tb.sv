@@ -1010,6 +1010,7 @@ module duffel_mlag_tb;
   answer_t     answers_owed [$];
   bit          nak_owed [int];
   bit          nak_sent [int];
+  bit          nak_carried [int];
   longint      sync_blocked_since = -1;
   bit          expect_replay = 1'b0;
   bit [15:0]   replay_from = '0;
@@ -1119,7 +1120,7 @@ module duffel_mlag_tb;
             end else if (event_bits[79:78] != EVENT_LEARN) begin
               error_event(ERROR_EVENT, c, c, 1'b0);
             end
-          end else if (distance < 16'd32768) begin
+          end else if (distance < 16'd32768 && !nak_carried.exists(int'(block_rx_next))) begin
             nak_owed[int'(block_rx_next)] = 1'b1;
           end
         end
@@ -1140,6 +1141,7 @@ module duffel_mlag_tb;
           sync_blocked_since = c;
         nak_owed.delete();
         nak_sent.delete();
+        nak_carried.delete();
       end
       MESSAGE_ANSWER:
         if (!block_up && block_restart_seen && ack == block_restart_seq) begin
@@ -1340,14 +1342,19 @@ module duffel_mlag_tb;
   endfunction
 
   // A negative acknowledge carries rx_next as it is when sent, which may have
-  // moved on since the beat ahead of it arrived. Each value of rx_next at
-  // which a beat arrived ahead earns one negative acknowledge.
+  // moved on since the beat ahead of it arrived. It counts for the value that
+  // it carries, so a beat that arrives ahead of that value later owes none.
   function automatic void observe_nak(bit [15:0] value, longint c);
     int owed;
     north_naks++;
     if (!block_up)
       report_error($sformatf("negative acknowledge %0d sent while the session is not up", value));
     check_ack(value, c);
+    if (nak_carried.exists(int'(value))) begin
+      report_error($sformatf("second negative acknowledge carrying rx_next %0d, where one is sent for each value of rx_next", value));
+      return;
+    end
+    nak_carried[int'(value)] = 1'b1;
     owed = -1;
     foreach (nak_owed[n])
       if (owed < 0 && !nak_sent.exists(n) && seq_within(value, 16'(n), block_rx_next))
@@ -1390,6 +1397,7 @@ module duffel_mlag_tb;
       next_new_seq = seq;
       nak_owed.delete();
       nak_sent.delete();
+      nak_carried.delete();
     end else if (block_restart_seen && seq != block_restart_seq) begin
       report_error($sformatf("repeated restart carries %0d, the one before %0d", seq, block_restart_seq));
     end else if (!block_restart_seen && seq != 16'd0) begin
@@ -1990,6 +1998,7 @@ module duffel_mlag_tb;
     answer_base_open = 1'b0;
     nak_owed.delete();
     nak_sent.delete();
+    nak_carried.delete();
     sync_blocked_since = -1;
     expect_replay = 1'b0;
     strict_next = '0;
@@ -3120,6 +3129,69 @@ module duffel_mlag_tb;
     check_sync_register();
   endtask
 
+  // Beat s+1 arrives ahead of rx_next s and beat s follows, with the north
+  // stream held, so the negative acknowledge leaves carrying s+1. Beat s+3
+  // then arrives ahead of s+1, for which that negative acknowledge counts.
+  // The bench sends the peer's beats itself, with the peer model paused so
+  // that it does not replay before beat s+3 arrives.
+  task automatic test_nak_per_value();
+    bit [15:0]    first;
+    bit [79:0]    events [4];
+    north_entry_t beats [$];
+    int           naks;
+    int           carried;
+    note("negative acknowledge: beat s+1 ahead, then beat s, north stream held, then beat s+3 ahead");
+
+    // Let the queue drain first, because the receive side may still stall
+    // on peer link beats of the lossy phase and owe control beats for them
+    settle_tables();
+    wait_cycles(100);
+    first = block_rx_next;
+    if (first != peer_next_seq)
+      report_error($sformatf("negative acknowledge: rx_next %0d is not the peer's next sequence number %0d", first, peer_next_seq));
+    block_north();
+
+    // Number four peer events as if they had been sent
+    peer_enabled = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      events[n] = learn_event_bits(48'(random64()), 12'd11, 6'(n), 12'd0);
+      peer_buffer[int'(first + 16'(n))] = events[n];
+    end
+    peer_next_seq = first + 16'd4;
+    peer_tx_ptr = first + 16'd4;
+
+    // Deliver beat s+1, then beat s
+    south_deliver(sync_beat(first + 16'd1, peer_rx_next, events[1]));
+    south_deliver(sync_beat(first, peer_rx_next, events[0]));
+    wait_cycles(20);
+
+    // Release the north stream and wait for the negative acknowledge
+    naks = north_naks;
+    release_north();
+    for (int waited = 0; north_naks == naks && waited < 200; waited++)
+      @(posedge clk);
+    wait_cycles(10);
+
+    // Deliver beat s+3, ahead of rx_next s+1
+    south_deliver(sync_beat(first + 16'd3, peer_rx_next, events[3]));
+    wait_cycles(60);
+    beats_after_fill(beats);
+    naks = count_type(beats, MESSAGE_NAK);
+    carried = 0;
+    foreach (beats[n])
+      if (beats[n].message == MESSAGE_NAK && beats[n].ack == first + 16'd1)
+        carried++;
+    note($sformatf("negative acknowledge: %0d sent, %0d of them carrying %0d", naks, carried, first + 16'd1));
+    if (naks != 1 || carried != 1)
+      report_error($sformatf("negative acknowledge: %0d sent, %0d of them carrying rx_next %0d, expected exactly one carrying %0d",
+                             naks, carried, first + 16'd1, first + 16'd1));
+
+    // Hand the peer the negative acknowledge that it missed, so that it replays from s+1
+    peer_enabled = 1'b1;
+    peer_receive(ack_beat(MESSAGE_NAK, first + 16'd1));
+    drain_traffic();
+  endtask
+
   task automatic test_loss();
     int        rows [$];
     bit [63:0] result;
@@ -3163,6 +3235,7 @@ module duffel_mlag_tb;
       report_error("the lossy link caused no replay or no negative acknowledge");
     if (losses_seen != 0)
       report_error("the session ended on the lossy link");
+    test_nak_per_value();
     expect_counters(0, 0, 0, 0);
     read_register(REGISTER_COUNTERS, result);
     read_register(REGISTER_ERRORS, result);
