@@ -65,15 +65,22 @@ twelve runs at most, so the framing checks run inside ``config``.
        spacing, read data timing and the epoch step of the sequencer model;
        a walk of rows 0 to 7 with half its slots conflicted on both lanes,
        so cancelled mirror reads must repeat; no slot request once the walk
-       is over
-     -
+       is over; a session that ends on the peer-loss timeout between a
+       mirror read's request and its slot, with a lane 0 descriptor in that
+       slot, which must be decided with ``slot_error`` and set error bit 0
+       while the withdrawn read counts no mirror beat
+     - cycles from the last slot request to the restart that ends the
+       session, for eight replay timeouts 2 cycles apart (3 to 17 at seed 1)
    * - sync
      - handshake, delivery in order both ways, ``tx_ready`` at 50% (R2), a
        peer that sends every cycle once the first walk is over (R8)
      - other beats between two sync beats under the busy peer (at most 2)
    * - loss
      - 5% drop, duplicate and delay each way once the first walk is over,
-       acknowledgements outside the window, stale answers
+       acknowledgements outside the window, stale answers; with the north
+       stream held, a beat ahead of ``rx_next`` and then the beat missing,
+       then after the negative acknowledge another beat ahead, which must
+       leave exactly one negative acknowledge for each value of ``rx_next``
      -
    * - restart
      - peer restarts, a block reset mid-session, both at once (R5)
@@ -91,17 +98,23 @@ twelve runs at most, so the framing checks run inside ``config``.
    * - reset
      - resets of 1 to 9 cycles in mid-traffic, outputs low while registers
        hold reset values (``link_ready`` included, R16), an access on every
-       port in the first cycle after each reset
+       port in the first cycle after each reset; resets of 1 to 3 cycles
+       that begin 1 to 4 cycles after a slot request, with a link event from
+       the first cycle in which ``link_ready`` may rise; slot requests at
+       least 16 cycles apart across every reset
      - the cycles in which ``learn_ready``, ``rx_ready`` and ``link_ready``
-       rise after each reset
+       rise after each reset, and the shortest spacing of slot requests
+       across a reset (19 cycles at seed 1)
    * - backpressure
      - full queue, conflicted slots, full response slots, full replay
        window, ``tx_ready`` at 30%; one link event for each of rows 8 to 15
        against configuration messages at a full queue, every one read back
        (R16); link events and row reads of one row back to back at a full
-       queue, whose sources must take turns
-     - updates taken while no slot is honoured (6 at queue depth 4), the
-       commit order of the link events and row reads
+       queue, and link events and peer link beats on rows of their own,
+       whose sources must take turns from the entry after the fill
+     - updates taken while no slot is honoured (7 at queue depth 4), the
+       commit orders of both cases (``LLRLRLRLRLRLRLRR`` and
+       ``LLLLRLRLLLLL`` at depth 4)
    * - hash
      - seed write at a slot (R4) and the joint distribution of member picks
        under two seeds (S1)
