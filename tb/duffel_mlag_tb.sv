@@ -174,6 +174,7 @@ module duffel_mlag_tb;
   longint reset_start = 0;
   longint reset_end = 9;
   int     reset_pending = 0;
+  longint reset_due = 0;
   int     generation = 0;
   bit     present_in_reset = 1'b0;
   int     restart_grace = 4200;
@@ -217,6 +218,8 @@ module duffel_mlag_tb;
   bit [319:0]  key_list [$];
   int          key_next = -1;
   bit [3:0]    desc_tag = '0;
+  bit          desc_sweep = 1'b0;
+  int          desc_sweep_next = 0;
 
   // Empty slots that the block asked for
   int     slot_of [longint];
@@ -251,11 +254,24 @@ module duffel_mlag_tb;
   int     watch_picks [2];
   int     watch_outside [2];
 
+  // Rows whose one update shows in the decisions: 0 for a link row, whose
+  // update turns unicast into drop, 1 for a peer row, whose update turns drop
+  // into unicast to the peer link. The epochs bound the cycle of each write.
+  int     order_rows [int];
+  int     order_first_new [int];
+  int     order_last_old [int];
+
   function automatic header_t random_header();
     header_t header;
     header.lport = 8'(random_below(256));
     if (desc_rows.size() > 0 && chance(desc_known_percent))
       header.lport = 8'(pick(desc_rows));
+
+    // Take the rows in turn while a test needs every row decided between two writes
+    if (desc_sweep && desc_rows.size() > 0) begin
+      header.lport = 8'(desc_rows[desc_sweep_next % desc_rows.size()]);
+      desc_sweep_next++;
+    end
     header.peer = chance(desc_peer_percent);
     header.vlan = 12'(random_below(4096));
     if (header.peer && desc_vlans.size() > 0 && chance(desc_known_percent))
@@ -354,9 +370,13 @@ module duffel_mlag_tb;
     end
     if (level && reset_held(c))
       report_error("desc_slot_req high while the block is in reset");
+    // A reset of the block leaves the ingress pipeline as it was, so the
+    // spacing counts across it
     if (level && !request_level) begin
-      if (c - last_request < 16 && last_request >= reset_start + 2)
-        report_error($sformatf("slot requests in cycles %0d and %0d, less than 16 apart", last_request, c));
+      if (c - last_request < 16)
+        report_error($sformatf("slot requests in cycles %0d and %0d, less than 16 apart%s", last_request, c,
+                               (last_request <= reset_end + 2 && c > reset_end + 2) ?
+                               $sformatf(", across the reset of cycles %0d to %0d", reset_start, reset_end) : ""));
       last_request = c;
       slot_requests++;
       slot_of[c + 4] = generation;
@@ -417,6 +437,17 @@ module duffel_mlag_tb;
     if (interval > interval_top)
       interval_top = interval;
     return epoch;
+  endfunction
+
+  function automatic void note_row_order(int row, int epoch, decision_t actual);
+    bit updated;
+    updated = order_rows[row] ? actual.to_peer : actual.kind == KIND_DROP;
+    if (updated) begin
+      if (!order_first_new.exists(row) || epoch < order_first_new[row])
+        order_first_new[row] = epoch;
+    end else if (!order_last_old.exists(row) || epoch > order_last_old[row]) begin
+      order_last_old[row] = epoch;
+    end
   endfunction
 
   function automatic string describe(decision_t decision);
@@ -496,6 +527,8 @@ module duffel_mlag_tb;
       tables.narrow(epoch, keep);
     if (any_resolved)
       decisions_resolved++;
+    if (order_rows.exists(int'(descriptor.header.lport)) && !descriptor.header.flood)
+      note_row_order(int'(descriptor.header.lport), epoch, actual);
     if (record_picks && descriptor.key_index >= 0 && actual.kind == KIND_UNICAST && !actual.to_peer)
       member_pick[descriptor.key_index] = int'(actual.member);
     if (int'(descriptor.header.lport) == watch_row && descriptor.cycle >= watch_from && actual.kind == KIND_UNICAST && !actual.to_peer) begin
@@ -977,6 +1010,7 @@ module duffel_mlag_tb;
   answer_t     answers_owed [$];
   bit          nak_owed [int];
   bit          nak_sent [int];
+  bit          nak_carried [int];
   longint      sync_blocked_since = -1;
   bit          expect_replay = 1'b0;
   bit [15:0]   replay_from = '0;
@@ -1086,7 +1120,7 @@ module duffel_mlag_tb;
             end else if (event_bits[79:78] != EVENT_LEARN) begin
               error_event(ERROR_EVENT, c, c, 1'b0);
             end
-          end else if (distance < 16'd32768) begin
+          end else if (distance < 16'd32768 && !nak_carried.exists(int'(block_rx_next))) begin
             nak_owed[int'(block_rx_next)] = 1'b1;
           end
         end
@@ -1107,6 +1141,7 @@ module duffel_mlag_tb;
           sync_blocked_since = c;
         nak_owed.delete();
         nak_sent.delete();
+        nak_carried.delete();
       end
       MESSAGE_ANSWER:
         if (!block_up && block_restart_seen && ack == block_restart_seq) begin
@@ -1307,14 +1342,19 @@ module duffel_mlag_tb;
   endfunction
 
   // A negative acknowledge carries rx_next as it is when sent, which may have
-  // moved on since the beat ahead of it arrived. Each value of rx_next at
-  // which a beat arrived ahead earns one negative acknowledge.
+  // moved on since the beat ahead of it arrived. It counts for the value that
+  // it carries, so a beat that arrives ahead of that value later owes none.
   function automatic void observe_nak(bit [15:0] value, longint c);
     int owed;
     north_naks++;
     if (!block_up)
       report_error($sformatf("negative acknowledge %0d sent while the session is not up", value));
     check_ack(value, c);
+    if (nak_carried.exists(int'(value))) begin
+      report_error($sformatf("second negative acknowledge carrying rx_next %0d, where one is sent for each value of rx_next", value));
+      return;
+    end
+    nak_carried[int'(value)] = 1'b1;
     owed = -1;
     foreach (nak_owed[n])
       if (owed < 0 && !nak_sent.exists(n) && seq_within(value, 16'(n), block_rx_next))
@@ -1357,6 +1397,7 @@ module duffel_mlag_tb;
       next_new_seq = seq;
       nak_owed.delete();
       nak_sent.delete();
+      nak_carried.delete();
     end else if (block_restart_seen && seq != block_restart_seq) begin
       report_error($sformatf("repeated restart carries %0d, the one before %0d", seq, block_restart_seq));
     end else if (!block_restart_seen && seq != 16'd0) begin
@@ -1957,6 +1998,7 @@ module duffel_mlag_tb;
     answer_base_open = 1'b0;
     nak_owed.delete();
     nak_sent.delete();
+    nak_carried.delete();
     sync_blocked_since = -1;
     expect_replay = 1'b0;
     strict_next = '0;
@@ -2005,7 +2047,7 @@ module duffel_mlag_tb;
 
   function automatic void bench_cycle(longint c);
     // Apply a requested reset
-    if (reset_pending > 0 && c > reset_end + 2) begin
+    if (reset_pending > 0 && c > reset_end + 2 && c >= reset_due) begin
       reset_start = c;
       reset_end = c + longint'(reset_pending) - 1;
       reset_pending = 0;
@@ -2757,6 +2799,134 @@ module duffel_mlag_tb;
     check_sync_register();
   endtask
 
+  // Bring the session up with a replay timeout of the given length and a
+  // peer-loss count of 1, and let the peer fall silent at once. The walk
+  // picks a row as the session comes up, so its reserved entry ends the
+  // session one replay timeout later, at a fixed phase of the slot requests.
+  // Lane 0 takes every granted slot when conflict is 0, else only the slot of
+  // the request numbered conflict. Returns the requests made while the
+  // session was up and the cycles from the last of them to the restart that
+  // ended it.
+  task automatic withdrawn_read_attempt(int replay, int conflict, output int requests, output longint offset);
+    int first;
+    int losses;
+    bit armed;
+    requests = 0;
+    offset = -1;
+    set_timers(replay, 1);
+    if (conflict == 0)
+      violate_every_slot = 1;
+    peer_end_session();
+    peer_silent = 1'b0;
+    for (int waited = 0; !block_up; waited++) begin
+      if (waited > 2000) begin
+        report_error("withdrawn mirror read: the session did not come up");
+        violate_every_slot = 0;
+        return;
+      end
+      @(posedge clk);
+    end
+    peer_silent = 1'b1;
+    first = slot_requests;
+    losses = losses_seen;
+    armed = 1'b0;
+    for (int waited = 0; losses_seen == losses; waited++) begin
+      if (waited > 2000) begin
+        report_error("withdrawn mirror read: the session did not end on the peer-loss count");
+        break;
+      end
+      if (conflict > 0 && !armed && slot_requests - first == conflict) begin
+        violate_lanes = 1;
+        armed = 1'b1;
+      end
+      @(posedge clk);
+    end
+    requests = slot_requests - first;
+    offset = loss_cycle - last_request;
+    violate_every_slot = 0;
+    wait_cycles(20);
+  endtask
+
+  // A session that ends between a mirror read's slot request and its slot
+  // withdraws the read, but the slot stays granted. The session end moves
+  // in steps of 2 cycles against the requests, 16 cycles apart, so one of
+  // eight replay timeouts ends it right after a request.
+  task automatic test_withdrawn_mirror_read();
+    bit [63:0] result;
+    int        mirror_count;
+    int        mirrored;
+    int        requests;
+    longint    offset;
+    int        chosen;
+    int        chosen_requests;
+    longint    chosen_offset;
+    bit        offset_seen [longint];
+    int        violations;
+    int        flagged;
+    note("withdrawn mirror read: the session ends between a mirror read's slot request and its slot");
+    loss_allowed = 1'b1;
+    violations = violations_made;
+    flagged = slot_error_decisions;
+
+    // End the session with a learn beat that the silent peer never acknowledges
+    set_timers(100, 1);
+    peer_silent = 1'b1;
+    learn_pending.push_back(random_learn_event());
+    for (int waited = 0; losses_seen == 0; waited++) begin
+      if (waited > 2000) begin
+        report_error("withdrawn mirror read: the session did not end on the peer-loss count");
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    read_register(REGISTER_COUNTERS, result);
+    mirror_count = int'(result[31:16]);
+    mirrored = mirror_new;
+
+    // Sweep the phase with every granted slot taken, so that no mirror read is granted
+    chosen = -1;
+    for (int replay = 100; replay < 116; replay += 2) begin
+      withdrawn_read_attempt(replay, 0, requests, offset);
+      note($sformatf("withdrawn mirror read: replay timeout %0d, %0d slot requests, restart %0d cycles after the last",
+                     replay, requests, offset));
+      read_register(REGISTER_COUNTERS, result);
+      if (int'(result[31:16]) != mirror_count || mirror_new != mirrored)
+        report_error($sformatf("withdrawn mirror read: %0d mirror beats counted and %0d sent with every mirror read slot taken by a descriptor",
+                               int'(result[31:16]) - mirror_count, mirror_new - mirrored));
+      offset_seen[offset] = 1'b1;
+      if (chosen < 0 || offset < chosen_offset) begin
+        chosen = replay;
+        chosen_requests = requests;
+        chosen_offset = offset;
+      end
+    end
+    if (offset_seen.size() != 8)
+      report_error($sformatf("withdrawn mirror read not reached: the session ends fell at %0d phases of the slot requests, expected 8",
+                             offset_seen.size()));
+
+    // Repeat the phase that ends the session right after a request, with only that request's slot taken
+    note($sformatf("withdrawn mirror read: replay timeout %0d again, lane 0 only in the slot of request %0d", chosen, chosen_requests));
+    clear_errors(8'hFF);
+    withdrawn_read_attempt(chosen, chosen_requests, requests, offset);
+    if (requests != chosen_requests || offset != chosen_offset)
+      report_error($sformatf("withdrawn mirror read not reached: %0d slot requests and a restart %0d cycles after the last, %0d and %0d before",
+                             requests, offset, chosen_requests, chosen_offset));
+    read_register(REGISTER_ERRORS, result);
+    if (!result[ERROR_SLOT])
+      report_error("withdrawn mirror read: error bit 0 is clear after a descriptor in the granted slot of the withdrawn read");
+    if (slot_error_decisions - flagged != violations_made - violations)
+      report_error($sformatf("withdrawn mirror read: %0d decisions with slot_error for %0d descriptors sent into granted slots",
+                             slot_error_decisions - flagged, violations_made - violations));
+
+    // Bring the session back with the reset timers
+    set_timers(4096, 16);
+    peer_end_session();
+    peer_silent = 1'b0;
+    wait_session();
+    loss_allowed = 1'b0;
+  endtask
+
   task automatic test_slots();
     int        rows [$];
     bit [63:0] result;
@@ -2885,6 +3055,7 @@ module duffel_mlag_tb;
     wait_cycles(300);
     if (slot_requests != requests)
       report_error($sformatf("%0d slot requests with no update queued", slot_requests - requests));
+    test_withdrawn_mirror_read();
     drain_traffic();
     check_sync_register();
   endtask
@@ -2958,6 +3129,69 @@ module duffel_mlag_tb;
     check_sync_register();
   endtask
 
+  // Beat s+1 arrives ahead of rx_next s and beat s follows, with the north
+  // stream held, so the negative acknowledge leaves carrying s+1. Beat s+3
+  // then arrives ahead of s+1, for which that negative acknowledge counts.
+  // The bench sends the peer's beats itself, with the peer model paused so
+  // that it does not replay before beat s+3 arrives.
+  task automatic test_nak_per_value();
+    bit [15:0]    first;
+    bit [79:0]    events [4];
+    north_entry_t beats [$];
+    int           naks;
+    int           carried;
+    note("negative acknowledge: beat s+1 ahead, then beat s, north stream held, then beat s+3 ahead");
+
+    // Let the queue drain first, because the receive side may still stall
+    // on peer link beats of the lossy phase and owe control beats for them
+    settle_tables();
+    wait_cycles(100);
+    first = block_rx_next;
+    if (first != peer_next_seq)
+      report_error($sformatf("negative acknowledge: rx_next %0d is not the peer's next sequence number %0d", first, peer_next_seq));
+    block_north();
+
+    // Number four peer events as if they had been sent
+    peer_enabled = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      events[n] = learn_event_bits(48'(random64()), 12'd11, 6'(n), 12'd0);
+      peer_buffer[int'(first + 16'(n))] = events[n];
+    end
+    peer_next_seq = first + 16'd4;
+    peer_tx_ptr = first + 16'd4;
+
+    // Deliver beat s+1, then beat s
+    south_deliver(sync_beat(first + 16'd1, peer_rx_next, events[1]));
+    south_deliver(sync_beat(first, peer_rx_next, events[0]));
+    wait_cycles(20);
+
+    // Release the north stream and wait for the negative acknowledge
+    naks = north_naks;
+    release_north();
+    for (int waited = 0; north_naks == naks && waited < 200; waited++)
+      @(posedge clk);
+    wait_cycles(10);
+
+    // Deliver beat s+3, ahead of rx_next s+1
+    south_deliver(sync_beat(first + 16'd3, peer_rx_next, events[3]));
+    wait_cycles(60);
+    beats_after_fill(beats);
+    naks = count_type(beats, MESSAGE_NAK);
+    carried = 0;
+    foreach (beats[n])
+      if (beats[n].message == MESSAGE_NAK && beats[n].ack == first + 16'd1)
+        carried++;
+    note($sformatf("negative acknowledge: %0d sent, %0d of them carrying %0d", naks, carried, first + 16'd1));
+    if (naks != 1 || carried != 1)
+      report_error($sformatf("negative acknowledge: %0d sent, %0d of them carrying rx_next %0d, expected exactly one carrying %0d",
+                             naks, carried, first + 16'd1, first + 16'd1));
+
+    // Hand the peer the negative acknowledge that it missed, so that it replays from s+1
+    peer_enabled = 1'b1;
+    peer_receive(ack_beat(MESSAGE_NAK, first + 16'd1));
+    drain_traffic();
+  endtask
+
   task automatic test_loss();
     int        rows [$];
     bit [63:0] result;
@@ -3001,6 +3235,7 @@ module duffel_mlag_tb;
       report_error("the lossy link caused no replay or no negative acknowledge");
     if (losses_seen != 0)
       report_error("the session ended on the lossy link");
+    test_nak_per_value();
     expect_counters(0, 0, 0, 0);
     read_register(REGISTER_COUNTERS, result);
     read_register(REGISTER_ERRORS, result);
@@ -4094,10 +4329,77 @@ module duffel_mlag_tb;
       rewrite_unknown(rows);
       load_tables('{}, words, random_hash(3'd1), '0);
     end
+    test_reset_after_request(rows, words);
     present_in_reset = 1'b0;
     drain_traffic();
     read_register(REGISTER_ERRORS, result);
     check_sync_register();
+  endtask
+
+  // Reset the block 1 to 4 cycles after a slot request for a link update,
+  // for 1 to 3 cycles, with a link event presented from the first cycle in
+  // which link_ready may rise. Its request must still come 16 cycles or more
+  // after the one before the reset.
+  task automatic test_reset_after_request(int rows [$], int words [$]);
+    int     lost_row;
+    int     link_row;
+    int     requests;
+    longint requested_at;
+    longint gap;
+    longint shortest;
+    note("reset 1 to 4 cycles after a slot request, for 1 to 3 cycles, and a link event as soon as link_ready may rise");
+    learn_percent = 0;
+    link_percent = 0;
+    peer_event_percent = 0;
+    peer_link_percent = 0;
+    cpu_percent = 0;
+    link_drain();
+    cpu_drain();
+    settle_tables();
+    wait_cycles(60);
+    lost_row = link_rows[0];
+    link_row = link_rows[1];
+    shortest = 1000;
+    for (int length = 1; length <= 3; length++)
+      for (int offset = 1; offset <= 4; offset++) begin
+        // Queue a link event and wait for its slot request
+        requests = slot_requests;
+        send_link(8'(lost_row), 8'(random32()), row_version(lost_row));
+        for (int waited = 0; slot_requests == requests && waited < 200; waited++)
+          @(posedge clk);
+        if (slot_requests == requests) begin
+          report_error("no slot request for the link event before the reset");
+          return;
+        end
+        requested_at = last_request;
+
+        // Reset, and present the next event from the first cycle in which link_ready may rise
+        reset_due = requested_at + offset;
+        reset_pending = length;
+        while (reset_start < requested_at || cycle < reset_end + 3)
+          @(posedge clk);
+        send_link(8'(link_row), 8'(random32()), row_version(link_row));
+        requests = slot_requests;
+        for (int waited = 0; slot_requests == requests && waited < 200; waited++)
+          @(posedge clk);
+        gap = last_request - requested_at;
+        note($sformatf("reset of %0d cycles from %0d cycles after the request of cycle %0d: next request %0d cycles after it",
+                       length, offset, requested_at, gap));
+        if (slot_requests == requests)
+          report_error("no slot request for the link event after the reset");
+        else if (gap < shortest)
+          shortest = gap;
+
+        // Let the event commit, so that the next one knows its row's version
+        link_drain();
+        settle_tables();
+        wait_cycles(20);
+      end
+    reset_due = 0;
+    note($sformatf("resets after a request: the shortest spacing across a reset was %0d cycles", shortest));
+    wait_session();
+    rewrite_unknown(rows);
+    load_tables('{}, words, random_hash(3'd1), '0);
   endtask
 
   // Rebuild the commit order of link events and row reads of one row from the
@@ -4113,8 +4415,6 @@ module duffel_mlag_tb;
     int        done;
     int        previous;
     string     order;
-    int        link_left;
-    int        read_left;
     row = 20;
     links = queue_depth + 4;
     note($sformatf("source turns: %0d link events back to back against %0d row reads of row %0d at a full queue", links, links, row));
@@ -4159,24 +4459,143 @@ module duffel_mlag_tb;
     end
     for (int n = previous; n < links; n++)
       order = {order, "L"};
+    check_turns(order, "source turns");
+  endtask
 
-    // Once the queue is full, no source may have two entries enter in a row while the other waits.
-    // The entry that filled the queue entered before that, so it is not counted.
-    for (int p = queue_depth + 1; p < order.len(); p++) begin
+  // Check a commit order of link entries (L) and receive entries (R) whose
+  // first queue_depth entries filled the queue while both sources waited
+  // behind it. The entry after the fill is counted too, because the source
+  // that did not supply the last entry goes first, whatever the queue held.
+  function automatic void check_turns(string order, string stage);
+    int link_left;
+    int receive_left;
+    for (int p = queue_depth; p < order.len(); p++) begin
       link_left = 0;
-      read_left = 0;
+      receive_left = 0;
       for (int q = p; q < order.len(); q++)
         if (order[q] == "L")
           link_left++;
         else
-          read_left++;
-      if (link_left == 0 || read_left == 0)
+          receive_left++;
+      if (link_left == 0 || receive_left == 0)
         break;
       if (order[p] == order[p-1])
-        report_error($sformatf("source turns: entries %0d and %0d of the commit order %s came from one source at a full queue while the other source waited",
-                               p, p + 1, order));
+        report_error($sformatf("%s: entries %0d and %0d of the commit order %s came from one source at a full queue while the other source waited",
+                               stage, p, p + 1, order));
     end
-    note($sformatf("source turns: commit order %s, the first %0d entries filled the queue", order, queue_depth));
+    note($sformatf("%s: commit order %s, the first %0d entries filled the queue", stage, order, queue_depth));
+  endfunction
+
+  // Fill the queue with link events while every slot holds a descriptor, then
+  // let six more link events and two peer link beats wait behind it. Each
+  // update writes its own row, and the decisions of rows taken in turn show
+  // the order in which the writes landed.
+  task automatic check_peer_turns(int rows [$]);
+    int        links;
+    int        link_list [$];
+    int        peer_list [$];
+    int        watched [$];
+    int        taken_before;
+    int        receive_before;
+    int        commit_row [int];
+    string     order;
+    row_t      row;
+    bit [63:0] result;
+    links = queue_depth + 6;
+    range(link_list, 32, 32 + links - 1);
+    peer_list = '{60, 61};
+    note($sformatf("queue turns: %0d link events and 2 peer link beats, each updating its own row, at a full queue", links));
+
+    // Load the link rows with every member up, and the peer rows dual-homed with none up
+    foreach (link_list[n]) begin
+      row = row_t'(random_row());
+      row.up = 8'hFF;
+      row.dual_homed = 1'b0;
+      void'(cpu_send(OP_ROW, 12'(link_list[n]), 128'(row)));
+      watched.push_back(link_list[n]);
+      order_rows[link_list[n]] = 0;
+    end
+    foreach (peer_list[n]) begin
+      row = row_t'(random_row());
+      row.up = 8'h00;
+      row.dual_homed = 1'b1;
+      row.peer_live = 1'b0;
+      void'(cpu_send(OP_ROW, 12'(peer_list[n]), 128'(row)));
+      watched.push_back(peer_list[n]);
+      order_rows[peer_list[n]] = 1;
+    end
+    cpu_drain();
+    settle_tables();
+    wait_mirror(watched, 6000, "queue turns, rows loaded");
+    order_first_new.delete();
+    order_last_old.delete();
+    desc_rows = watched;
+    desc_flood_percent = 0;
+    desc_peer_percent = 0;
+    desc_known_percent = 100;
+    desc_sweep = 1'b1;
+
+    // Fill the queue with link events while a lane 0 descriptor takes every granted slot
+    violate_every_slot = 1;
+    taken_before = link_transfers;
+    for (int n = 0; n < queue_depth; n++)
+      send_link(link_list[n], 8'h00, row_version(link_list[n]));
+    for (int waited = 0; link_transfers - taken_before < queue_depth && waited < 200; waited++)
+      @(posedge clk);
+    wait_cycles(40);
+
+    // Queue six link events and two peer link beats behind the full queue
+    for (int n = queue_depth; n < links; n++)
+      send_link(link_list[n], 8'h00, row_version(link_list[n]));
+    receive_before = tables.receive_count;
+    foreach (peer_list[n])
+      peer_inject.push_back(link_event_bits(8'(peer_list[n]), 8'h01, 4'd0));
+    for (int waited = 0; tables.receive_count < receive_before + 2 && waited < 300; waited++)
+      @(posedge clk);
+    wait_cycles(60);
+    if (tables.receive_count != receive_before + 2 || link_ready === 1'b1 || link_pending.size() == 0)
+      report_error($sformatf("queue turns: %0d of 2 peer link beats taken and link_ready %b with %0d link events pending, so both sources did not wait behind the full queue",
+                             tables.receive_count - receive_before, link_ready, link_pending.size()));
+
+    // Honour the slots again and let the queue drain
+    violate_every_slot = 0;
+    link_drain();
+    settle_tables();
+    wait_cycles(40);
+    desc_sweep = 1'b0;
+    desc_rows = rows;
+    desc_flood_percent = 10;
+    desc_peer_percent = 30;
+    desc_known_percent = 90;
+
+    // Order the writes by the first epoch at which the decisions show each of them
+    foreach (watched[n]) begin
+      if (!order_first_new.exists(watched[n]) || !order_last_old.exists(watched[n]) ||
+          order_last_old[watched[n]] != order_first_new[watched[n]] - 1) begin
+        report_error($sformatf("queue turns: the decisions do not show the epoch of the write of row %0d (old state up to epoch %0d, new state from %0d)",
+                               watched[n], order_last_old.exists(watched[n]) ? order_last_old[watched[n]] : -1,
+                               order_first_new.exists(watched[n]) ? order_first_new[watched[n]] : -1));
+        order_rows.delete();
+        return;
+      end
+      if (commit_row.exists(order_first_new[watched[n]]))
+        report_error($sformatf("queue turns: rows %0d and %0d were written at the same epoch", commit_row[order_first_new[watched[n]]], watched[n]));
+      commit_row[order_first_new[watched[n]]] = watched[n];
+    end
+    order = "";
+    foreach (commit_row[epoch])
+      order = {order, order_rows[commit_row[epoch]] ? "R" : "L"};
+    order_rows.delete();
+    if (order.len() != watched.size())
+      return;
+    check_turns(order, "queue turns");
+
+    // Read the peer rows back, so that a peer-live update lost at the full queue fails here too
+    foreach (peer_list[n]) begin
+      cpu_do(OP_ROW_READ, 12'(peer_list[n]), '0, result);
+      if (!result[56])
+        report_error($sformatf("queue turns: row %0d has peer-live clear after its peer link beat", peer_list[n]));
+    end
   endtask
 
   task automatic test_backpressure();
@@ -4248,11 +4667,15 @@ module duffel_mlag_tb;
 
     // The entry in hand counts against the queue depth until it commits. Each
     // link event goes to its own row, so a lost one shows in the row reads.
+    // The configuration messages take all but four entries before the link
+    // events start, so that both inputs stall at every queue depth.
     note("R16: every slot filled while link events on rows 8 to 15 meet configuration messages at a full queue");
     violate_every_slot = 3;
     links_before = link_transfers;
-    for (int n = 0; n < 12; n++)
+    for (int n = 0; n < queue_depth + 8; n++)
       void'(cpu_send(OP_MEMBERS, 12'(pick(config_rows)), {64'd0, random64()}));
+    for (int waited = 0; expected_responses.size() < queue_depth - 4 && waited < 400; waited++)
+      @(posedge clk);
     for (int row = 8; row < 16; row++)
       send_link(row, 8'(random32()) | 8'h01, row_version(row));
     wait_cycles(400);
@@ -4272,6 +4695,7 @@ module duffel_mlag_tb;
       read_row_after_learn(row, result);
 
     check_source_turns();
+    check_peer_turns(rows);
 
     note("north stream blocked: responses back up");
     tx_ready_low_until = cycle + 400;
