@@ -316,27 +316,27 @@ and so on, and as many row reads of row 20, back to back (the queue depth
 plus 4 of each). Once ``link_ready`` and ``rx_ready`` are both low behind the
 full queue, the slots are released. Each read returns the number of link
 events committed ahead of it as the row's up mask, which gives the commit
-order of the two sources at the ports. Past the entry that filled the queue,
-no source may have two entries enter in a row while the other still has one
-waiting. The entry just after the fill may repeat the source of the one
-before it, because that one entered while the queue still had room.
+order of the two sources at the ports. From the entry after the one that
+filled the queue, no source may have two entries enter in a row while the
+other still has one waiting.
 
-At seed 1 the commit order is ``LLRLLRLRLRLRLRRR`` (L a link event, R a row
-read). The case takes 912 cycles, and ``backpressure`` grows from 12,253 to
-13,141 cycles. With the turn tied to 1 (``tests/cases/enqueue_turn_stuck.patch``)
-the order is ``LLLLLLLLRRRRRRRR`` and the run fails with ``source turns:
-entries 5 and 6 ... came from one source at a full queue``. The patch is a
-``[[fault]]`` of ``signoff/duffel_mlag.toml`` that must fail
-``run/test=backpressure``. ``signoff run --only lock,design,bench,faults``
-passed the bench on the unchanged RTL and caught all three faults, the
-faults check taking 95 s.
+At seed 1 the commit order is ``LLRLRLRLRLRLRLRR`` (L a link event, R a row
+read), where the first four entries filled the queue. A second case,
+``queue turns``, does the same with ten link events and two peer link beats,
+each updating a row of its own, and reads the order from the decisions of
+descriptors that cycle through those rows (``LLLLRLRLLLLL`` at depth 4).
+With the turn tied to 1 (``tests/cases/enqueue_turn_stuck.patch``) the run
+fails with ``source turns: entries ... came from one source at a full
+queue``. The patch is a ``[[fault]]`` of ``signoff/duffel_mlag.toml`` that
+must fail ``run/test=backpressure``.
 
 Known weaknesses
 ----------------
 
 * A reserved mirror entry runs the replay timer while it waits for its read,
   and during a walk a full queue holds the south stream for about 256 cycles
-  at a time, at any queue depth, when link events wait for the queue as well. The bench therefore sets the timers back to 600 and 16 once a
+  at a time, at any queue depth, when link events wait for the queue as
+  well. The bench therefore sets the timers back to 600 and 16 once a
   session with a 16-cycle timeout is up, and starts the lossy phase of
   ``loss`` after the first walk. :doc:`interface` (Registers) states the
   margin that the timers need.

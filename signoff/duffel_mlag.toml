@@ -66,3 +66,16 @@ fails = "bench:run/test=mirror"
 [[fault]]
 patch = "tests/cases/enqueue_turn_stuck.patch"
 fails = "bench:run/test=backpressure"
+
+# Interface rules of the slots and the session (doc/interface.rst, Empty slots and Sync session), broken in a copy of the RTL
+[[fault]]
+patch = "tests/cases/granted_slot_unchecked.patch"
+fails = "bench:run/test=slots"
+
+[[fault]]
+patch = "tests/cases/slot_spacing_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/cases/nak_not_counted.patch"
+fails = "bench:run/test=loss"
