@@ -134,62 +134,6 @@ foreach net [dict values $dirty] {
 puts "eco_route: [llength $changed] new or changed cells, [dict size $dirty] nets to route again"
 global_route -end_incremental
 
-# Free the signal wires that pass near a changed cell
-# The held wires cannot move, so new cells in a full region leave their nets no room: in run r10
-# the first routing of 745 nets on 360 new cells still had about 1,000 markers after seven passes.
-# Signal nets whose wires pass within 1 um of a changed cell are routed again with them, from
-# the guides that they kept. Clock nets keep their wires.
-set dbu [$block getDbUnitsPerMicron]
-set margin $dbu
-set tile [expr {10 * $dbu}]
-set near [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $margin}]
-  set y1 [expr {[$box yMin] - $margin}]
-  set x2 [expr {[$box xMax] + $margin}]
-  set y2 [expr {[$box yMax] + $margin}]
-  for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile} {incr tx} {
-    for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
-      dict lappend near "$tx $ty" [list $x1 $y1 $x2 $y2]
-    }
-  }
-}
-set freed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $dirty [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [llength [$net getGuides]] == 0} continue
-  set hit 0
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {!$hit && [$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      for {set tx [expr {[$shape xMin] / $tile}]} {!$hit && $tx <= [$shape xMax] / $tile} {incr tx} {
-        for {set ty [expr {[$shape yMin] / $tile}]} {!$hit && $ty <= [$shape yMax] / $tile} {incr ty} {
-          if {![dict exists $near "$tx $ty"]} continue
-          foreach box [dict get $near "$tx $ty"] {
-            lassign $box x1 y1 x2 y2
-            if {[$shape xMin] <= $x2 && [$shape xMax] >= $x1 && [$shape yMin] <= $y2 && [$shape yMax] >= $y1} {
-              set hit 1
-              break
-            }
-          }
-        }
-      }
-      if {$hit} break
-    }
-  }
-  if {$hit} {
-    odb::dbWire_destroy $wire
-    incr freed
-  }
-}
-puts "eco_route: $freed signal nets near the changed cells freed to route again"
-
 source [file dirname [info script]]/eco_route_common.tcl
 
 # Keep every net's guides for the repair rounds, which route held nets again
