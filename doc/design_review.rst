@@ -100,8 +100,8 @@ Plan review
      - A strong clock gate placed at the macro.
      - clock tree, release 1.1: an ICGx8DC in SLVT beside the macro
        (an ICGx4 in LVT up to r8); its pin leads the register mean by
-       31.3 ps at SS, and every flop is within 293.2 ps of ``clk``
-       (``tests/physical``)
+       31.3 ps at SS (release 1.1), and the latest late arrival at a flop is
+       311.9 ps at SS on run r10's routed database (``tests/physical``)
    * - R11
      - serious
      - SRAM clock pins 60 ps after the launching flops need about 10,000 hold
@@ -116,11 +116,12 @@ Plan review
      - serious
      - Port registers late in a 60 ps window move the mean arrival, so one
        port register leaves sign-off's port window.
-     - Budgets count from the mean over all registers, and every port
-       register is within 30 ps of it.
-     - clock tree, release 1.1: port registers -12.2 to +23.2 ps from the
-       mean at SS and -10.7 to +27.4 ps at FF (``tests/physical``); sign-off's
-       port skew passed at 27.4 ps against 47.15 (r6: -22.3 to +45.8 ps)
+     - Budgets count from the mean over all registers, and the port
+       registers of all edges must lie within the 60 ps window with OCV.
+     - clock tree, run r10 (routed, before its ECO): a window of 62.2 ps at
+       SS and 52.5 ps at FF, late against early arrivals, open in
+       ``signoff/pending`` (``tests/physical``); release 1.1: sign-off's
+       port skew passed at 27.4 ps against 47.15
    * - R13
      - serious
      - One feed point per bump gives about 4.1% static drop at the macro

@@ -240,10 +240,10 @@ request out
 ========================  ==========  ==================================================
 
 Every budget counts from the mean clock arrival over all registers, as
-sign-off measures it, and every port register sits within 30 ps of that mean
-at every corner. This keeps all four edges inside the 60 ps window that the
-neighbours budget against, and inside sign-off's own port check, which allows
-5% of the period (47 ps).
+sign-off measures it. The port registers of all four edges must lie within
+the 60 ps window that the neighbours budget against, late against early
+arrivals with OCV, and inside sign-off's own port check, which allows 5% of
+the period (47 ps).
 
 The SRAM read is the tightest internal path: 218 ps of access, derated by
 10% to 240 ps, then a 16:1 slice select and the wire to the channel register.
@@ -321,11 +321,14 @@ holds only the strip registers, so the legalizer kept the leaf buffers out of
 it and put some of them in the macro channels, up to 38 um from their
 registers. The leaf buffers whose registers lie mostly in a strip now join
 the strip's group at the centre of those registers, where the strips have
-room (the registers fill at most 61% of any 8 um column). On release 1.1's
-routed, extracted design the tree gives 293.2 ps of insertion delay, 39.5 ps
-of flop skew, port registers from -12.2 to +23.2 ps at SS and -10.7 to
-+27.4 ps at FF, 36.6 ps of clock slew at TT, and 12 of 19 SRAM clock pins in
-their lead (``runs/release-1.1.rst``).
+room (the registers fill at most 61% of any 8 um column). On run r10's
+routed, extracted design before its ECO, with OCV, the tree gives 311.9 ps
+of insertion delay (late arrivals), 67.6 ps of flop skew and a 62.2 ps
+port-register window at SS (late against early arrivals less the
+common-path pessimism), and 17 of 19 SRAM clock pins in their lead
+(``runs/r10.rst``). The window misses its 60 ps, because the north and west
+port registers part at the first trunk node. Release 1.1 signed off with
+36.6 ps of clock slew at TT (``runs/release-1.1.rst``).
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%

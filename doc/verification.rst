@@ -389,12 +389,14 @@ to ``$PHYSICAL_BUILD/run``, by default ``build/physical/run``.
 ====================  ================================================  ====================
 Figure                Measured                                          Target
 ====================  ================================================  ====================
-insertion_delay       latest arrival at any flop or SRAM clock pin      at most 350 ps, slow
-flop_skew             latest minus earliest flop arrival, clock gates   at most 80 ps, slow
+insertion_delay       latest late arrival at any flop or SRAM clock     at most 350 ps, slow
+                      pin
+flop_skew             late against early arrival of any two flops,      at most 80 ps, slow
+                      less their common-path pessimism, clock gates
                       and SRAMs left out
-port_register_window  offset from the mean over all flops of every      within 30 ps, slow
-                      flop on a function-mode path from an input        and fast
-                      (``scan_en`` aside) or to an output
+port_register_window  the same over every flop on a function-mode       at most 60 ps, slow
+                      path from an input (``scan_en`` aside) or to an   and fast
+                      output
 sram_clock_lead       lead of each of the 19 fakeram ``clk`` pins over  20 to 40 ps, slow
                       that mean
 hold_buffer_area      area of the instances named ``hold<N>`` by        under 10%

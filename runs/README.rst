@@ -169,8 +169,16 @@ core. Cells are placed standard cells without taps.
      - 60,871
      - 54.08%
      - 228.960 x 285.120
+   * - r10 (1da20ff)
+     - clean build of the four interface-rule mends, routed clean, ECO
+       stopped, its route not converging (745 nets after 351 hold buffers)
+     - +13.6 (the ECO's own extraction)
+     - not read
+     - 60,721
+     - 54.02%
+     - 228.960 x 285.120
 
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
-record (``r3.rst`` to ``r9.rst``, ``release-1.0.rst`` and ``release-1.1.rst``) gives the stage and the tool of each figure. Trials that
+record (``r3.rst`` to ``r10.rst``, ``release-1.0.rst`` and ``release-1.1.rst``) gives the stage and the tool of each figure. Trials that
 changed one stage on a saved database have records of their own: ``eco1.rst`` (the ECO with
 new cells on r6), ``eco2.rst`` (buffers sized up for slew on r8), ``ct1.rst`` and ``ct2.rst`` (clock structures on r6's and r7's placements).
