@@ -65,15 +65,22 @@ twelve runs at most, so the framing checks run inside ``config``.
        spacing, read data timing and the epoch step of the sequencer model;
        a walk of rows 0 to 7 with half its slots conflicted on both lanes,
        so cancelled mirror reads must repeat; no slot request once the walk
-       is over
-     -
+       is over; a session that ends on the peer-loss timeout between a
+       mirror read's request and its slot, with a lane 0 descriptor in that
+       slot, which must be decided with ``slot_error`` and set error bit 0
+       while the withdrawn read counts no mirror beat
+     - cycles from the last slot request to the restart that ends the
+       session, for eight replay timeouts 2 cycles apart (3 to 17 at seed 1)
    * - sync
      - handshake, delivery in order both ways, ``tx_ready`` at 50% (R2), a
        peer that sends every cycle once the first walk is over (R8)
      - other beats between two sync beats under the busy peer (at most 2)
    * - loss
      - 5% drop, duplicate and delay each way once the first walk is over,
-       acknowledgements outside the window, stale answers
+       acknowledgements outside the window, stale answers; with the north
+       stream held, a beat ahead of ``rx_next`` and then the beat missing,
+       then after the negative acknowledge another beat ahead, which must
+       leave exactly one negative acknowledge for each value of ``rx_next``
      -
    * - restart
      - peer restarts, a block reset mid-session, both at once (R5)
@@ -91,17 +98,23 @@ twelve runs at most, so the framing checks run inside ``config``.
    * - reset
      - resets of 1 to 9 cycles in mid-traffic, outputs low while registers
        hold reset values (``link_ready`` included, R16), an access on every
-       port in the first cycle after each reset
+       port in the first cycle after each reset; resets of 1 to 3 cycles
+       that begin 1 to 4 cycles after a slot request, with a link event from
+       the first cycle in which ``link_ready`` may rise; slot requests at
+       least 16 cycles apart across every reset
      - the cycles in which ``learn_ready``, ``rx_ready`` and ``link_ready``
-       rise after each reset
+       rise after each reset, and the shortest spacing of slot requests
+       across a reset (19 cycles at seed 1)
    * - backpressure
      - full queue, conflicted slots, full response slots, full replay
        window, ``tx_ready`` at 30%; one link event for each of rows 8 to 15
        against configuration messages at a full queue, every one read back
        (R16); link events and row reads of one row back to back at a full
-       queue, whose sources must take turns
-     - updates taken while no slot is honoured (6 at queue depth 4), the
-       commit order of the link events and row reads
+       queue, and link events and peer link beats on rows of their own,
+       whose sources must take turns from the entry after the fill
+     - updates taken while no slot is honoured (7 at queue depth 4), the
+       commit orders of both cases (``LLRLRLRLRLRLRLRR`` and
+       ``LLLLRLRLLLLL`` at depth 4)
    * - hash
      - seed write at a slot (R4) and the joint distribution of member picks
        under two seeds (S1)
@@ -162,9 +175,9 @@ walk runs, the queue gets every second slot. The random link and peer link
 traffic of the runs is set so that the receive side backs up only rarely at
 that rate, and ``sync`` lets its peer wait 200 cycles before it replays, so
 that a replay in its lossless session still shows a lost or misordered beat.
-At a queue depth of 4 a full queue during a walk holds the south stream for
-about 125 cycles at a time, acknowledgements included, so ``loss`` and the
-busy phases of ``sync`` start once the first walk is over. The bench takes
+A full queue during a walk holds the south stream for about 256 cycles at a
+time, at any queue depth, when link events wait for the queue as well, so
+``loss`` and the busy phases of ``sync`` start once the first walk is over. The bench takes
 the queue depth of the build from ``+queue_depth=`` (4 by default), because
 it cannot read the parameter.
 The ``peer_loss`` steps that need a replay timeout of 16 cycles and a loss
@@ -303,27 +316,27 @@ and so on, and as many row reads of row 20, back to back (the queue depth
 plus 4 of each). Once ``link_ready`` and ``rx_ready`` are both low behind the
 full queue, the slots are released. Each read returns the number of link
 events committed ahead of it as the row's up mask, which gives the commit
-order of the two sources at the ports. Past the entry that filled the queue,
-no source may have two entries enter in a row while the other still has one
-waiting. The entry just after the fill may repeat the source of the one
-before it, because that one entered while the queue still had room.
+order of the two sources at the ports. From the entry after the one that
+filled the queue, no source may have two entries enter in a row while the
+other still has one waiting.
 
-At seed 1 the commit order is ``LLRLLRLRLRLRLRRR`` (L a link event, R a row
-read). The case takes 912 cycles, and ``backpressure`` grows from 12,253 to
-13,141 cycles. With the turn tied to 1 (``tests/cases/enqueue_turn_stuck.patch``)
-the order is ``LLLLLLLLRRRRRRRR`` and the run fails with ``source turns:
-entries 5 and 6 ... came from one source at a full queue``. The patch is a
-``[[fault]]`` of ``signoff/duffel_mlag.toml`` that must fail
-``run/test=backpressure``. ``signoff run --only lock,design,bench,faults``
-passed the bench on the unchanged RTL and caught all three faults, the
-faults check taking 95 s.
+At seed 1 the commit order is ``LLRLRLRLRLRLRLRR`` (L a link event, R a row
+read), where the first four entries filled the queue. A second case,
+``queue turns``, does the same with ten link events and two peer link beats,
+each updating a row of its own, and reads the order from the decisions of
+descriptors that cycle through those rows (``LLLLRLRLLLLL`` at depth 4).
+With the turn tied to 1 (``tests/cases/enqueue_turn_stuck.patch``) the run
+fails with ``source turns: entries ... came from one source at a full
+queue``. The patch is a ``[[fault]]`` of ``signoff/duffel_mlag.toml`` that
+must fail ``run/test=backpressure``.
 
 Known weaknesses
 ----------------
 
 * A reserved mirror entry runs the replay timer while it waits for its read,
-  and during a walk a full queue at depth 4 holds the south stream for about
-  125 cycles. The bench therefore sets the timers back to 600 and 16 once a
+  and during a walk a full queue holds the south stream for about 256 cycles
+  at a time, at any queue depth, when link events wait for the queue as
+  well. The bench therefore sets the timers back to 600 and 16 once a
   session with a 16-cycle timeout is up, and starts the lossy phase of
   ``loss`` after the first walk. :doc:`interface` (Registers) states the
   margin that the timers need.
@@ -357,8 +370,16 @@ that sign-off does not measure. It reads the flow's slow and fast Liberty
 lists, the database and its SPEF at both corners, then
 ``constraints/func.sdc`` after ``set ::clock_tree_built 1`` with the clock
 propagated. Without a SPEF the parasitics are estimated from the placement,
-and the report says so. An arrival is that of the rising edge of
-``core_clk`` from the ``clk`` port, midway between early and late. You get
+and the report says so. Arrivals are those of the rising edge of
+``core_clk`` from the ``clk`` port with the OCV derates of the SDC. The
+insertion delay is the latest late arrival at a flop or SRAM clock pin. The
+flop skew and the port-register window are the largest late arrival at one
+clock pin against the early arrival at another, less the late minus early
+arrival at the tree node where their paths part (the common-path
+pessimism). The script traces the tree from each clock pin to the ``clk``
+port and combines the branches at each node, so every pair is covered. The
+register mean, the SRAM lead and the offsets of the hand-off table take each
+arrival midway between early and late. You get
 one PASS or FAIL line per figure, and the script exits non-zero on a miss or
 on any input, corner or number that it cannot read. It writes
 ``report.txt``, ``results.tsv`` and ``port_register_arrivals.tsv`` (the port
@@ -368,12 +389,14 @@ to ``$PHYSICAL_BUILD/run``, by default ``build/physical/run``.
 ====================  ================================================  ====================
 Figure                Measured                                          Target
 ====================  ================================================  ====================
-insertion_delay       latest arrival at any flop or SRAM clock pin      at most 350 ps, slow
-flop_skew             latest minus earliest flop arrival, clock gates   at most 80 ps, slow
+insertion_delay       latest late arrival at any flop or SRAM clock     at most 350 ps, slow
+                      pin
+flop_skew             late against early arrival of any two flops,      at most 80 ps, slow
+                      less their common-path pessimism, clock gates
                       and SRAMs left out
-port_register_window  offset from the mean over all flops of every      within 30 ps, slow
-                      flop on a function-mode path from an input        and fast
-                      (``scan_en`` aside) or to an output
+port_register_window  the same over every flop on a function-mode       at most 60 ps, slow
+                      path from an input (``scan_en`` aside) or to an   and fast
+                      output
 sram_clock_lead       lead of each of the 19 fakeram ``clk`` pins over  20 to 40 ps, slow
                       that mean
 hold_buffer_area      area of the instances named ``hold<N>`` by        under 10%
