@@ -25,11 +25,12 @@ CTS_INPUTS = flow/cts.mk flow/clock_lib.tcl flow/cts_pre.tcl flow/cts_post.tcl f
 ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_route_common.tcl flow/eco_repair.tcl \
   flow/eco_final.tcl flow/flow.sdc constraints/func.sdc flow/route.mk flow/grt_pre.tcl
+TRIM_INPUTS = flow/eco_trim.tcl flow/flow.sdc constraints/func.sdc
 # Repair rounds after the ECO's routing, each a check and a routing of the nets that its markers name
 ECO_REPAIR_ROUNDS = 3
 FINISH_INPUTS = flow/route.mk flow/grt_pre.tcl flow/final_pre.tcl
 
-.PHONY: ci-bench ci-layout synth floorplan place cts grt route eco finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
+.PHONY: ci-bench ci-layout synth floorplan place cts grt route eco trim finish gds flow signoff own-checks final-scan-shift physical ci ci-flow early model bench function reset-check scan-shift image route-images bumps check-floorplan \
   check-floorplan-bad check-flow-bad clean handoff handoff-views
 
 # Flow stages
@@ -84,8 +85,13 @@ eco: route
 	    done; \
 	    $(ORFS) run RUN_SCRIPT=flow/eco_final.tcl RUN_LOG_NAME_STEM=5_8_eco_final ECO_ROUND=$$routed'
 
-finish: eco
-	flow/stage.sh $(STAMPS) finish eco $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
+# Setup on the ECO's routed wires by swaps of the same footprint
+trim: eco
+	flow/stage.sh $(STAMPS) trim eco $(RESULTS)/5_9_eco_trim_swaps.tsv $(TRIM_INPUTS) -- \
+	  sh -c 'rm -f $(RESULTS)/5_9_eco_trim_swaps.tsv; $(ORFS) run RUN_SCRIPT=flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_9_eco_trim'
+
+finish: trim
+	flow/stage.sh $(STAMPS) finish trim $(RESULTS)/6_final.odb $(FINISH_INPUTS) -- \
 	  $(ORFS) do-finish
 
 gds: finish

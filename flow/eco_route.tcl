@@ -1,8 +1,9 @@
 # ECO with new cells on the routed database
 #
 # Repairs hold and slew on the ECO's extraction, places the new and resized cells, and routes
-# their nets with every other wire held. flow/eco_repair.tcl then checks and repairs around the
-# routed nets, and flow/eco_final.tcl fills and extracts.
+# their nets with every other wire held, or the whole design again when they are many.
+# flow/eco_repair.tcl then checks and repairs around the routed nets, and flow/eco_final.tcl
+# fills and extracts.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_apply.odb 5_1_grt.sdc
@@ -125,9 +126,6 @@ foreach inst $changed {
     dict set dirty [$net getName] $net
   }
 }
-if {[dict size $dirty] > 1000} {
-  error "eco_route: [dict size $dirty] nets to route again; the ECO is for the last misses only"
-}
 foreach net [dict values $dirty] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -138,6 +136,50 @@ source [file dirname [info script]]/eco_route_common.tcl
 
 # Keep every net's guides for the repair rounds, which route held nets again
 write_guides $::env(RESULTS_DIR)/5_6_eco.guide
-set routed [route_unwired first]
+
+# Route the changed nets among held wires, or the whole design again
+# With every other wire held, the router cannot move a neighbour out of the way. That routed the
+# 95 nets of release 1.1's ECO clean, but not run r9's 619 or run r10's 745, whose markers stopped
+# falling at about 700 after 17 passes; and freeing the neighbours' wires as well (3,670 nets in
+# r10) ran out of memory. Above 200 nets, every signal wire is therefore taken off and
+# the whole design is routed again from its guides, as in the route stage and with its settings.
+# The guides are those of the route stage, with the changed nets' guides from the incremental
+# global route above, so the unchanged nets mostly take their old tracks. The nets that the
+# route's last markers name go to the repair rounds.
+set held_limit 200
+if {[dict size $dirty] <= $held_limit} {
+  set routed [route_unwired first]
+} else {
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+  puts "eco_route: first: [dict size $dirty] nets over $held_limit, every wire taken off\
+    ($stripped nets), the whole design routed from its guides, [expr {[clock seconds] - $::start}] s"
+  set report $::env(REPORTS_DIR)/5_6_eco_route_drc_first.rpt
+  file delete $report
+  set end_iteration 64
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route -output_drc $report -or_seed $::env(OR_SEED) -droute_end_iter $end_iteration -verbose 1
+  puts "eco_route: first: routed, [expr {[clock seconds] - $::start}] s"
+  if {![file exists $report]} { error "eco_route: the whole route wrote no $report" }
+  set routed {}
+  set file [open $report r]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || $net in $routed} continue
+      lappend routed $net
+    }
+  }
+  close $file
+  puts "eco_route: first: [llength $routed] nets named by the route's last markers"
+}
 write_net_names $routed $::env(RESULTS_DIR)/5_6_eco_nets_0.txt
 write_db $::env(RESULTS_DIR)/5_6_eco_routed_0.odb
