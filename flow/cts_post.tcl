@@ -333,6 +333,11 @@ set register_mean [duffel_mean $register_pins]
 # buffer's gate, a strong ICG beside its macro, takes the place of the second buffer, and its
 # macro's pin is measured behind it. Correction passes then pick each node again with the error
 # measured on the estimate.
+#
+# The two macros of a facing pair, whose clock pins stand 5 um apart, share the first buffer.
+# Each first buffer loads its node with 2.3 fF, and on r10's tree the six of lane 1's banks 2 to 7
+# sat on one level-2 node (clkbuf_2_1_1_clk_regs). They made every register below it, the
+# south-east quarter with the east port and pass_out registers, 7 ps later than without them.
 set hang_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set sram_target [expr {$register_mean - 30.0}]
 set nodes [duffel_nodes]
@@ -359,14 +364,35 @@ foreach inst [$block getInsts] {
   if {[$input getNet] ne "NULL"} continue
   incr hung_pins
   lassign [duffel_center $input] px py
-  lassign [duffel_pick $nodes $px $py $sram_target $cell_delay {} 130.0] node um predicted nx ny
-  if {$node eq ""} { error "cts_post: no tree node for [$inst getName]" }
-  set buffer [odb::dbInst_create $block $hang_master sram_clk_buf_$hung_pins]
-  $buffer setLocation $nx $ny
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clk_$hung_pins]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+
+  # Share the first buffer with the other macro of a facing pair
+  set shared -1
+  if {[$master isBlock]} {
+    set index 0
+    foreach hang $hangs {
+      lassign $hang other pins delay hx hy arrival kind
+      if {$kind eq "sram" && [llength $pins] == 1 && abs($hx - $px) + abs($hy - $py) < 15 * $dbu} {
+        set shared $index
+        break
+      }
+      incr index
+    }
+  }
+  if {$shared >= 0} {
+    lassign [lindex $hangs $shared] other pins delay hx hy arrival
+    set net [[$other findITerm Y] getNet]
+    lset hangs $shared [list $other [concat $pins [list $measured_pin]] $delay \
+      [expr {($hx + $px) / 2}] [expr {($hy + $py) / 2}] $arrival pair]
+  } else {
+    lassign [duffel_pick $nodes $px $py $sram_target $cell_delay {} 130.0] node um predicted nx ny
+    if {$node eq ""} { error "cts_post: no tree node for [$inst getName]" }
+    set buffer [odb::dbInst_create $block $hang_master sram_clk_buf_$hung_pins]
+    $buffer setLocation $nx $ny
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clk_$hung_pins]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
   if {[$master isBlock]} {
     set box [$inst getBBox]
     if {abs($px - [$box xMin]) < abs($px - [$box xMax])} {
@@ -384,8 +410,10 @@ foreach inst [$block getInsts] {
     set input [$pin_buffer findITerm A]
   }
   $input connect $net
+  if {$shared >= 0} continue
   [$buffer findITerm A] connect $node
-  lappend hangs [list $buffer $measured_pin $cell_delay $px $py $predicted]
+  lappend hangs [list $buffer [list $measured_pin] $cell_delay $px $py $predicted \
+    [expr {[$master isBlock] ? "sram" : "gate"}]]
 }
 if {$hung_pins != 19} { error "cts_post: expected 19 SRAM clock pins without a net, found $hung_pins" }
 
@@ -399,8 +427,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set repicked 0
   set corrected {}
   foreach hang $hangs {
-    lassign $hang buffer measured_pin cell_delay px py predicted
-    set measured [duffel_arrival $measured_pin]
+    lassign $hang buffer measured_pins cell_delay px py predicted kind
+    set measured [duffel_mean $measured_pins]
     if {abs($measured - $sram_target) <= 5.0} {
       lappend corrected $hang
       continue
@@ -414,7 +442,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       $buffer setLocation $nx $ny
       incr repicked
     }
-    lappend corrected [list $buffer $measured_pin $cell_delay $px $py $predicted]
+    lappend corrected [list $buffer $measured_pins $cell_delay $px $py $predicted $kind]
   }
   set hangs $corrected
   puts "cts_post: $hung_pins SRAM clock pins hung, $repicked moved in correction pass $pass"
@@ -424,23 +452,106 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # Nodes come in steps of one buffer stage, so the passes above leave pins up to 10 ps off the
 # target. BUFx16f in place of BUFx12f on the long wire moves the arrival by a few ps. Smaller
 # buffers are left out: on the replay buffer's 80 um wire a BUFx6f gave 112 ps of slew at the gate.
+# Each size is measured on all buffers at once with the parasitics estimated again, because
+# replace_cell drops the estimate of every net on the swapped cell. Measured without it, the node
+# above lost its wire and its other branches came out up to 12 ps early. The two sizes have the
+# same input capacitance, so the swaps do not disturb one another.
 estimate_parasitics -placement
 set register_mean [duffel_mean $register_pins]
 set sram_target [expr {$register_mean - 30.0}]
 set sizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set errors [dict create]
+foreach size $sizes {
+  foreach hang $hangs {
+    replace_cell [[lindex $hang 0] getName] [lindex [get_lib_cells $size] 0]
+  }
+  estimate_parasitics -placement
+  set register_mean [duffel_mean $register_pins]
+  set sram_target [expr {$register_mean - 30.0}]
+  foreach hang $hangs {
+    lassign $hang buffer measured_pins
+    dict lappend errors [$buffer getName] [expr {abs([duffel_mean $measured_pins] - $sram_target)}]
+  }
+}
 set resized 0
 foreach hang $hangs {
-  lassign $hang buffer measured_pin
-  set best ""
-  foreach size $sizes {
-    replace_cell [$buffer getName] [lindex [get_lib_cells $size] 0]
-    set error [expr {abs([duffel_arrival $measured_pin] - $sram_target)}]
-    if {$best eq "" || $error < [lindex $best 0] - 1.0} { set best [list $error $size] }
+  set buffer [lindex $hang 0]
+  set best 0
+  set index 0
+  foreach error [dict get $errors [$buffer getName]] {
+    if {$error < [lindex [dict get $errors [$buffer getName]] $best] - 1.0} { set best $index }
+    incr index
   }
-  replace_cell [$buffer getName] [lindex [get_lib_cells [lindex $best 1]] 0]
-  if {[lindex $best 1] ne "BUFx12f_ASAP7_75t_SL"} { incr resized }
+  replace_cell [$buffer getName] [lindex [get_lib_cells [lindex $sizes $best]] 0]
+  if {$best > 0} { incr resized }
 }
 puts "cts_post: $resized first buffers of hung SRAM pins resized"
+
+# Port registers: the registers that an input port reaches, or that drive an output port
+# The scan ports are left out, since the flow's constraints leave scan_en free and it reaches every
+# flop.
+estimate_parasitics -placement
+set register_mean [duffel_mean $register_pins]
+set port_registers [dict create]
+foreach port [all_inputs -no_clocks] {
+  if {[string match scan_* [get_full_name $port]]} continue
+  foreach pin [get_fanout -from $port -flat -endpoints_only] {
+    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+}
+foreach port [all_outputs] {
+  if {[string match scan_* [get_full_name $port]]} continue
+  foreach pin [get_fanin -to $port -flat -startpoints_only] {
+    if {[$pin is_top_level_port]} continue
+    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+}
+
+# Find the register-tree leaves whose port registers come early
+set early_limit 4.0
+set trims {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+  set net [[duffel_driver_of $inst] getNet]
+  if {$net eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[$load getMaster] getName]]} continue
+    if {[dict exists $port_registers [$load getName]]} { lappend pins "[$load getName]/CLK" }
+  }
+  if {![llength $pins]} continue
+  set offset [expr {[duffel_mean $pins] - $register_mean}]
+  if {$offset < -$early_limit} {
+    lappend trims [list $inst $pins $offset [[$inst getMaster] getName]]
+  }
+}
+
+# Delay those leaves by a BUFx24 in place of the BUFx12f
+# The builder's leaves get their clock over 28 ps of spread, and the port-register window pairs
+# the latest port register with the earliest. BUFx24 has the input capacitance of BUFx12f, so the
+# node above keeps its delay, and it comes about 5 ps later into a leaf of 30 registers. A
+# smaller buffer would delay the leaf more but would unload the node and bring every other leaf
+# on it earlier.
+foreach trim $trims {
+  replace_cell [[lindex $trim 0] getName] [lindex [get_lib_cells BUFx24_ASAP7_75t_SL] 0]
+}
+estimate_parasitics -placement
+set register_mean [duffel_mean $register_pins]
+
+# Put back each leaf that came out further from the mean
+set trimmed 0
+foreach trim $trims {
+  lassign $trim inst pins before master
+  set after [expr {[duffel_mean $pins] - $register_mean}]
+  if {abs($after) > abs($before)} {
+    replace_cell [$inst getName] [lindex [get_lib_cells $master] 0]
+  } else {
+    incr trimmed
+  }
+}
+estimate_parasitics -placement
+puts "cts_post: [dict size $port_registers] port registers, $trimmed of [llength $trims] early leaves delayed"
 
 # Report the hung pins
 estimate_parasitics -placement
