@@ -334,10 +334,24 @@ set register_mean [duffel_mean $register_pins]
 # macro's pin is measured behind it. Correction passes then pick each node again with the error
 # measured on the estimate.
 #
-# The two macros of a facing pair, whose clock pins stand 5 um apart, share the first buffer.
-# Each first buffer loads its node with 2.3 fF, and on r10's tree the six of lane 1's banks 2 to 7
-# sat on one level-2 node (clkbuf_2_1_1_clk_regs). They made every register below it, the
-# south-east quarter with the east port and pass_out registers, 7 ps later than without them.
+# The two macros of a facing pair, whose clock pins stand 5 um apart, share the first buffer when
+# it hangs on a register-tree node. Each first buffer loads its node with 2.3 fF, and on r10's
+# tree the six of lane 1's banks 2 to 7 sat on one level-2 node (clkbuf_2_1_1_clk_regs). They made
+# every register below it, the south-east quarter with the east port and pass_out registers, 7 ps
+# later than without them. Pairs on the gates' tree keep a buffer each: r10 routed the wires of
+# lane 0's banks 4 and 5 on M3 beside the pass-through bus, and one shared wire with both loads
+# came 20 ps later than estimated at global route.
+proc duffel_feeds_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkbuf_*_clk_regs [$load getName]] || [regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set hang_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set sram_target [expr {$register_mean - 30.0}]
 set nodes [duffel_nodes]
@@ -371,7 +385,8 @@ foreach inst [$block getInsts] {
     set index 0
     foreach hang $hangs {
       lassign $hang other pins delay hx hy arrival kind
-      if {$kind eq "sram" && [llength $pins] == 1 && abs($hx - $px) + abs($hy - $py) < 15 * $dbu} {
+      if {$kind eq "sram" && [llength $pins] == 1 && abs($hx - $px) + abs($hy - $py) < 15 * $dbu
+          && [duffel_feeds_registers [[$other findITerm A] getNet]]} {
         set shared $index
         break
       }
@@ -487,7 +502,7 @@ foreach hang $hangs {
 }
 puts "cts_post: $resized first buffers of hung SRAM pins resized"
 
-# Port registers: the registers that an input port reaches, or that drive an output port
+# Find the port registers, which an input port reaches or which drive an output port
 # The scan ports are left out, since the flow's constraints leave scan_en free and it reaches every
 # flop.
 estimate_parasitics -placement
@@ -532,7 +547,7 @@ foreach inst [$block getInsts] {
 # the latest port register with the earliest. BUFx24 has the input capacitance of BUFx12f, so the
 # node above keeps its delay, and it comes about 5 ps later into a leaf of 30 registers. A
 # smaller buffer would delay the leaf more but would unload the node and bring every other leaf
-# on it earlier.
+# on it earlier. Late leaves are left as they are, because BUFx12f is the fastest of the three.
 foreach trim $trims {
   replace_cell [[lindex $trim 0] getName] [lindex [get_lib_cells BUFx24_ASAP7_75t_SL] 0]
 }
