@@ -299,7 +299,10 @@ after the tree              leaf buffers of the strip registers placed in their 
                             register-tree node near it, each SRAM pin hung on
                             a BUFx12f or BUFx16f at the node that sets it
                             30 ps ahead, which drives a second BUFx12f beside
-                            the macro's clock pin
+                            the macro's clock pin (the two macros of a facing
+                            pair share the first buffer at a register-tree
+                            node), and BUFx24 in place of BUFx12f on each leaf
+                            whose port registers come more than 4 ps early
 ==========================  ===================================================  =====================
 
 A leaf of 30 registers within 40 um keeps the clock-pin slew of a BUFx12f
@@ -327,8 +330,11 @@ of insertion delay (late arrivals), 67.6 ps of flop skew and a 62.2 ps
 port-register window at SS (late against early arrivals less the
 common-path pessimism), and 17 of 19 SRAM clock pins in their lead
 (``runs/r10.rst``). The window misses its 60 ps, because the north and west
-port registers part at the first trunk node. Release 1.1 signed off with
-36.6 ps of clock slew at TT (``runs/release-1.1.rst``).
+port registers part at the first trunk node. On r10's placement, the shared
+SRAM buffers and the delayed early leaves took the window on the tree stage's
+database from 63.9 to 54.9 ps at SS (``runs/ct3.rst``). That tree has not
+been routed. Release 1.1 signed off with 36.6 ps of clock slew at TT
+(``runs/release-1.1.rst``).
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%

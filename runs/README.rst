@@ -181,4 +181,5 @@ core. Cells are placed standard cells without taps.
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
 record (``r3.rst`` to ``r10.rst``, ``release-1.0.rst`` and ``release-1.1.rst``) gives the stage and the tool of each figure. Trials that
 changed one stage on a saved database have records of their own: ``eco1.rst`` (the ECO with
-new cells on r6), ``eco2.rst`` (buffers sized up for slew on r8), ``ct1.rst`` and ``ct2.rst`` (clock structures on r6's and r7's placements).
+new cells on r6), ``eco2.rst`` (buffers sized up for slew on r8), ``ct1.rst`` and ``ct2.rst`` (clock structures on r6's and r7's placements) and ``ct3.rst``
+(the port-register window on r10's tree).
