@@ -1,6 +1,7 @@
 # ECO with new cells on the routed database
 #
-# Repairs hold and slew on the ECO's extraction, places the new and resized cells, and routes
+# Gives the late port-register leaves their fast buffer back (flow/eco_window.tcl), repairs hold
+# and slew on the ECO's extraction, places the new and resized cells, and routes
 # their nets with every other wire held, or the whole design again when they are many.
 # flow/eco_repair.tcl then checks and repairs around the routed nets, and flow/eco_final.tcl
 # fills and extracts.
@@ -59,6 +60,16 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# Give the late port-register leaves back their fast buffer before hold repair sees their arrivals
+# The window pairs the latest port register with the earliest, and the 5% derates add about 28 ps
+# to the spread of midway arrivals (runs/ct3.rst), so with the early end near -10 ps the late end
+# must stay well under +22 ps for the 60 ps limit. A leaf that the tree stage delayed and that
+# comes more than 12 ps after the mean here loses 5 to 8 ps with BUFx12f and stays after the
+# early end.
+source [file dirname [info script]]/eco_window.tcl
+duffel_eco_late_leaves 12.0 1
+
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 1 -verbose
 
