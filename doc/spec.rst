@@ -303,6 +303,9 @@ after the tree              leaf buffers of the strip registers placed in their 
                             pair share the first buffer at a register-tree
                             node), and BUFx24 in place of BUFx12f on each leaf
                             whose port registers come more than 4 ps early
+ECO                         BUFx12f back on each BUFx24 leaf whose port          ``flow/eco_window.tcl``
+                            registers come more than 12 ps late on the
+                            extracted routed wires
 ==========================  ===================================================  =====================
 
 A leaf of 30 registers within 40 um keeps the clock-pin slew of a BUFx12f
@@ -324,17 +327,21 @@ holds only the strip registers, so the legalizer kept the leaf buffers out of
 it and put some of them in the macro channels, up to 38 um from their
 registers. The leaf buffers whose registers lie mostly in a strip now join
 the strip's group at the centre of those registers, where the strips have
-room (the registers fill at most 61% of any 8 um column). On run r10's
-routed, extracted design before its ECO, with OCV, the tree gives 311.9 ps
-of insertion delay (late arrivals), 67.6 ps of flop skew and a 62.2 ps
-port-register window at SS (late against early arrivals less the
-common-path pessimism), and 17 of 19 SRAM clock pins in their lead
-(``runs/r10.rst``). The window misses its 60 ps, because the north and west
-port registers part at the first trunk node. On r10's placement, the shared
-SRAM buffers and the delayed early leaves took the window on the tree stage's
-database from 63.9 to 54.9 ps at SS (``runs/ct3.rst``). That tree has not
-been routed. Release 1.1 signed off with 36.6 ps of clock slew at TT
-(``runs/release-1.1.rst``).
+room (the registers fill at most 61% of any 8 um column). The north strip
+comes 7 to 17 ps later once routed than on the placement estimate, so some
+of the leaves that the tree stage delays end up late, and the ECO gives
+them their BUFx12f back (``runs/r12.rst``). On run r12's final database,
+with OCV, the tree gives 313.8 ps of insertion delay (late arrivals),
+71.6 ps of flop skew and a 59.0 ps port-register window at SS (43.4 ps at
+FF; late against early arrivals less the common-path pessimism), and 17 of
+19 SRAM clock pins in their lead. The window's ends,
+``u_tx_arbiter.port_data[96]`` (north) and ``u_lane0.stage1_key[215]``
+(west), part at the first trunk node with 8.8 ps of common pessimism, so it
+meets its 60 ps by 1.0 ps. Lane 0's banks 2 and 3 lead by 7.2 and 7.3 ps:
+they share a first buffer at a level-2 node, and its routed net of about
+80 um to their two pin buffers (22.6 fF) puts them 22 ps later than the
+global-route estimate did. Run r12 signed off with 40.6 ps of clock slew at
+TT, at ``rst_n_q`` (``runs/r12.rst``).
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%
