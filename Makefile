@@ -24,7 +24,7 @@ PLACE_INPUTS = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_su
 CTS_INPUTS = flow/cts.mk flow/clock_lib.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/flow.sdc constraints/func.sdc
 ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_route_common.tcl flow/eco_repair.tcl \
-  flow/eco_window.tcl flow/clock_lib.tcl flow/eco_final.tcl flow/flow.sdc constraints/func.sdc flow/route.mk flow/grt_pre.tcl
+  flow/eco_window.tcl flow/eco_sram_lead.tcl flow/clock_lib.tcl flow/eco_final.tcl flow/flow.sdc constraints/func.sdc flow/route.mk flow/grt_pre.tcl
 TRIM_INPUTS = flow/eco_trim.tcl flow/flow.sdc constraints/func.sdc
 # Repair rounds after the ECO's routing, each a check and a routing of the nets that its markers name
 ECO_REPAIR_ROUNDS = 3

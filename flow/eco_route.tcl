@@ -1,6 +1,7 @@
 # ECO with new cells on the routed database
 #
-# Gives the late port-register leaves their fast buffer back (flow/eco_window.tcl), repairs hold
+# Gives the late port-register leaves their fast buffer back (flow/eco_window.tcl), moves up the
+# first buffer of SRAM clock pins that lead by too little (flow/eco_sram_lead.tcl), repairs hold
 # and slew on the ECO's extraction, places the new and resized cells, and routes
 # their nets with every other wire held, or the whole design again when they are many.
 # flow/eco_repair.tcl then checks and repairs around the routed nets, and flow/eco_final.tcl
@@ -70,6 +71,11 @@ global_route -start_incremental
 source [file dirname [info script]]/eco_window.tcl
 duffel_eco_late_leaves 12.0 1
 
+# Move up the first buffer of SRAM clock pins that lead the register mean by under 20 ps
+# Their nets are routed again with the changed cells' nets below.
+source [file dirname [info script]]/eco_sram_lead.tcl
+set lifted_nets [duffel_eco_sram_lift 20.0 40.0 10.0 1]
+
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 1 -verbose
 
@@ -136,6 +142,9 @@ foreach inst $changed {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set dirty [$net getName] $net
   }
+}
+foreach name $lifted_nets {
+  dict set dirty $name [$block findNet $name]
 }
 foreach net [dict values $dirty] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
