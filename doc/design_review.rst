@@ -100,17 +100,17 @@ Plan review
      - A strong clock gate placed at the macro.
      - clock tree: an ICGx8DC in SLVT beside the macro
        (an ICGx4 in LVT up to r8); its pin leads the register mean by
-       25.1 ps at SS (run r12), and the latest late arrival at a flop is
-       313.8 ps at SS on run r12's final database (``tests/physical``)
+       25.5 ps at SS (run r13), and the latest late arrival at a flop is
+       313.8 ps at SS on run r13's final database (``tests/physical``)
    * - R11
      - serious
      - SRAM clock pins 60 ps after the launching flops need about 10,000 hold
        buffers on the SRAM inputs.
      - SRAM clock pins 20 to 40 ps ahead of the mean register arrival, and
        inputs launched from registers about 50 um away.
-     - clock tree, run r12: 17 of 19 pins inside the lead (7.2 to
-       36.6 ps), so the lead stays open; hold buffers at 6.61% of cell area,
-       and sign-off hold passes at every corner (release 1.1: 12 of 19;
+     - clock tree and ECO, release 1.2 (run r13): 19 of 19 pins inside the
+       lead (23.9 to 36.9 ps); hold buffers at 6.61% of cell area, and
+       sign-off hold passes at every corner (release 1.1: 12 of 19;
        r6: 3 of 19 pins, hold misses at 8 SRAM address pins at FF)
    * - R12
      - serious
@@ -118,17 +118,17 @@ Plan review
        port register leaves sign-off's port window.
      - Budgets count from the mean over all registers, and the port
        registers of all edges must lie within the 60 ps window with OCV.
-     - clock tree, run r12: a window of 59.0 ps at SS and 43.4 ps at FF,
+     - clock tree, run r13: a window of 59.0 ps at SS and 46.7 ps at FF,
        late against early arrivals less the common-path pessimism
        (``tests/physical``); sign-off's port skew passed at
-       16.9 ps (FF) against 47.15
+       19.5 ps (FF) against 47.15
    * - R13
      - serious
      - One feed point per bump gives about 4.1% static drop at the macro
        rows' 2.5 W/mm2.
      - Feed points along the M9 straps under each 16 um pad, and straps over
        the macro rows sized for 2.5 W/mm2.
-     - sign-off ``ir``, run r12: VDD 2.07%, VSS 1.69% against 3%, with
+     - sign-off ``ir``, run r13: VDD 2.07%, VSS 1.69% against 3%, with
        the bump lattice centred on the die (r5: VSS 3.16%)
    * - R14
      - minor

@@ -308,7 +308,7 @@ only in their clock-to-output tables, because a Liberty cell holds one
 clock-to-output arc per edge. A top level that reads the late model alone
 takes the latest output time for its hold checks as well, which is
 optimistic by up to the spread between the block's latest and earliest
-output times (36.1 ps at SS and 15.6 ps at FF in run r12).
+output times (36.1 ps at SS and 15.6 ps at FF in run r13).
 
 Both models of a corner are written in one OpenROAD session with the Liberty
 of that corner alone, because with several corners loaded the fast model
@@ -337,15 +337,15 @@ pessimistic for setup and optimistic for hold, so add 2 ps to the hold
 margin of paths from this block when your loads differ from the SDC's.
 
 The block's clock tree is carried by the ``clk`` pin of the model as a
-minimum and a maximum clock-tree path (139.5 and 190.2 ps for a rising edge at
-FF in run r12).
+minimum and a maximum clock-tree path (139.5 and 193.4 ps for a rising edge at
+FF in run r13).
 The setup and hold arcs of the inputs and the clock-to-output arcs count
 from the end of that path, so they give the block's own timing only when
 you time the top level with a propagated clock. With an ideal clock every
 input's setup time reads the minimum path too late and its hold time the
 maximum path too early.
 
-The models of run r12 match the routed block to 0.01 ps at every corner, on
+The models of run r13 match the routed block to 0.01 ps at every corner, on
 the setup and hold times of the 1,626 timed inputs and on the latest and
 earliest output times of the 931 timed outputs, at the port loads of
 ``duffel_mlag_func.sdc``.
@@ -481,7 +481,7 @@ pessimistic side                          no failure, and 10 ps is about a third
 worst slacks against          1.5 ps      sign-off counts the port budgets from the register nearest
 sign-off                                  the mean arrival at each corner, the hand-off SDC from one
                                           register for all corners, which moved the worst slacks of
-                                          run r12 by at most 1.02 ps
+                                          run r13 by at most 1.03 ps
 port-register arrivals        0.05 ps     both files print the same measurement to 0.1 ps
 ============================  ==========  ===========================================================
 
@@ -490,7 +490,7 @@ A check that cannot run fails, as does a missing sign-off figure.
 The list of the views of a delivered run, with their sizes and checksums,
 is kept in ``doc/handoff-manifest.txt``. It is written by::
 
-   make handoff-list HANDOFF_RUN_NAME=r12
+   make handoff-list HANDOFF_RUN_NAME=r13
 
 which requires the summary of a check of the same views.
 

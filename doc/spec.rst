@@ -305,7 +305,9 @@ after the tree              leaf buffers of the strip registers placed in their 
                             whose port registers come more than 4 ps early
 ECO                         BUFx12f back on each BUFx24 leaf whose port          ``flow/eco_window.tcl``
                             registers come more than 12 ps late on the
-                            extracted routed wires
+                            extracted routed wires; the first buffer of SRAM     ``flow/eco_sram_lead.tcl``
+                            pins that lead by under 20 ps moved one node up
+                            the tree where that brings them to 20 to 40 ps
 ==========================  ===================================================  =====================
 
 A leaf of 30 registers within 40 um keeps the clock-pin slew of a BUFx12f
@@ -330,18 +332,20 @@ the strip's group at the centre of those registers, where the strips have
 room (the registers fill at most 61% of any 8 um column). The north strip
 comes 7 to 17 ps later once routed than on the placement estimate, so some
 of the leaves that the tree stage delays end up late, and the ECO gives
-them their BUFx12f back (``runs/r12.rst``). On run r12's final database,
-with OCV, the tree gives 313.8 ps of insertion delay (late arrivals),
-71.6 ps of flop skew and a 59.0 ps port-register window at SS (43.4 ps at
-FF; late against early arrivals less the common-path pessimism), and 17 of
-19 SRAM clock pins in their lead. The window's ends,
-``u_tx_arbiter.port_data[96]`` (north) and ``u_lane0.stage1_key[215]``
-(west), part at the first trunk node with 8.8 ps of common pessimism, so it
-meets its 60 ps by 1.0 ps. Lane 0's banks 2 and 3 lead by 7.2 and 7.3 ps:
-they share a first buffer at a level-2 node, and its routed net of about
-80 um to their two pin buffers (22.6 fF) puts them 22 ps later than the
-global-route estimate did. Run r12 signed off with 40.6 ps of clock slew at
-TT, at ``rst_n_q`` (``runs/r12.rst``).
+them their BUFx12f back (``runs/r12.rst``). On the final database of
+release 1.2 (runs r12 and r13), with OCV, the tree gives 313.8 ps of
+insertion delay (late arrivals), 71.6 ps of flop skew and a 59.0 ps
+port-register window at SS (46.7 ps at FF; late against early arrivals
+less the common-path pessimism), and all 19 SRAM clock pins lead by 23.9 to
+36.9 ps. The window's ends, ``u_tx_arbiter.port_data[96]`` (north) and
+``u_lane0.stage1_key[215]`` (west), part at the first trunk node with 8.8 ps
+of common pessimism, so it meets its 60 ps by 1.0 ps. In run r12, lane 0's
+banks 2 and 3 led by only 7.2 and 7.3 ps: they share a first buffer at a
+level-2 node, and its routed net of about 80 um to their two pin buffers
+(22.6 fF) put them 22 ps later than the global-route estimate did. The ECO
+moved that buffer to the net above the node, whose stage took 21.4 ps, and
+the two lead by 29.0 and 28.8 ps (``runs/r13.rst``). Run r13 signed off with
+40.6 ps of clock slew at TT, at ``rst_n_q``.
 
 Constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%

@@ -264,14 +264,14 @@ Sign-off checks
 
 In CI, ``signoff run signoff/duffel_mlag.toml --only
 lock,design,bench,coverage,mutants`` runs the bench on the RTL, its coverage
-and the mutants. The results of run r12's whole sign-off run
-(``runs/r12.rst``):
+and the mutants. The results of the whole sign-off run of release 1.2
+(run r13, ``runs/r13.rst``):
 
 =========  ===================================================================
 Check      Result
 =========  ===================================================================
 bench      12 of 12 runs pass; ``decisions_per_cycle`` 2.0, ``latency_cycles``
-           6; 6.2 s of simulation for all runs
+           6; 4.2 s of simulation for all runs
 coverage   lines 100% (894 of 894), branches 99.8% (416 of 417); the one
            branch missed is the saturation of the stale-event counter
 mutants    passes: 30 of 30 mutants over all modules caught, 19 of 20
@@ -419,15 +419,14 @@ bad run cannot make it fail.
 Runs on the routed design
 -------------------------
 
-Run r12 took the design to GDS, and ``make signoff`` ran the whole sign-off
-command and then the project's own checks on it (``runs/r12.rst``). Every
-check of the sign-off command passed, among them gate-level simulation of
-the synthesized and final netlists, equivalence, ``rtl``, crossings,
-placement, macros, grid, IR drop, electrical, slack, clocks, DRC, LVS and
-routing. The four-state reset check passed on the RTL, the scan shift
-passed through all eight chains of the routed netlist (1,210 and 1,211
-flops), and ``tests/physical`` met insertion delay, flop skew, the
-port-register window and the hold-buffer and SLVT shares and missed the
-SRAM clock lead (17 of 19 pins), which stays in ``signoff/pending``. Each
-own check also failed on its bad input. ``make handoff`` writes the
-hand-off views from the finished database (``doc/integration.rst``).
+Run r13 took the design of release 1.2 to GDS, and ``make signoff`` ran the
+whole sign-off command and then the project's own checks on it
+(``runs/r13.rst``). Every check of the sign-off command passed, among them
+gate-level simulation of the synthesized and final netlists, equivalence,
+``rtl``, crossings, placement, macros, grid, IR drop, electrical, slack,
+clocks, DRC, LVS and routing. The four-state reset check passed on the RTL,
+the scan shift passed through all eight chains of the routed netlist
+(1,210 and 1,211 flops), and ``tests/physical`` met every figure: insertion
+delay, flop skew, the port-register window, the SRAM clock lead and the
+hold-buffer and SLVT shares. Each own check also failed on its bad input.
+``make handoff`` writes the hand-off views from the finished database (``doc/integration.rst``).

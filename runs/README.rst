@@ -188,15 +188,23 @@ core. Cells are placed standard cells without taps.
    * - r12 (0976bfa)
      - clean build of the mended RTL with the ct3 tree, GDS, ECO with the
        port-register leaf step, the whole sign-off run (SIGNOFF PASS) and
-       the hand-off; release 1.2
+       the hand-off; SRAM lead 17 of 19
      - +6.9 (sign-off, after the ECO)
+     - 0.0
+     - 61,050
+     - 54.07%
+     - 228.960 x 285.120
+   * - r13 (db5450f)
+     - r12 again from the ECO on, with the SRAM first-buffer lift: GDS, the
+       whole sign-off run and the hand-off; release 1.2
+     - +8.9 (sign-off, after the ECO)
      - 0.0
      - 61,050
      - 54.07%
      - 228.960 x 285.120
 
 From r3 on, WNS and TNS are taken where the row says, with the clock tree built. Each run's
-record (``r3.rst`` to ``r12.rst``, ``release-1.0.rst`` and ``release-1.1.rst``) gives the stage and the tool of each figure. Trials that
+record (``r3.rst`` to ``r13.rst``, ``release-1.0.rst`` and ``release-1.1.rst``) gives the stage and the tool of each figure. Trials that
 changed one stage on a saved database have records of their own: ``eco1.rst`` (the ECO with
 new cells on r6), ``eco2.rst`` (buffers sized up for slew on r8), ``ct1.rst`` and ``ct2.rst`` (clock structures on r6's and r7's placements) and ``ct3.rst``
 (the port-register window on r10's tree).

@@ -127,8 +127,7 @@ is ``r12-signoff.txt``.
 Figure                                 r12, sign-off
 =====================================  ============================================
 setup, ``func``, SS / TT / FF          +6.9 / +137.9 / +210.2 ps
-hold, ``func`` and ``shift``,          +21.5 / +12.2 / +4.6 ps
-SS / TT / FF
+hold, both modes, SS / TT / FF         +21.5 / +12.2 / +4.6 ps
 setup, ``shift``, SS                   +4,943 ps
 port skew, ``func``, SS / TT / FF      13.9 / 14.1 / 16.9 ps (at most 47.15)
 clock-pin slew, TT                     40.6 ps at ``rst_n_q`` (at most 60)
@@ -171,9 +170,10 @@ the two pin buffers (22.6 fF and 2.3 kOhm in the SPEF, one segment of
 1.47 kOhm). On the global-route parasitics the two led by 29.0 and 28.9 ps,
 so the routed net costs them about 22 ps. Both hang buffers are BUFx12f in
 SLVT, the fastest flavour, so no swap of the same footprint brings them
-earlier; a buffer of their own, or a node nearer them, would. The miss stays
-in ``signoff/pending``. Sign-off hold passes at every corner, at the SRAM
-inputs too.
+earlier; a buffer of their own, or a node nearer them, would. Sign-off hold
+passes at every corner, at the SRAM inputs too. Run r13 (``r13.rst``) took
+this build from the ECO on again with a step that moves such a buffer one
+node up the tree.
 
 Hand-off
 --------
