@@ -439,8 +439,9 @@ Sync beats are sent in sequence order, so an unfilled entry at ``tx_ptr``
 stops the sync beats behind it until it is filled. Control beats and
 responses keep their turns meanwhile. If the session ends while a mirror read
 is outstanding, the reserved entry is dropped with the window. Its slot, if
-requested, stays granted, and the read fills no entry, clears no bit and
-counts no mirror beat. The next handshake sets every bit again.
+requested, stays granted but does not pass the turn, and the read fills no
+entry, clears no bit and counts no mirror beat. The next handshake sets every
+bit again.
 
 Each mirror read counts one mirror beat (``counters[31:16]``). One walk of all
 256 rows takes at least 4,096 cycles, since a slot comes at most every 16
