@@ -437,11 +437,11 @@ The sequencer never waits for the window.
 
 Sync beats are sent in sequence order, so an unfilled entry at ``tx_ptr``
 stops the sync beats behind it until it is filled. Control beats and
-responses keep their turns meanwhile. If the session ends while a mirror read
-is outstanding, the reserved entry is dropped with the window. Its slot, if
-requested, stays granted but does not pass the turn, and the read fills no
-entry, clears no bit and counts no mirror beat. The next handshake sets every
-bit again.
+responses keep their turns meanwhile. If the session ends before a mirror
+read has filled its reserved entry, the entry is dropped with the window and
+the read counts no mirror beat. Its slot, if requested, stays granted, and
+passes the turn unless the session ended before the slot. The next handshake
+sets every bit again.
 
 Each mirror read counts one mirror beat (``counters[31:16]``). One walk of all
 256 rows takes at least 4,096 cycles, since a slot comes at most every 16
@@ -619,7 +619,7 @@ link events and receive beats at a full queue          both inputs stall, and no
 mirror read between the read and write of a            the mirror read returns the row before the write,
 read-modify-write of the same row                      and the write sets the row's bit again
 unfilled window entry at ``tx_ptr``                    sync beats wait for it, other beats go on
-session loss with a mirror read outstanding            the entry is dropped, the read clears no bit
+session loss with a mirror read outstanding            the entry is dropped and the read counts no mirror beat
 restart received during a walk                         every bit is set again and replay starts from
                                                        ``base``
 configuration or peer link beat with the queue full    the receive side stalls
